@@ -21,6 +21,44 @@ foreach {port pad flop} [status_flops] {
   puts "place: [$flop getName] below the pad of $port"
 }
 
+# The spare tap-mux inputs share the one tie cell that synthesis leaves, and
+# their muxes are kept under dont_touch, so repair alone cannot split the net.
+# The muxes are freed while every load gets a tie cell of its own.
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$cell isDoNotTouch]} {
+        $cell setDoNotTouch 0
+        lappend held $cell
+      }
+    }
+  }
+}
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+foreach cell $held {
+  $cell setDoNotTouch 1
+}
+
+# test_mode's pad drives muxes in every band, so a buffer beside the pad keeps
+# the pad's own output within its slew limit
+set pad [$block findInst u_pad_test_mode]
+set pad_box [$pad getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_x [expr {([$core xMax] - 10 * $row_height) / double($dbu)}]
+set buffer_y [expr {[$pad_box yCenter] / double($dbu)}]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$pad findITerm p2c] getNet] getName] \
+  -location [list $buffer_x $buffer_y] -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # an endpoint without a constraint stops the flow
 estimate_parasitics -placement
 check_setup -unconstrained_endpoints > $build/reports/3_unconstrained.rpt
