@@ -37,10 +37,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the layout's build folder; -D flow=FOLDER judges another
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/leveler.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth/leveler.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
