@@ -77,8 +77,9 @@ burst carries the bits of steps ``8k`` to ``8k+7``, lane 0 first. A burst uses
 dropped command, whether or not the group is enabled and whether or not data
 arrives. After reset, and after each seed write, the burst of the next
 accepted command starts from the seed. A seed written after a command was
-accepted but before its burst's first beat is checked applies to that burst
-as well.
+accepted but before its burst's ``Tpre`` applies to that burst as well, and one
+written from ``Tpre`` until the burst is decided can apply to that burst or to
+the next.
 
 Board requirements
 ~~~~~~~~~~~~~~~~~~

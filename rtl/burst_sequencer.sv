@@ -90,6 +90,10 @@ module burst_sequencer (
   logic [3:0] entry_no_strobe [DEPTH];
   logic [3:0] entry_framing [DEPTH];
   logic [3:0] seed_pending;
+  logic [3:0] seed_target;
+  logic [DEPTH-1:0] seed_hit [4];
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [3:0] seed_next;
   logic accept;
   logic drop;
 
@@ -102,8 +106,24 @@ module burst_sequencer (
     return (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
+  function automatic logic [2:0] age(input logic [2:0] index);
+    return (index >= head) ? index - head : index + 3'(DEPTH) - head;
+  endfunction
+
   assign accept = command & (gap == 4'd12) & (count != 3'(DEPTH));
   assign drop = command & ~accept;
+
+  // a seed goes to the oldest burst still ahead of its window, else to the next command
+  assign seed_next = seed_pending | (seed_write & ~seed_target);
+
+  // entries accepted before each entry
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int o = 0; o < DEPTH; o++) begin
+        older[e][o] = age(3'(o)) < age(3'(e));
+      end
+    end
+  end
 
   // per-group events, applied to the queue below
   logic [3:0] read_event;
@@ -175,6 +195,7 @@ module burst_sequencer (
     logic hold_clear;
     logic arm_q;
     logic hold_q;
+    logic [DEPTH-1:0] seed_oldest;
 
     // tap read request at Tpre - 10, arm at Tpre - 4
     assign read_tpre = entry_base[read_pointer] + 7'(entry_adjust[read_pointer][2*g+:2]);
@@ -209,6 +230,20 @@ module burst_sequencer (
     assign decide_event[g] = count_done | no_strobe;
     assign decide_framed[g] = count_done & count_framed;
     assign decide_index[g] = count_done ? count_entry : window_pointer;
+
+    // oldest burst of the group whose window has not passed
+    always_comb begin
+      logic [DEPTH-1:0] waiting;
+      for (int e = 0; e < DEPTH; e++) begin
+        waiting[e] = valid[e] & entry_enable[e][g] & (entry_stage[e][g] != 2'd3);
+      end
+      for (int e = 0; e < DEPTH; e++) begin
+        seed_oldest[e] = waiting[e] & ~|(waiting & older[e]);
+      end
+    end
+
+    assign seed_hit[g] = seed_oldest;
+    assign seed_target[g] = |seed_oldest;
 
     assign armed_next = armed_count + 2'(arm_event[g] & entry_enable[arm_pointer][g]) -
                         2'(window_event[g] & window_enabled);
@@ -353,6 +388,7 @@ module burst_sequencer (
       event_drop <= 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         entry_drops[e] <= 2'd0;
+        entry_seeded[e] <= 4'd0;
         entry_decided[e] <= 4'd0;
         entry_no_strobe[e] <= 4'd0;
         entry_framing[e] <= 4'd0;
@@ -363,7 +399,7 @@ module burst_sequencer (
     end else begin
       now <= now + 7'd1;
       group_en_q <= group_en;
-      seed_pending <= (seed_pending & ~{4{accept}}) | seed_write;
+      seed_pending <= seed_next & ~{4{accept}};
       event_drop <= drop;
       retire <= retire_next;
 
@@ -391,6 +427,11 @@ module burst_sequencer (
           entry_no_strobe[decide_index[g]][g] <= ~counted[g];
           entry_framing[decide_index[g]][g] <= counted[g] & ~decide_framed[g];
         end
+        for (int e = 0; e < DEPTH; e++) begin
+          if (seed_write[g] && seed_hit[g][e]) begin
+            entry_seeded[e][g] <= 1'b1;
+          end
+        end
       end
 
       if (drop && count != 3'd0 && entry_drops[youngest] != 2'd3) begin
@@ -400,6 +441,7 @@ module burst_sequencer (
       if (accept) begin
         valid[tail] <= 1'b1;
         entry_drops[tail] <= 2'd0;
+        entry_seeded[tail] <= seed_next;
         entry_decided[tail] <= 4'd0;
         entry_no_strobe[tail] <= 4'd0;
         entry_framing[tail] <= 4'd0;
@@ -432,21 +474,18 @@ module burst_sequencer (
     logic [7:0] adjust;
     logic [3:0] enable;
     logic [5:0] position;
-    logic [3:0] seeded_q;
 
     always_ff @(posedge load_clock) begin
       base <= now + 7'(read_latency);
       adjust <= group_adjust;
       enable <= group_en;
       position <= command_position;
-      seeded_q <= seed_pending;
     end
 
     assign entry_base[e] = base;
     assign entry_adjust[e] = adjust;
     assign entry_enable[e] = enable;
     assign entry_position[e] = position;
-    assign entry_seeded[e] = seeded_q;
   end
 
   // retire to the log, the tag counts up after the pulse
