@@ -310,7 +310,9 @@ toggle with fewer entries, or at once when another toggle arrives while the
 entries are counted. A burst with no toggle by ``Tpre + A + 1`` has no strobe.
 A toggle that arrives after ``arm`` rose but before the window is charged to
 the armed burst as a framing error, and so is a burst that fails either
-condition above. Entries after the fourth belong to the next gate opening. While ``A(g)`` is 0
+condition above. Such an early toggle is decided right away, without waiting
+for entries, so that a burst cut off by a hold is decided while the group is
+still held. Entries after the fourth belong to the next gate opening. While ``A(g)`` is 0
 (after reset, or after the ring writes 0), the window is ``Tpre + 1`` to
 ``Tpre + 9`` and the first framed burst sets ``A(g)`` to its measured arrival.
 ``LAST_ARRIVAL`` holds, for each group, the low four bits of the cycle of the

@@ -221,11 +221,14 @@ module burst_sequencer (
     assign no_strobe = window_waiting & window_enabled & ~toggle_seen & window_over;
     assign window_index[g] = window_pointer;
 
-    // entries counted from the toggle
+    // Entries are counted from the toggle. A toggle before the window cannot
+    // frame, so it is decided in the next cycle rather than after the count.
+    // Its error then finds the group still held by the error before it, and
+    // the release already scheduled for the next burst stands.
     assign entries = written[3*g+:3] - count_snapshot;
     assign count_age = now - count_start;
     assign superseded = counting & toggle_event[g];
-    assign count_done = counting & ((entries >= 3'd4) | (count_age >= 7'd10) | superseded);
+    assign count_done = counting & (~count_in_window | (entries >= 3'd4) | (count_age >= 7'd10) | superseded);
     assign count_framed = count_in_window & (entries == 3'd4) & (count_age >= 7'd8) & ~superseded;
     assign decide_event[g] = count_done | no_strobe;
     assign decide_framed[g] = count_done & count_framed;
