@@ -148,12 +148,13 @@ def configure(builder, enables, ctrl_bits=TRAIN_ON, timing=12, track=None, seeds
 # runs
 def run_full_load():
     # every burst logs for the power workload, and the tags and fail masks are read back;
-    # the ring runs at its specified 100 ns, since power is signed off at the modes' periods
+    # the ring runs at its specified 100 ns, since power is signed off at the modes' periods,
+    # so each burst's readback takes two 6.7 us frames and the run keeps to 64 bursts
     builder = Builder("fast", 1, ring_period=100)
     builder.entry_words = 0b0101
     configure(builder, 0xF)
     builder.preload(range(4), (0, 1))
-    end = traffic(builder, builder.cursor, 300, (0, 1))
+    end = traffic(builder, builder.cursor, 64, (0, 1))
     return builder.finish(end)
 
 
