@@ -10,3 +10,19 @@ SIM_NETLIST_FLAGS := +define+FUNCTIONAL -nospecify
 define run_sim
 $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) $(2) > $(3) 2>&1
 endef
+
+# run_activity: top, design module, activity scope, flags and sources, window
+# start and end in ps, activity file, log; passes only when the run reaches
+# the window's end, where the time-out stops it
+# The design runs in two states from a random start, as the chip powers up.
+# In four states the FIFO flops that no burst writes stay unknown, and the
+# scan output stitched to one of them with them, which the testbench rejects.
+SIM_ACTIVITY_THREADS ?= 1
+SIM_ACTIVITY_LIMIT ?= 8h
+define run_activity
+timeout $(SIM_ACTIVITY_LIMIT) $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) --threads $(SIM_ACTIVITY_THREADS) \
+  --two-state=random:$(SIM_SEED) --two-state-module $(2) \
+  --activity $(7) --activity-scope $(3) --activity-from $(5) -timeout $(6) \
+  --status $(7).status --status-ended $(4) > $(8) 2>&1; \
+grep -qx "timeout $(6)" $(7).status
+endef
