@@ -1,4 +1,4 @@
-# project checks outside sign-off: make gating_share delay_line reset_x scan_shift,
+# project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio,
 # and test_<check> for each, which passes only when the check rejects its bad case
 
 include tools/sim.mk
@@ -31,7 +31,7 @@ define expect_failure
 mkdir -p $(CHECKS_DIR)/tests
 if $(2) > $(CHECKS_DIR)/tests/$(1).log 2>&1; then \
   echo "$(1): the check passed its bad case"; exit 1; fi
-grep -E '^[A-Z]+ FAIL' $(CHECKS_DIR)/tests/$(1).log || { tail -5 $(CHECKS_DIR)/tests/$(1).log; \
+grep -E '^[A-Z_]+ FAIL' $(CHECKS_DIR)/tests/$(1).log || { tail -5 $(CHECKS_DIR)/tests/$(1).log; \
   echo "$(1): the check stopped without a verdict"; exit 1; }
 $(if $(3),grep -E '$(3)' $(CHECKS_DIR)/tests/$(1).log || { echo "$(1): the failure missed the bad case"; exit 1; })
 endef
@@ -112,3 +112,68 @@ test_scan_shift: $(CHECKS_DIR)/3_place.v $(CHECKS_DIR)/scan.args
 	$(PYTHON) tests/cases/scan_shift/cut_chain.py $(CHECKS_DIR)/3_place.v --out $(CHECKS_DIR)/tests/cut_chain.v
 	@$(call expect_failure,scan_shift,$(call run_sim,scan_shift_tb,$(SIM_NETLIST_FLAGS) $$(cat $(CHECKS_DIR)/scan.args) \
 	  tests/scan_shift_tb.sv $(CHECKS_DIR)/tests/cut_chain.v $(CHECKS_MODELS),$(CHECKS_DIR)/tests/scan_shift.log),^SCAN chain 0: .* [1-9][0-9]* of [0-9]+ bits wrong)
+
+# standard-cell power of the full_load, idle and one_group runs on the final
+# netlist, each over a window of steady traffic or idle time
+POWER_FLOW  ?= build/flow
+POWER_DIR   ?= $(CHECKS_DIR)/power
+POWER_JOBS  ?= 3
+POWER_RUNS  := full_load idle one_group
+POWER_INPUTS = $(POWER_FLOW)/6_final.v $(POWER_FLOW)/6_final.spef
+POWER_TB    := tb/sg13g2_dlygate4sd2_1.v $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_MODELS := $(BENCH_DIR)/kit/sg13g2_stdcell.v $(filter-out %/sg13g2_stdcell.v,$(CHECKS_MODELS))
+power_fail   = { echo "power: $(1)"; echo "POWER_RATIO FAIL"; exit 1; }
+
+.PHONY: power_ratio test_power_ratio
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).window $(POWER_DIR)/$(run).saif)
+
+# the netlist and parasitics by content, so that another flow folder is measured again
+$(POWER_DIR)/flow.hash: FORCE
+	@mkdir -p $(@D)
+	@for file in $(POWER_INPUTS); do test -f $$file || $(call power_fail,$$file is missing); done
+	@cat $(POWER_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the bond pads carry no logic and have no simulation model
+$(POWER_DIR)/leveler.v: $(POWER_DIR)/flow.hash
+	grep -v '^ *bondpad_70x70 ' $(POWER_FLOW)/6_final.v > $@
+
+$(POWER_DIR)/%.window: tests/cases/%/header.hex tests/cases/%/cmd.hex tests/cases/%/ring.hex scripts/power_ratio.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/power_ratio.py window $* > $@.new || { cat $@.new; $(call power_fail,no window for $*); }
+	mv $@.new $@
+
+# The run stops at the window's end, before the testbench's own verdict, so
+# its mismatch lines up to there are checked here.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/leveler.v $(POWER_DIR)/%.window $(POWER_TB) $(POWER_MODELS) scripts/power_ratio.py
+	set -- $$(cat $(POWER_DIR)/$*.window); \
+	$(call run_activity,leveler_tb,leveler,leveler_tb.dut,+define+FUNCTIONAL $(POWER_TB) $< $(POWER_MODELS) \
+	  +test=$* +period_ns=10,$$1,$$2,$(POWER_DIR)/$*.sim.saif,$(POWER_DIR)/$*.sim.log) \
+	  || { tail -5 $(POWER_DIR)/$*.sim.log; $(call power_fail,the $* run did not reach its window's end); }
+	! grep -m5 'mismatch' $(POWER_DIR)/$*.sim.log || $(call power_fail,the $* run went wrong before its window's end)
+	$(PYTHON) scripts/power_ratio.py activity --netlist $< --saif $(POWER_DIR)/$*.sim.saif --out $@.new \
+	  || $(call power_fail,no usable activity for $*)
+	mv $@.new $@
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif scripts/power.tcl $(SDC)
+	POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC=$(SDC) POWER_ACTIVITY=$< \
+	  sta -no_init -exit scripts/power.tcl > $@.new 2>&1 || { tail -5 $@.new; $(call power_fail,timing session for $* failed); }
+	mv $@.new $@
+
+power_ratio:
+	@$(MAKE) --no-print-directory -j $(POWER_JOBS) $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
+	@for run in $(POWER_RUNS); do echo "$$run: window $$(cut -d' ' -f3,4 $(POWER_DIR)/$$run.window | sed 's/ / to /') cycles"; done
+	@$(PYTHON) scripts/power_ratio.py verdict $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).power)
+
+# The activity of the full_load and idle windows swapped, so idle stands far
+# above its limit. It needs the final layout, so make ci leaves it out.
+test_power_ratio: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
+	mkdir -p $(CHECKS_DIR)/tests/power
+	for pair in full_load:idle idle:full_load; do \
+	  POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC=$(SDC) \
+	  POWER_ACTIVITY=$(POWER_DIR)/$${pair#*:}.saif sta -no_init -exit scripts/power.tcl \
+	    > $(CHECKS_DIR)/tests/power/$${pair%:*}.power 2>&1 || exit 1; \
+	done
+	@$(call expect_failure,power_ratio,$(PYTHON) scripts/power_ratio.py verdict \
+	  --report full_load=$(CHECKS_DIR)/tests/power/full_load.power --report idle=$(CHECKS_DIR)/tests/power/idle.power \
+	  --report one_group=$(POWER_DIR)/one_group.power,^power: idle: standard-cell power [0-9.]+% of full load)
