@@ -12,9 +12,12 @@ TAIL_EDGES = 17
 TAIL_NS = 700.0
 HANDSHAKE_CYCLES = 60
 
-# window inside each workload span, in bursts
-WINDOW_SKIP = 10
+# window inside each workload span, in bursts: the first bursts fill the
+# pipeline, and the window ends at most this long or before the first ring
+# frame, whichever comes first, but never shorter than the least
+WINDOW_SKIP = 4
 WINDOW_BURSTS = 200
+WINDOW_MIN_BURSTS = 24
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
@@ -54,13 +57,19 @@ def window(args):
     first = span + WINDOW_SKIP * BURST_CYCLES
     last = first + WINDOW_BURSTS * BURST_CYCLES
 
-    # clear of every ring frame's clock and handshake
+    # clear of every ring frame's clock and handshake: a frame after the
+    # window's start ends the window in the last whole burst before it
     for cycle, _ in frames:
         busy_from = cycle - FRAME_EDGES * ring_ns / CYCLE_NS
         busy_to = cycle + max(TAIL_EDGES * ring_ns, TAIL_NS) / CYCLE_NS + HANDSHAKE_CYCLES
         if busy_from < last and busy_to > first:
-            print(f"WINDOW FAIL {args.run}: ring frame at cycle {cycle} meets the window {first} to {last}")
-            return 1
+            if busy_from <= first:
+                print(f"WINDOW FAIL {args.run}: ring frame at cycle {cycle} meets the window's start {first}")
+                return 1
+            last = first + math.floor((busy_from - first) / BURST_CYCLES) * BURST_CYCLES
+    if last - first < WINDOW_MIN_BURSTS * BURST_CYCLES:
+        print(f"WINDOW FAIL {args.run}: only {(last - first) // BURST_CYCLES} bursts between {first} and the ring")
+        return 1
 
     # traffic runs keep the back-to-back rate over the whole window
     inside = [cycle for cycle in commands if first - BURST_CYCLES <= cycle <= last]

@@ -37,6 +37,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# full-load power over the command stream alone, as the bench prints its span;
+# before it the run spends most of its time configuring over the ring
+[power]
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
+
 # the layout's build folder; -D flow=FOLDER judges another
 [vars]
 flow = "build/flow"

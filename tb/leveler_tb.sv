@@ -661,6 +661,9 @@ module leveler_tb;
       fail("no burst was logged, so no throughput figure");
     else
       $display("FIGURE burst_cycles %0.2f", span / bursts);
+    // the command stream's span in time, the window of full-load power
+    $display("FIGURE traffic_from_ns %0.1f", cycle_time(cmd_line[0][39:8]));
+    $display("FIGURE traffic_to_ns %0.1f", cycle_time(cmd_line[command_count - 1][39:8] + 12));
   endtask
 
   // ------------------------------------------------------------------
