@@ -260,7 +260,24 @@ module burst_sequencer (
     assign release_cancel = hold_forced | (hold_decided & ~hold_q);
     assign hold_clear = release_pending & reached(release_time);
 
-    always_ff @(posedge unit_clock or negedge rst_n) begin
+    // The group's registers change only on its own events, or while it
+    // counts, is idle for a cycle, or waits for its release; between them
+    // its clock stops. A disabled group still walks its pointers with each
+    // burst, so it runs for a few cycles a burst.
+    logic group_clock;
+    logic group_enable;
+
+    assign group_enable = read_event[g] | arm_event[g] | window_event[g] | toggle_seen | counting | idle |
+                          decide_framed[g] | release_cancel | release_pending;
+
+    clock_gate u_group_gate (
+      .clk(unit_clock),
+      .enable(group_enable),
+      .test_enable(scan_en),
+      .gated_clk(group_clock)
+    );
+
+    always_ff @(posedge group_clock or negedge rst_n) begin
       if (!rst_n) begin
         read_pointer <= 3'd0;
         arm_pointer <= 3'd0;
@@ -389,16 +406,6 @@ module burst_sequencer (
       group_en_q <= 4'd0;
       retire <= 1'b0;
       event_drop <= 1'b0;
-      for (int e = 0; e < DEPTH; e++) begin
-        entry_drops[e] <= 2'd0;
-        entry_seeded[e] <= 4'd0;
-        entry_decided[e] <= 4'd0;
-        entry_no_strobe[e] <= 4'd0;
-        entry_framing[e] <= 4'd0;
-        for (int g = 0; g < 4; g++) begin
-          entry_stage[e][g] <= 2'd0;
-        end
-      end
     end else begin
       now <= now + 7'd1;
       group_en_q <= group_en;
@@ -412,45 +419,8 @@ module burst_sequencer (
         gap <= gap + 4'd1;
       end
 
-      for (int g = 0; g < 4; g++) begin
-        if (read_event[g]) begin
-          entry_stage[read_index[g]][g] <= 2'd1;
-        end
-        if (arm_event[g]) begin
-          entry_stage[arm_index[g]][g] <= 2'd2;
-        end
-        if (window_event[g]) begin
-          entry_stage[window_index[g]][g] <= 2'd3;
-          if (!entry_enable[window_index[g]][g]) begin
-            entry_decided[window_index[g]][g] <= 1'b1;
-          end
-        end
-        if (decide_event[g]) begin
-          entry_decided[decide_index[g]][g] <= 1'b1;
-          entry_no_strobe[decide_index[g]][g] <= ~counted[g];
-          entry_framing[decide_index[g]][g] <= counted[g] & ~decide_framed[g];
-        end
-        for (int e = 0; e < DEPTH; e++) begin
-          if (seed_write[g] && seed_hit[g][e]) begin
-            entry_seeded[e][g] <= 1'b1;
-          end
-        end
-      end
-
-      if (drop && count != 3'd0 && entry_drops[youngest] != 2'd3) begin
-        entry_drops[youngest] <= entry_drops[youngest] + 2'd1;
-      end
-
       if (accept) begin
         valid[tail] <= 1'b1;
-        entry_drops[tail] <= 2'd0;
-        entry_seeded[tail] <= seed_next;
-        entry_decided[tail] <= 4'd0;
-        entry_no_strobe[tail] <= 4'd0;
-        entry_framing[tail] <= 4'd0;
-        for (int g = 0; g < 4; g++) begin
-          entry_stage[tail][g] <= 2'd0;
-        end
         youngest <= tail;
         tail <= next_index(tail);
       end
@@ -489,6 +459,96 @@ module burst_sequencer (
     assign entry_adjust[e] = adjust;
     assign entry_enable[e] = enable;
     assign entry_position[e] = position;
+
+    // Progress of the entry: each group's stage and decision, its seeds and
+    // drops. These change only when the entry is loaded, counts a drop, or
+    // a group's event or seed names it; between those its clock stops.
+    logic state_clock;
+    logic load;
+    logic add_drop;
+    logic [3:0] touched;
+    logic [1:0] stage [4];
+    logic [3:0] decided;
+    logic [3:0] no_strobe;
+    logic [3:0] framing;
+    logic [3:0] seeded;
+    logic [1:0] drop_count;
+
+    assign load = accept & (tail == e);
+    assign add_drop = drop & (count != 3'd0) & (youngest == e) & (drop_count != 2'd3);
+
+    always_comb begin
+      for (int g = 0; g < 4; g++) begin
+        touched[g] = (read_event[g] & (read_index[g] == e)) | (arm_event[g] & (arm_index[g] == e)) |
+                     (window_event[g] & (window_index[g] == e)) | (decide_event[g] & (decide_index[g] == e)) |
+                     (seed_write[g] & seed_hit[g][e]);
+      end
+    end
+
+    clock_gate u_state_gate (
+      .clk(unit_clock),
+      .enable(load | add_drop | (|touched)),
+      .test_enable(scan_en),
+      .gated_clk(state_clock)
+    );
+
+    always_ff @(posedge state_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_count <= 2'd0;
+        seeded <= 4'd0;
+        decided <= 4'd0;
+        no_strobe <= 4'd0;
+        framing <= 4'd0;
+        for (int g = 0; g < 4; g++) begin
+          stage[g] <= 2'd0;
+        end
+      end else begin
+        for (int g = 0; g < 4; g++) begin
+          if (read_event[g] && read_index[g] == e) begin
+            stage[g] <= 2'd1;
+          end
+          if (arm_event[g] && arm_index[g] == e) begin
+            stage[g] <= 2'd2;
+          end
+          if (window_event[g] && window_index[g] == e) begin
+            stage[g] <= 2'd3;
+            if (!enable[g]) begin
+              decided[g] <= 1'b1;
+            end
+          end
+          if (decide_event[g] && decide_index[g] == e) begin
+            decided[g] <= 1'b1;
+            no_strobe[g] <= ~counted[g];
+            framing[g] <= counted[g] & ~decide_framed[g];
+          end
+          if (seed_write[g] && seed_hit[g][e]) begin
+            seeded[g] <= 1'b1;
+          end
+        end
+        if (add_drop) begin
+          drop_count <= drop_count + 2'd1;
+        end
+        if (load) begin
+          drop_count <= 2'd0;
+          seeded <= seed_next;
+          decided <= 4'd0;
+          no_strobe <= 4'd0;
+          framing <= 4'd0;
+          for (int g = 0; g < 4; g++) begin
+            stage[g] <= 2'd0;
+          end
+        end
+      end
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : group_stage
+      assign entry_stage[e][g] = stage[g];
+    end
+    assign entry_decided[e] = decided;
+    assign entry_no_strobe[e] = no_strobe;
+    assign entry_framing[e] = framing;
+    assign entry_seeded[e] = seeded;
+    assign entry_drops[e] = drop_count;
   end
 
   // retire to the log, the tag counts up after the pulse

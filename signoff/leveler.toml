@@ -110,13 +110,6 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 load_ff = 10000
 
-# Synthesis names the bits of this two-dimensional array by row and column and
-# the RTL check pairs them flat, so four of them find no partner; what they
-# feed rests on the check's random runs, and the equivalence check proves them.
-[[retimed]]
-registers = ["u_core.u_sequencer.entry_no_strobe"]
-reason = "two-dimensional array whose bits synthesis names by row and column"
-
 # The board's 10 pF lies above the output pads' own capacitance limit but
 # inside their delay tables, which reach 15 pF (16 mA pad).
 [[timing.macro_pin]]
