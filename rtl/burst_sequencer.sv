@@ -345,28 +345,57 @@ module burst_sequencer (
   // pulses to the groups
   logic position_clock [4];
 
-  always_ff @(posedge unit_clock or negedge rst_n) begin
+  // Each pulse lasts one cycle, so its clock runs only while an event makes
+  // one or one is to be cleared.
+  logic pulse_clock;
+  logic pulse_enable;
+
+  assign pulse_enable = (|read_event) | (|toggle_event) | (|window_event) | (|decide_event) | drop | retire_next |
+                        (|tap_read) | (|frame_open) | (|skip) | (|decision) | (|framed) | (|event_no_strobe) |
+                        (|event_framing) | event_drop | retire;
+
+  clock_gate u_pulse_gate (
+    .clk(unit_clock),
+    .enable(pulse_enable),
+    .test_enable(scan_en),
+    .gated_clk(pulse_clock)
+  );
+
+  always_ff @(posedge pulse_clock or negedge rst_n) begin
     if (!rst_n) begin
       tap_read <= 4'd0;
       frame_open <= 4'd0;
       skip <= 4'd0;
-      drops <= 8'd0;
-      seeded <= 4'd0;
       decision <= 4'd0;
       framed <= 4'd0;
       event_no_strobe <= 4'd0;
       event_framing <= 4'd0;
+      event_drop <= 1'b0;
+      retire <= 1'b0;
     end else begin
+      event_drop <= drop;
+      retire <= retire_next;
       for (int g = 0; g < 4; g++) begin
         tap_read[g] <= read_event[g] & entry_enable[read_index[g]][g];
         frame_open[g] <= toggle_event[g];
         skip[g] <= window_event[g] & ~toggle_event[g];
-        drops[2*g+:2] <= entry_drops[window_index[g]];
-        seeded[g] <= entry_seeded[window_index[g]][g];
         decision[g] <= decide_event[g];
         framed[g] <= decide_framed[g];
         event_no_strobe[g] <= decide_event[g] & ~counted[g];
         event_framing[g] <= counted[g] & ~decide_framed[g];
+      end
+    end
+  end
+
+  // the window entry's drops and seed
+  always_ff @(posedge unit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= 8'd0;
+      seeded <= 4'd0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        drops[2*g+:2] <= entry_drops[window_index[g]];
+        seeded[g] <= entry_seeded[window_index[g]][g];
       end
     end
   end
@@ -397,27 +426,39 @@ module burst_sequencer (
     if (!rst_n) begin
       now <= 7'd0;
       gap <= 4'd12;
-      head <= 3'd0;
-      tail <= 3'd0;
-      youngest <= 3'd0;
-      count <= 3'd0;
-      valid <= '0;
-      seed_pending <= 4'hF;
       group_en_q <= 4'd0;
-      retire <= 1'b0;
-      event_drop <= 1'b0;
     end else begin
       now <= now + 7'd1;
       group_en_q <= group_en;
-      seed_pending <= seed_next & ~{4{accept}};
-      event_drop <= drop;
-      retire <= retire_next;
 
       if (accept) begin
         gap <= 4'd1;
       end else if (gap != 4'd12) begin
         gap <= gap + 4'd1;
       end
+    end
+  end
+
+  // queue pointers, clocked only when a burst is accepted or retired or a seed is written
+  logic queue_clock;
+
+  clock_gate u_queue_gate (
+    .clk(unit_clock),
+    .enable(accept | retire_next | (|seed_write)),
+    .test_enable(scan_en),
+    .gated_clk(queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      youngest <= 3'd0;
+      count <= 3'd0;
+      valid <= '0;
+      seed_pending <= 4'hF;
+    end else begin
+      seed_pending <= seed_next & ~{4{accept}};
 
       if (accept) begin
         valid[tail] <= 1'b1;

@@ -11,6 +11,13 @@ read_verilog $::env(POWER_NETLIST)
 link_design leveler
 read_sdc $::env(POWER_SDC)
 read_spef $::env(POWER_SPEF)
+
+# The timer counts every pin of a clock network at its clock's rate, over
+# the activity file. The strobes run only during bursts, so with their clocks
+# defined every strobe delay line would count as toggling at 50 MHz in the
+# idle and one-group windows too; without them those pins take their
+# simulated activity.
+delete_clock [get_clocks dqs*]
 set_propagated_clock [all_clocks]
 
 # activity of one workload window
