@@ -118,8 +118,13 @@ Clock gating
 Every register bank with an enable sits behind a library clock gate
 (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper). Each group's core logic
 sits behind a group-level gate that opens only while the group has a burst in
-flight, a PRBS step to make, or a ring access. The strobe domains are gated at
-their root by the burst gate. In scan shift ``scan_en`` holds every clock gate
+flight, a PRBS step to make, or a ring access. The sequencer runs on a unit
+gate while any command is in flight, and below it each group's registers,
+each queue entry's progress fields, the queue pointers and the event pulses
+have gates of their own that open only on the events that change them. With
+back-to-back traffic the unit gate stays open, so without these a group
+that receives nothing would still clock its share of the sequencer every
+cycle. The strobe domains are gated at their root by the burst gate. In scan shift ``scan_en`` holds every clock gate
 open through its test enable. The flops behind clock gates must be at least
 90% of all flops.
 
