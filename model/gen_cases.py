@@ -284,7 +284,99 @@ def run_commands():
             offsets = {1: builder.offset(-3000, -2500)}
         builder.command(cycle, 5, kinds=kinds, offsets=offsets)
         cycle += BURST_CYCLES
-    return builder.finish(cycle + 60)
+
+    # position 0 carries no burst above, and its words are read back in every group
+    builder.cursor = max(builder.cursor, cycle + SETTLE)
+    line_end = line_ends(builder, 0)
+    window_beyond(builder, 0)
+    cycle = update_holds(builder, 1)
+    stim = builder.finish(cycle)
+    check_line_ends(stim, *line_end)
+    return stim
+
+
+def line_ends(builder, pos):
+    """Every lane captures a burst at its last tap, through every cell of its line.
+
+    The last tap samples each beat a beat late, and beat 0 in the preamble, where
+    DQ is low. A seed whose first eight bits are 0 makes beat 0 expect 0, and the
+    board drives each beat's data one beat early, so every lane passes. A cell
+    stuck at either level anywhere in a line fails its lane, since every lane
+    also expects a 1 in some later beat.
+    """
+    expected = {}
+    for group in range(4):
+        while True:
+            # bits 30:20 clear give eight zero bits first
+            seed = builder.random.randrange(1, 1 << 20)
+            data, _ = model.prbs_bits(seed, 64)
+            if all(data >> 8 & 0x0101_0101_0101_01 << lane for lane in range(8)):
+                break
+        builder.write(ADDR_SEED + group, seed)
+        expected[group] = data
+    for group in range(4):
+        for lane in range(8):
+            builder.write(state_address(group, lane, pos), 0x80 | TAPS - 1)
+    early = {group: expected[group] >> 8 | expected[group] & 0xFF << 56 for group in range(4)}
+    index = builder.command(builder.cursor, pos, errors={g: expected[g] ^ early[g] for g in range(4)})
+    builder.cursor += SETTLE
+    return index, expected
+
+
+def check_line_ends(stim, index, expected):
+    prediction = model.predict(stim)
+    for group in range(4):
+        if prediction.expected_data[(index, group)] != expected[group]:
+            raise ValueError(f"line-end burst of group {group} does not start from its seed")
+    run = model.ScenarioRun(stim, model.SCENARIOS[0]).run()
+    tag = next(record.tag for record in run.accepted if record.index == index)
+    if any(entry.tag == tag for entry in prediction.log):
+        raise ValueError("the line-end burst fails at the last tap")
+
+
+def window_beyond(builder, pos):
+    """A training window whose first tap lies beyond the failing tap holds no tap.
+
+    Each lane's word opens a window at a first tap 20 above its center tap, and
+    the burst fails every lane at the center, which closes the window: it holds
+    no passing tap, so it is discarded and the lane steps on unlocked.
+    """
+    for group in range(4):
+        for lane in range(8):
+            tap = builder.center_tap(group, lane, pos)
+            builder.write(state_address(group, lane, pos), 1 << 15 | (tap + 20) << 8 | tap)
+    builder.command(builder.cursor, pos, errors={group: 0xFF << 16 for group in range(4)})
+    builder.cursor += SETTLE
+
+
+# the cycles after a command at which a ring frame reaches the tracker while that
+# burst lies between its state read and its write-back, at RL 12, and the offsets
+# around them
+UPDATE_FRAME_AFTER = 19
+UPDATE_OFFSETS = range(5)
+
+
+def update_holds(builder, pos):
+    """Ring writes to a lane of the burst in update wait for its write-back.
+
+    Each group runs alone, with one burst per frame, and each frame writes a
+    different lane at a cycle that steps across the burst's state read and
+    write-back. The lanes start locked at their center taps, so every burst
+    passes and logs nothing, and each write moves its lane's tap by one, which
+    a write lost under the write-back would leave where it was. The offsets
+    hold for RL 12 and no adjustment.
+    """
+    cycle = builder.cursor
+    builder.write(ADDR_TIMING, 12)
+    builder.preload(range(4), (pos,))
+    for group in range(4):
+        builder.write(ADDR_CTRL, TRAIN_ON | 1 << group)
+        for lane, step in enumerate(UPDATE_OFFSETS):
+            cycle = builder.cursor
+            builder.command(cycle, pos, groups=(group,), offsets={group: builder.offset(-500, 500)})
+            word = 3 << 8 | 0x80 | builder.center_tap(group, lane, pos) + (1 if lane % 2 else -1)
+            builder.write(state_address(group, lane, pos), word, cycle + UPDATE_FRAME_AFTER + step)
+    return cycle + BURST_CYCLES
 
 
 def run_log():

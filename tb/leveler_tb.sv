@@ -736,6 +736,9 @@ module leveler_tb;
       // queue depth at RL 47 with the largest adjustment
       // command at 11-cycle spacing dropped
       // commands in the first cycles after the clear
+      // every lane captures through the whole of its delay line
+      // a training window that begins beyond its failing tap is discarded
+      // a ring write to a lane in update waits for the write-back, in every group
       "commands": ;
 
       // ring write to a state word at every pipeline offset
