@@ -46,9 +46,10 @@ MAX_ACCOUNTED_DROPS = 3
 LOG_ENTRIES = 1024
 MAX_STATES = 512
 
-# march c- makes ten accesses to every word, so the bist cannot end sooner
+# march c- makes ten accesses to every word, so the bist cannot end sooner, and
+# with a few cycles between SRAMs it must have ended within a further 4,400
 BIST_MIN_CYCLES = 10 * (8 * 64 + 2 * 1024)
-BIST_CYCLES = 60_000
+BIST_CYCLES = 30_000
 
 
 @dataclass(frozen=True)
