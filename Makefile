@@ -14,7 +14,7 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_FIT := $(abspath $(BUILD)/fit/fit.tcl)
 
-.PHONY: all synth fit floorplan place cts route eco finish views gds image layout_image signoff check_floorplan test_check_floorplan clean FORCE
+.PHONY: all synth fit floorplan place cts route eco eco_repair finish views gds image layout_image signoff check_floorplan test_check_floorplan clean FORCE
 all: place check_floorplan
 
 # each stage is redone when the content of its committed inputs or settings
@@ -37,7 +37,9 @@ ROUTE_INPUTS := $(BUILD)/4_cts.def $(SDC) flow/setup.tcl flow/route.tcl flow/che
 ROUTE_SETTINGS := HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS
 ECO_INPUTS := $(BUILD)/5_route.def $(SDC) flow/setup.tcl flow/eco.tcl flow/checks.tcl
 ECO_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN
-FINISH_INPUTS := $(BUILD)/5_1_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
+ECO_REPAIR_INPUTS := $(BUILD)/5_1_eco.def constraints/shift.sdc flow/setup.tcl flow/eco_repair.tcl flow/checks.tcl
+ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN
+FINISH_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
 FINISH_SETTINGS := FLOW_FREE_PORTS
 
 $(STAMPS)/%.hash: FORCE
@@ -79,8 +81,14 @@ $(BUILD)/5_1_eco.def: $(STAMPS)/eco.hash $(BUILD)/5_route.def
 	FLOW_INPUT_DB=$(abspath $(BUILD)/5_route.odb) $(call run_layout,flow/eco.tcl,$(BUILD)/logs/5_1_eco.log)
 
 finish: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-$(BUILD)/6_final.def: $(STAMPS)/finish.hash $(BUILD)/5_1_eco.def
-	FLOW_INPUT_DB=$(abspath $(BUILD)/5_1_eco.odb) $(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
+# load limits and shift-mode hold, timed with the shift constraints alone
+eco_repair: $(BUILD)/5_2_eco.def
+$(BUILD)/5_2_eco.def: $(STAMPS)/eco_repair.hash $(BUILD)/5_1_eco.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_1_eco.odb) FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_FREE_PORTS= \
+	  $(call run_layout,flow/eco_repair.tcl,$(BUILD)/logs/5_2_eco.log)
+
+$(BUILD)/6_final.def: $(STAMPS)/finish.hash $(BUILD)/5_2_eco.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) $(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
 
 # stream: the kit's cell layouts, a seal ring on the die's edge, then fill
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -112,7 +120,7 @@ VIEW_CORNERS := slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/leveler_$(corner).lib)
 $(BUILD)/views/leveler_%.lib: $(BUILD)/6_final.def scripts/views.tcl
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DB=$(abspath $(BUILD)/5_1_eco.odb) VIEW_SDC=$(abspath $(SDC)) \
+	VIEW_CORNER=$* VIEW_DB=$(abspath $(BUILD)/5_2_eco.odb) VIEW_SDC=$(abspath $(SDC)) \
 	  VIEW_SPEF=$(abspath $(BUILD)/6_final.spef) VIEW_LIB=$(abspath $@) \
 	  $(call run_layout,scripts/views.tcl,$(BUILD)/logs/views_$*.log)
 

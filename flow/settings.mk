@@ -49,3 +49,7 @@ export SCAN_SYNC_FIRST ?= *stage1*
 # clock tree and routing
 export CTS_MAX_SKEW ?= 0.15
 export HOLD_SLACK_MARGIN ?= 0.1
+
+# repairs on the routed layout: load margin in percent, shift-mode hold margin in ns
+export ECO_CAP_MARGIN ?= 10
+export ECO_SHIFT_HOLD_MARGIN ?= 0.05

@@ -1,0 +1,60 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# Repairs on the routed wires, timed in scan shift, where every flop runs on
+# clk: the ring's frame flops then feed their request flops on the core side
+# straight, with no logic between, and the routed tree clocks the capture
+# flops later than the launch flops. The earlier stages time only the
+# functional mode. The load limits get a margin, because sign-off's
+# extraction reads a few percent more capacitance than this one.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set block [ord::get_db_block]
+puts "eco_repair: before, hold [format %.3f [sta::worst_slack -min]] ns in shift"
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+detailed_placement
+
+# every net of a cell that is new, resized or moved loses its wires
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco_repair: $touched cells new, resized or moved"
+global_route -end_incremental
+
+set drc_report $build/reports/5_2_eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+source $flow_dir/checks.tcl
+
+write_db $build/5_2_eco.odb
+write_def $build/5_2_eco.def
+
+# shift timing on extracted wires, after the database is written
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 3 > $build/reports/5_2_eco_slack.rpt
+report_worst_slack -min -digits 3 >> $build/reports/5_2_eco_slack.rpt
+report_tns -min -digits 3 >> $build/reports/5_2_eco_slack.rpt
+report_check_types -max_capacitance -violators >> $build/reports/5_2_eco_slack.rpt
