@@ -33,7 +33,7 @@ endef
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)/logs; passed=0; failed=0; \
-	$(call ci_step,signoff_function,$(CI_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/signoff \
+	$(call ci_step,signoff_function,$(CI_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff \
 	  && $(call CI_VERDICT,signoff_function)) \
 	$(call ci_step,model_test,$(CI_MAKE) model-test) \
 	$(call ci_step,cases,$(CI_MAKE) cases CHECK=1) \
