@@ -14,13 +14,28 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `scan enable`_         routed      -1.031     -15.8       +0.044     145 edges        0      not kept         1a9caf7
 `status and BIST`_     routed      +0.418     0.000       +0.038     144 edges        0      1,921,853 (48%)  610cd46
 `final`_               ECO, GDS    +0.352     0.000       +0.015     247 edges        0      999,531 cells    9afd07b
+`sequencer fixes`_     ECO, GDS    +0.384     0.000       +0.070     not kept         0      1,001,743 cells  a28f8e8
+`sequencer gating`_    ECO, GDS    +0.340     0.000       +0.004     216 edges        0      1,935,920 (48%)  4f95d6b
+`queue gates`_         ECO, GDS    +0.085     0.000       +0.065     317 edges        0      1,010,098 cells  87ae19b
+`repairs`_             ECO, GDS    +0.084     0.000       +0.085     317 edges        0      1,948,049 (49%)  2d22e4e
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
 .. _scan enable: scan_enable.rst
 .. _status and BIST: status_bist.rst
 .. _final: final.rst
+.. _sequencer fixes: sequencer_gating.rst
+.. _sequencer gating: sequencer_gating.rst
+.. _queue gates: sequencer_gating.rst
+.. _repairs: sequencer_gating.rst
 
-The last row gives the layout tool's own figures after the ECO stage; sign-off's
-timer read +0.652 ns setup and +0.020 ns hold on the same layout (record
-`final`_), where the area is the cells' area without fill.
+The rows give the layout tool's own figures after the last ECO or repair
+stage, in the functional mode. Sign-off's figures for the same layouts are in
+their records. An area in cells is the cells' area without fill, as sign-off
+reports it; a percentage is the layout tool's design area over the core.
+Overflow counts the edges after the incremental global route that follows
+repair.
+
+``signoff.csv`` holds the main figures of the last full sign-off run. It is
+written by ``signoff run signoff/leveler.toml --record`` and committed as
+written; the sign-off command's record check holds later runs within 2% of it.
