@@ -125,11 +125,11 @@ $(BUILD)/views/leveler_%.lib: $(BUILD)/6_final.def scripts/views.tcl
 	  $(call run_layout,scripts/views.tcl,$(BUILD)/logs/views_$*.log)
 
 # sign-off on the final layout, then the project's own checks; one run takes
-# about an hour and 30 GB at this size
+# about half an hour and 30 GB at this size
 SIGNOFF_CORES ?= 8
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) --out build/signoff/leveler
-	$(MAKE) checks
+	$(MAKE) checks delay_line_routed power_ratio
 
 image: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/image.tcl
