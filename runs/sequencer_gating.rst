@@ -162,6 +162,26 @@ ratios 6.6% and 39.3%, gating share 99.0%, shortest fast span 11.154 ns
 (``dq1[5]``), largest slow step 468 ps (``dq2[1]``), and the four-state reset
 and scan shift simulations pass.
 
+Clock trees of the final layout: the tree builder's latency from the clock
+root and its skew, and sign-off's mean arrival at the registers from the clock
+pad (``clock_arrival_*``, functional mode). The strobe figures include the
+strobe delay line of 76 cells ahead of the burst gate.
+
+=========  ==================  =========  ==============  ==============
+clock      tree latency (ps)   skew (ps)  arrival, slow   arrival, fast
+=========  ==================  =========  ==============  ==============
+clk        4356.7 to 4819.5    462.8      4.567 ns        1.827 ns
+dqs0       22996.0             0.0        25.619 ns       10.839 ns
+dqs1       23046.7             0.0        25.524 ns       10.813 ns
+dqs2       22939.1             0.0        25.187 ns       10.691 ns
+dqs3       22611.0             0.0        24.656 ns       10.479 ns
+ring_clk   823.9               0.0        2.035 ns        0.833 ns
+=========  ==================  =========  ==============  ==============
+
+Sign-off's clock skew figure is 4.298 ns, between the status flops that the
+root buffer clocks for the output budget and the leaves of ``clk``; the port
+skew is 0.226 ns.
+
 Mutants
 -------
 
