@@ -51,3 +51,32 @@ bench: $(BENCH_BIN)
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# the delay cell model's own checks: timing of a small line, and a stop on
+# each of its three structural faults
+MODEL_DIR := $(BENCH_DIR)/model
+MODEL_BIN := $(MODEL_DIR)/obj/Vdelay_model_tb
+MODEL_BAD := overtake:an.edge.overtakes branch:drives.two.delay.cells undriven:changed.without.its.driver
+
+.PHONY: delay_model test_delay_model
+
+$(MODEL_BIN): tb/sg13g2_dlygate4sd2_1.v tests/delay_model_tb.sv
+	mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --top-module delay_model_tb \
+	  --Mdir $(MODEL_DIR)/obj $^ > $(MODEL_DIR).log 2>&1 || { tail -5 $(MODEL_DIR).log; exit 1; }
+
+delay_model: $(MODEL_BIN)
+	$(MODEL_BIN) +case=good > $(MODEL_DIR)/good.log 2>&1; cat $(MODEL_DIR)/good.log | grep -v '^-'
+	grep -qx 'MODEL PASS' $(MODEL_DIR)/good.log
+
+test_delay_model: $(MODEL_BIN)
+	@status=0; for c in $(MODEL_BAD); do \
+	  name=$${c%%:*}; \
+	  if $(MODEL_BIN) +case=$$name > $(MODEL_DIR)/$$name.log 2>&1; then \
+	    echo "delay model: case $$name ran to its end"; status=1; \
+	  elif grep -q "Fatal.*$${c#*:}" $(MODEL_DIR)/$$name.log; then \
+	    echo "delay model: case $$name stopped: $$(grep -o 'delay cell.*' $(MODEL_DIR)/$$name.log | head -1)"; \
+	  else \
+	    echo "delay model: case $$name stopped for another reason"; tail -3 $(MODEL_DIR)/$$name.log; status=1; \
+	  fi; \
+	done; exit $$status

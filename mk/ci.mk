@@ -36,6 +36,7 @@ ci:
 	$(call ci_step,signoff_function,$(CI_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff \
 	  && $(call CI_VERDICT,signoff_function)) \
 	$(call ci_step,model_test,$(CI_MAKE) model-test) \
+	$(call ci_step,delay_model,$(CI_MAKE) delay_model test_delay_model BENCH_DIR=$(CI_DIR)/bench) \
 	$(call ci_step,cases,$(CI_MAKE) cases CHECK=1) \
 	$(call ci_step,flow,$(CI_MAKE) place BUILD=$(CI_FLOW)) \
 	$(call ci_step,equivalence,$(CI_PLACED_FIRST) $(CI_MAKE) equivalence EQUIV_FLOW=$(CI_FLOW) EQUIV_DIR=$(CI_DIR)/equiv) \

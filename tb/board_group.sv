@@ -16,9 +16,23 @@ module board_group (
   int unsigned burst_count  = 0;
   real         jitter_ns    = 0.0;
 
-  assign dqs = ~|(strobe_enable & ~strobe_level);
+  // The pins are written only by the two processes below, which never wait.
+  // The simulator then evaluates the logic behind the pins only when a pin
+  // changes, instead of in every time step in which any timed process of the
+  // bench resumes.
+  logic [7:0] dq_drive = '0;
 
-  initial dq = '0;
+  // the pins' levels before the first change: DQ low, the strobe pulled up
+  initial begin
+    dq = '0;
+    dqs = 1'b1;
+  end
+
+  always @(strobe_enable or strobe_level)
+    dqs <= ~|(strobe_enable & ~strobe_level);
+
+  always @(dq_drive)
+    dq <= dq_drive;
 
   // the draw is taken into an int first, since an unsigned draw below 1000
   // would wrap instead of giving an early edge
@@ -73,10 +87,10 @@ module board_group (
     last_beat = (kind == KIND_SHORT) ? 5 : 7;
     for (int beat = 0; beat <= last_beat; beat++) begin
       wait_until(start_ns + 20.0 + 10.0 * beat + skew_ns + jitter());
-      dq[lane] = data[8 * beat + lane];
+      dq_drive[lane] = data[8 * beat + lane];
     end
     wait_until(start_ns + 30.0 + 10.0 * last_beat + skew_ns + jitter());
-    dq[lane] = 1'b0;
+    dq_drive[lane] = 1'b0;
   endtask
 
   // skew_ns holds each lane's skew for the burst's position, drift included

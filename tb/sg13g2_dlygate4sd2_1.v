@@ -5,21 +5,46 @@
 // cell cost about 20 us a step with the chip's 2,736 cells, and each DQ edge
 // took 76 steps of its own. Here a cell is only a slot in the tables below.
 // When a line's first input changes, the scheduler computes the whole edge
-// down the line at once, with each cell's own rise or fall delay, and wakes
-// only when the line's last cell is due.
+// down the line at once, with each cell's own rise or fall delay. A strobe
+// line (an instance path with u_strobe) wakes the scheduler when its last
+// cell is due; a DQ line does not.
 //
-// The outputs of cells that drive another delay cell are written to their
-// nets at the next such wake-up of any line, not at their own times. The
-// edge times that pass from cell to cell are exact to the picosecond, so
-// every net holds its exact value whenever a line end changes, which is when
-// the flops that sample the taps are clocked. An inner tap can therefore show
-// its new value late by at most the time its edge takes to reach the line end
-// (75 cells, 11.6 ns at fast and 29.0 ns at slow), and only to logic that
-// is not clocked from a line end. Two more differences from a cell with a
+// At each wake-up the scheduler writes every cell output that is due by then
+// and no other. The edge times that pass from cell to cell are exact to the
+// picosecond, so every tap of every line holds its exact value whenever a
+// strobe line end changes, which is when the flops that sample the DQ taps
+// are clocked. Between wake-ups an output can lag: an inner strobe tap by at
+// most the time its edge takes to reach the line end (11.6 ns at fast, 29.0 ns
+// at slow), a DQ tap until the next strobe edge reaches its line end. Only
+// logic that is not clocked from a strobe line end could see the lag. In the
+// functional mode the chip has none on these nets; in test mode the capture
+// flops take clk, and no bench run samples DQ taps there. Two more
+// differences from a cell with a
 // process of its own: an edge that enters a cell while the one before it is
 // still pending is kept rather than replacing it (no pulse in the bench is
 // narrower than a cell delay, and an edge that would overtake another stops
 // the run), and the lines settle at once at start-up instead of walking.
+//
+// Four points keep the simulator's cost per time step low, each found in a
+// profile of the bench:
+// - The scheduler waits on a small array that only the lines' first cells
+//   copy their inputs into. Verilator compares a waited-on array with its
+//   last value in every evaluation of every time step; waiting on all 4,096
+//   inputs took about 70% of a run's time between bursts.
+// - A line is a chain, so an edge in flight is one record (line, cell
+//   reached, level, due time) that each wake-up advances, instead of an entry
+//   per cell in a map keyed by time (a quarter of the time during bursts).
+// - A wake-up changes the output array, which every tap mux reads, so all 96
+//   muxes are evaluated again. Waking only at strobe line ends took a third
+//   off a run with bursts.
+// - An input that does not start a line is checked against its driver at
+//   each wake-up, not on every change.
+//
+// A cell that neither drives nor follows another delay cell is not a line:
+// in a netlist it is a hold-repair cell on an ordinary path, of which the
+// final netlist has over 300. Such a cell passes its input through at once,
+// as the kit's functional model does, so that the scheduler watches only the
+// lines of two cells or more (at most 64; the chip has 36).
 package delay_cell_pkg;
 
   // Liberty delays at about 15 fF of load (fast 1.32 V -40 C, slow 1.08 V
@@ -36,6 +61,7 @@ package delay_cell_pkg;
 
   localparam int CELLS = 4096;
   localparam int ID_BITS = 12;
+  localparam int LINES = 64;
 
   // the nets as the cells see them
   bit inputs [CELLS];
@@ -47,12 +73,29 @@ package delay_cell_pkg;
   longint fall_ps [CELLS];
   int     driver [CELLS];
   bit     inverted [CELLS];
-  int     followers [CELLS][$];
-  bit     seen [CELLS];
+  int     follower [CELLS];
   longint last_change_ps [CELLS];
+  bit     strobe_cell [CELLS];
 
-  // output changes by due time, each entry 2 * cell + level
-  int unsigned changes [longint][$];
+  // the lines: each first cell's slot, its cells in order, and its input as
+  // the scheduler watches it
+  int  line_count = 0;
+  int  line_of [CELLS];
+  int  line_cells [LINES][$];
+  bit  line_inputs [LINES];
+  bit  through [CELLS];
+  bit  line_seen [LINES];
+  bit  connected = 1'b0;
+  bit  settle_level [CELLS];
+  bit  settled = 1'b0;
+
+  // edges in flight, oldest first: line, index of the next cell to write,
+  // that cell's level and due time
+  int     edge_line [$];
+  int     edge_index [$];
+  bit     edge_level [$];
+  longint edge_due_ps [$];
+
   int unsigned tick = 0;
 
   // connection probe
@@ -60,8 +103,6 @@ package delay_cell_pkg;
   bit base [CELLS];
   int code [CELLS];
   bit driven [CELLS];
-  bit level [CELLS];
-  int order [$];
 
   // Class methods are compiled once, where a package task would be copied
   // into every cell that calls it.
@@ -87,6 +128,7 @@ package delay_cell_pkg;
       for (int i = 0; i + 8 <= path.len(); i++)
         if (path.substr(i, i + 7) == "u_strobe")
           strobe = 1'b1;
+      strobe_cell[cells] = strobe;
       if (strobe) begin
         rise_ps[cells] = slow ? STROBE_SLOW_RISE_PS : STROBE_FAST_RISE_PS;
         fall_ps[cells] = slow ? STROBE_SLOW_FALL_PS : STROBE_FAST_FALL_PS;
@@ -95,6 +137,8 @@ package delay_cell_pkg;
         fall_ps[cells] = slow ? SLOW_FALL_PS : FAST_FALL_PS;
       end
       driver[cells] = -1;
+      follower[cells] = -1;
+      line_of[cells] = -1;
       last_change_ps[cells] = 0;
       cells++;
       return cells - 1;
@@ -112,70 +156,87 @@ package delay_cell_pkg;
         end
     endfunction
 
+    // Lines are chains: a cell drives at most one other delay cell. Each
+    // line settles at once from its first cell down.
     static function automatic void connect();
+      int listed;
+
       for (int k = 0; k < cells; k++)
         if (driven[k]) begin
           if (code[k] >= cells || code[k] == k)
             $fatal(1, "delay cell %0d: no single delay cell drives its input", k);
+          if (follower[code[k]] >= 0)
+            $fatal(1, "delay cell %0d drives two delay cells, %0d and %0d", code[k], follower[code[k]], k);
           driver[k] = code[k];
           inverted[k] = base[k] ^ outputs[code[k]];
-          followers[code[k]].push_back(k);
+          follower[code[k]] = k;
         end
 
-      // settle every line from its first cell down
+      listed = 0;
       for (int k = 0; k < cells; k++)
-        if (!driven[k])
-          order.push_back(k);
-      for (int i = 0; i < order.size(); i++) begin
-        int k;
-        k = order[i];
-        level[k] = driven[k] ? level[driver[k]] ^ inverted[k] : inputs[k];
-        changes[now_ps()].push_back(2 * k + level[k]);
-        foreach (followers[k][f])
-          order.push_back(followers[k][f]);
-      end
-      if (order.size() != cells)
+        if (!driven[k] && follower[k] < 0) begin
+          through[k] = 1'b1;
+          listed++;
+        end else if (!driven[k]) begin
+          int c;
+          bit level;
+          if (line_count == LINES)
+            $fatal(1, "more than %0d delay lines", LINES);
+          c = k;
+          level = inputs[k];
+          while (c >= 0) begin
+            if (c != k)
+              level = level ^ inverted[c];
+            line_cells[line_count].push_back(c);
+            line_of[c] = line_count;
+            settle_level[c] = level;
+            listed++;
+            c = follower[c];
+          end
+          line_seen[line_count] = inputs[k];
+          line_count++;
+        end
+      if (listed != cells)
         $fatal(1, "delay cells form a loop");
     endfunction
 
-    // one edge from a line's first cell to its end
-    static task automatic launch(input int first, input bit first_level, input longint start_ps);
-      int     stack_cell [$];
-      bit     stack_level [$];
-      longint stack_ps [$];
+    // One edge from a line's first cell to its end: the due times are
+    // checked and taken here, and the wake-ups write the cells.
+    static task automatic launch(input int line, input bit first_level, input longint start_ps);
+      bit     level;
+      longint due_ps;
+      longint first_due_ps;
 
-      stack_cell.push_back(first);
-      stack_level.push_back(first_level);
-      stack_ps.push_back(start_ps);
-      while (stack_cell.size() > 0) begin
-        int     cell_id;
-        bit     cell_level;
-        longint due_ps;
-
-        cell_id = stack_cell.pop_back();
-        cell_level = stack_level.pop_back();
-        due_ps = stack_ps.pop_back() + (cell_level ? rise_ps[cell_id] : fall_ps[cell_id]);
-        if (due_ps <= last_change_ps[cell_id])
-          $fatal(1, "delay cell %0d: an edge overtakes the one before it", cell_id);
-        last_change_ps[cell_id] = due_ps;
-        changes[due_ps].push_back(2 * cell_id + cell_level);
-
-        if (followers[cell_id].size() == 0) begin
-          fork
-            automatic longint wait_ps = due_ps - now_ps();
-            begin
-              #(wait_ps / 1000.0);
-              tick++;
-            end
-          join_none
-        end
-
-        foreach (followers[cell_id][i]) begin
-          stack_cell.push_back(followers[cell_id][i]);
-          stack_level.push_back(cell_level ^ inverted[followers[cell_id][i]]);
-          stack_ps.push_back(due_ps);
-        end
+      level = first_level;
+      due_ps = start_ps;
+      first_due_ps = 0;
+      foreach (line_cells[line][i]) begin
+        int c;
+        c = line_cells[line][i];
+        if (i > 0)
+          level = level ^ inverted[c];
+        due_ps = due_ps + (level ? rise_ps[c] : fall_ps[c]);
+        if (i == 0)
+          first_due_ps = due_ps;
+        if (due_ps <= last_change_ps[c])
+          $fatal(1, "delay cell %0d: an edge overtakes the one before it", c);
+        last_change_ps[c] = due_ps;
       end
+
+      edge_line.push_back(line);
+      edge_index.push_back(0);
+      edge_level.push_back(first_level);
+      edge_due_ps.push_back(first_due_ps);
+
+      // only a strobe line's end wakes the scheduler
+      if (strobe_cell[line_cells[line][0]])
+        fork
+          automatic longint wait_ps = due_ps - now_ps();
+          begin
+            #(wait_ps / 1000.0);
+            tick++;
+          end
+        join_none
     endtask
 
     static task automatic run();
@@ -192,21 +253,20 @@ package delay_cell_pkg;
       end
       probe_bit = -1;
       connect();
+      connected = 1'b1;
       tick++;
       #0.001;
-      for (int k = 0; k < cells; k++)
-        seen[k] = inputs[k];
+      for (int l = 0; l < line_count; l++)
+        if (line_inputs[l] != inputs[line_cells[l][0]] || line_seen[l] != inputs[line_cells[l][0]])
+          $fatal(1, "delay cell %0d: its line input is not watched", line_cells[l][0]);
 
-      // a first cell's input starts an edge; any other input must follow its driver
+      // a first cell's input starts an edge
       forever begin
-        @(inputs);
-        for (int k = 0; k < cells; k++)
-          if (inputs[k] != seen[k]) begin
-            seen[k] = inputs[k];
-            if (driver[k] < 0)
-              launch(k, inputs[k], now_ps());
-            else if (inputs[k] != (outputs[driver[k]] ^ inverted[k]))
-              $fatal(1, "delay cell %0d: its input changed without its driver", k);
+        @(line_inputs);
+        for (int l = 0; l < line_count; l++)
+          if (line_inputs[l] != line_seen[l]) begin
+            line_seen[l] = line_inputs[l];
+            launch(l, line_seen[l], now_ps());
           end
       end
     endtask
@@ -218,8 +278,8 @@ package delay_cell_pkg;
   // steps that tick, and it loses them altogether after a write inside a
   // class method.
   function automatic void apply();
-    longint due;
     longint now;
+    int     e;
 
     if (probe_bit >= 0) begin
       for (int k = 0; k < cells; k++)
@@ -227,12 +287,57 @@ package delay_cell_pkg;
           outputs[k] = !outputs[k];
       return;
     end
+    if (!connected)
+      return;
+    if (!settled) begin
+      for (int k = 0; k < cells; k++)
+        outputs[k] = settle_level[k];
+      settled = 1'b1;
+      return;
+    end
 
+    // any other input follows its driver, as the outputs that the last
+    // wake-up wrote have settled by now
+    for (int k = 0; k < cells; k++)
+      if (driver[k] >= 0 && inputs[k] != (outputs[driver[k]] ^ inverted[k]))
+        $fatal(1, "delay cell %0d: its input changed without its driver", k);
+
+    // edges in the order they were launched, so that a later edge on a cell
+    // is written after an earlier one
     now = scheduler::now_ps();
-    while (changes.first(due) && due <= now) begin
-      foreach (changes[due][i])
-        outputs[changes[due][i] >> 1] = changes[due][i][0];
-      changes.delete(due);
+    e = 0;
+    while (e < edge_line.size()) begin
+      int     line;
+      int     index;
+      bit     level;
+      longint due_ps;
+
+      line = edge_line[e];
+      index = edge_index[e];
+      level = edge_level[e];
+      due_ps = edge_due_ps[e];
+      while (index < line_cells[line].size() && due_ps <= now) begin
+        int c;
+        c = line_cells[line][index];
+        outputs[c] = level;
+        index++;
+        if (index < line_cells[line].size()) begin
+          c = line_cells[line][index];
+          level = level ^ inverted[c];
+          due_ps = due_ps + (level ? rise_ps[c] : fall_ps[c]);
+        end
+      end
+      if (index == line_cells[line].size()) begin
+        edge_line.delete(e);
+        edge_index.delete(e);
+        edge_level.delete(e);
+        edge_due_ps.delete(e);
+      end else begin
+        edge_index[e] = index;
+        edge_level[e] = level;
+        edge_due_ps[e] = due_ps;
+        e++;
+      end
     end
   endfunction
 
@@ -246,9 +351,23 @@ module sg13g2_dlygate4sd2_1 (X, A);
   input  A;
 
   int id;
+  int line = -1;
+  bit through = 1'b0;
 
   always_comb delay_cell_pkg::inputs[id] = A;
-  assign X = delay_cell_pkg::outputs[id];
+  assign X = through ? A : delay_cell_pkg::outputs[id];
+
+  // a first cell's input, copied where the scheduler watches it; the slot is
+  // set in a process that does not wait, like the number below
+  always @(delay_cell_pkg::connected) begin
+    through = delay_cell_pkg::through[id];
+    if (delay_cell_pkg::driver[id] < 0)
+      line = delay_cell_pkg::line_of[id];
+  end
+
+  always_comb
+    if (line >= 0)
+      delay_cell_pkg::line_inputs[line] = A;
 
   always @(delay_cell_pkg::tick)
     if (id == 0)
