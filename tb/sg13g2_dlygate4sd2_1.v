@@ -5,25 +5,26 @@
 // cell cost about 20 us a step with the chip's 2,736 cells, and each DQ edge
 // took 76 steps of its own. Here a cell is only a slot in the tables below.
 // When a line's first input changes, the scheduler computes the whole edge
-// down the line at once, with each cell's own rise or fall delay. A strobe
-// line (an instance path with u_strobe) wakes the scheduler when its last
-// cell is due; a DQ line does not.
+// down the line at once, with each cell's own rise or fall delay. A line
+// wakes the scheduler 1 ps before its last cell is due and again when it is
+// due, except a DQ line (an instance path with u_lane), whose taps only the
+// flops clocked from a strobe line end sample.
 //
 // At each wake-up the scheduler writes every cell output that is due by then
 // and no other. The edge times that pass from cell to cell are exact to the
-// picosecond, so every tap of every line holds its exact value whenever a
-// strobe line end changes, which is when the flops that sample the DQ taps
-// are clocked. Between wake-ups an output can lag: an inner strobe tap by at
-// most the time its edge takes to reach the line end (11.6 ns at fast, 29.0 ns
-// at slow), a DQ tap until the next strobe edge reaches its line end. Only
+// picosecond, so every tap holds its exact value 1 ps before a strobe line
+// end changes and when it changes, which is when the flops that sample the
+// DQ taps are clocked. Between wake-ups an output can lag: an inner tap by at
+// most the time its edge takes to reach its line end (11.6 ns at fast, 29.0
+// ns at slow), a DQ tap until the next strobe edge reaches its line end. Only
 // logic that is not clocked from a strobe line end could see the lag. In the
 // functional mode the chip has none on these nets; in test mode the capture
 // flops take clk, and no bench run samples DQ taps there. Two more
-// differences from a cell with a
-// process of its own: an edge that enters a cell while the one before it is
-// still pending is kept rather than replacing it (no pulse in the bench is
-// narrower than a cell delay, and an edge that would overtake another stops
-// the run), and the lines settle at once at start-up instead of walking.
+// differences from a cell with a process of its own: an edge that enters a
+// cell while the one before it is still pending is kept rather than replacing
+// it (no pulse in the bench is narrower than a cell delay, and an edge that
+// would overtake another stops the run), and the lines settle at once at
+// start-up instead of walking.
 //
 // Four points keep the simulator's cost per time step low, each found in a
 // profile of the bench:
@@ -35,8 +36,9 @@
 //   reached, level, due time) that each wake-up advances, instead of an entry
 //   per cell in a map keyed by time (a quarter of the time during bursts).
 // - A wake-up changes the output array, which every tap mux reads, so all 96
-//   muxes are evaluated again. Waking only at strobe line ends took a third
-//   off a run with bursts.
+//   muxes are evaluated again. Leaving out the DQ line ends took a third off
+//   a run with bursts. The wake-up 1 ps early lets the DQ taps settle before
+//   the capture clock, which in a netlist passes the clock tree's buffers.
 // - An input that does not start a line is checked against its driver at
 //   each wake-up, not on every change.
 //
@@ -44,7 +46,8 @@
 // in a netlist it is a hold-repair cell on an ordinary path, of which the
 // final netlist has over 300. Such a cell passes its input through at once,
 // as the kit's functional model does, so that the scheduler watches only the
-// lines of two cells or more (at most 64; the chip has 36).
+// lines of two cells or more (at most 64; the chip has 36, and the final
+// netlist a few more, where hold-repair cells follow one another).
 package delay_cell_pkg;
 
   // Liberty delays at about 15 fF of load (fast 1.32 V -40 C, slow 1.08 V
@@ -75,7 +78,7 @@ package delay_cell_pkg;
   bit     inverted [CELLS];
   int     follower [CELLS];
   longint last_change_ps [CELLS];
-  bit     strobe_cell [CELLS];
+  bit     lane_cell [CELLS];
 
   // the lines: each first cell's slot, its cells in order, and its input as
   // the scheduler watches it
@@ -128,7 +131,10 @@ package delay_cell_pkg;
       for (int i = 0; i + 8 <= path.len(); i++)
         if (path.substr(i, i + 7) == "u_strobe")
           strobe = 1'b1;
-      strobe_cell[cells] = strobe;
+      lane_cell[cells] = 1'b0;
+      for (int i = 0; i + 6 <= path.len(); i++)
+        if (path.substr(i, i + 5) == "u_lane")
+          lane_cell[cells] = 1'b1;
       if (strobe) begin
         rise_ps[cells] = slow ? STROBE_SLOW_RISE_PS : STROBE_FAST_RISE_PS;
         fall_ps[cells] = slow ? STROBE_SLOW_FALL_PS : STROBE_FAST_FALL_PS;
@@ -228,12 +234,16 @@ package delay_cell_pkg;
       edge_level.push_back(first_level);
       edge_due_ps.push_back(first_due_ps);
 
-      // only a strobe line's end wakes the scheduler
-      if (strobe_cell[line_cells[line][0]])
+      // Every line's end but a DQ line's wakes the scheduler, first 1 ps
+      // before it is due, so that the DQ taps settle ahead of the capture
+      // clock that a strobe line end gives.
+      if (!lane_cell[line_cells[line][0]])
         fork
           automatic longint wait_ps = due_ps - now_ps();
           begin
-            #(wait_ps / 1000.0);
+            #((wait_ps - 1) / 1000.0);
+            tick++;
+            #0.001;
             tick++;
           end
         join_none

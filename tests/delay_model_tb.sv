@@ -3,7 +3,8 @@
 // Checks of the delay cell model in tb/, one case a run (+case=NAME):
 //   good      an edge down a strobe line with an inverter in it arrives at the
 //             sum of the cells' rise and fall delays; a DQ line's end takes
-//             its level at the next strobe line end after its own due time;
+//             its level 1 ps before the next strobe line end after its own
+//             due time;
 //             a cell on its own passes its input through at once
 //   overtake  a low pulse narrower than the rise-fall difference of a cell
 //             must stop the run
@@ -11,7 +12,7 @@
 //   undriven  an input that changes without its driver must stop the run
 
 // four cells with an inverter after the second; the instance name u_strobe
-// gives them the strobe cells' delays and the wake-up at the line end
+// gives them the strobe cells' delays
 module delay_model_line (
   input  logic a,
   input  logic ext,
@@ -22,6 +23,18 @@ module delay_model_line (
   sg13g2_dlygate4sd2_1 c1 (.X(y[1]), .A(y[0]));
   sg13g2_dlygate4sd2_1 c2 (.X(y[2]), .A(~y[1] ^ ext));
   sg13g2_dlygate4sd2_1 c3 (.X(y[3]), .A(y[2]));
+
+endmodule
+
+// two cells; the instance name u_lane makes them a DQ line, whose end does
+// not wake the scheduler
+module delay_model_pair (
+  input  logic a,
+  output wire [1:0] y
+);
+
+  sg13g2_dlygate4sd2_1 c4 (.X(y[0]), .A(a));
+  sg13g2_dlygate4sd2_1 c5 (.X(y[1]), .A(y[0]));
 
 endmodule
 
@@ -38,8 +51,7 @@ module delay_model_tb;
 
   // strobe line: c0 to c3; DQ line: c4 (or c0's second follower), c5; c6 alone
   delay_model_line u_strobe (.a(a), .ext(ext), .y(y[3:0]));
-  sg13g2_dlygate4sd2_1 c4 (.X(y[4]), .A(branch ? y[0] : b));
-  sg13g2_dlygate4sd2_1 c5 (.X(y[5]), .A(y[4]));
+  delay_model_pair u_lane (.a(branch ? y[0] : b), .y(y[5:4]));
   sg13g2_dlygate4sd2_1 c6 (.X(y[6]), .A(c));
 
   task automatic expect_edge(input int bit_index, input logic level, input real at_ns);
@@ -67,11 +79,12 @@ module delay_model_tb;
       "good": begin
         // strobe cells rise in 126 ps and fall in 136 ps at the fast corner,
         // DQ cells in 154 and 166 ps; c2 and c3 see the inverted edge. The DQ
-        // line's end is due at 10.508 ns and shows at the strobe line's end.
+        // line's end is due at 10.508 ns and shows 1 ps before the strobe
+        // line's end.
         #5 a = 1'b1;
         fork
           expect_edge(3, 1'b0, 10.0 + 0.126 + 0.126 + 0.136 + 0.136);
-          expect_edge(5, 1'b1, 10.524);
+          expect_edge(5, 1'b1, 10.523);
           expect_edge(6, 1'b1, 10.3);
           #0.2 b = 1'b1;
           #0.3 c = 1'b1;
