@@ -234,7 +234,34 @@ def run_framing():
     cycle = traffic(builder, cycle + BURST_CYCLES, 5, (9,), errors=False)
     builder.read(ADDR_ARRIVAL, max(builder.cursor, cycle + SETTLE))
     builder.read(ADDR_LAST_ARRIVAL)
-    return builder.finish(cycle)
+    cycle, lost = entry_four_errors(builder, builder.cursor)
+    stim = builder.finish(cycle)
+    check_entry_four(stim, lost)
+    return stim
+
+
+def entry_four_errors(builder, cycle):
+    """Group 0 loses a burst in queue entry 4, once to a short burst and once to a spurious edge.
+
+    The queue's six entries take the accepted commands in turn from reset, so a
+    command's tag modulo six names its entry. The other groups frame, so the
+    group 0 flag alone makes each log entry.
+    """
+    lost = []
+    for kind in (KIND_SHORT, KIND_SPURIOUS):
+        while len(builder.commands) % model.QUEUE_DEPTH != 4:
+            builder.command(cycle, 9)
+            cycle += BURST_CYCLES
+        lost.append(builder.command(cycle, 9, kinds={0: kind}))
+        cycle += 3 * BURST_CYCLES
+    return traffic(builder, cycle, 2, (9,), errors=False), lost
+
+
+def check_entry_four(stim, lost):
+    run = model.ScenarioRun(stim, model.SCENARIOS[0]).run()
+    for record in run.accepted:
+        if record.index in lost and (record.tag % model.QUEUE_DEPTH != 4 or not record.bursts[0].framing):
+            raise ValueError(f"command {record.index} does not lose group 0 in queue entry 4")
 
 
 def run_commands():
