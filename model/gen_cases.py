@@ -234,34 +234,40 @@ def run_framing():
     cycle = traffic(builder, cycle + BURST_CYCLES, 5, (9,), errors=False)
     builder.read(ADDR_ARRIVAL, max(builder.cursor, cycle + SETTLE))
     builder.read(ADDR_LAST_ARRIVAL)
-    cycle, lost = entry_four_errors(builder, builder.cursor)
+    cycle, lost = entry_errors(builder, builder.cursor)
     stim = builder.finish(cycle)
-    check_entry_four(stim, lost)
+    check_entry_errors(stim, lost)
     return stim
 
 
-def entry_four_errors(builder, cycle):
-    """Group 0 loses a burst in queue entry 4, once to a short burst and once to a spurious edge.
+def entry_errors(builder, cycle):
+    """Every queue entry carries a framing error and a missing strobe, in two groups that change from entry to entry.
 
     The queue's six entries take the accepted commands in turn from reset, so a
-    command's tag modulo six names its entry. The other groups frame, so the
-    group 0 flag alone makes each log entry.
+    command's tag modulo six names its entry. The first pass loses short bursts
+    and the second bursts with a spurious edge, and a dead device goes with each.
     """
     lost = []
-    for kind in (KIND_SHORT, KIND_SPURIOUS):
-        while len(builder.commands) % model.QUEUE_DEPTH != 4:
+    for turn, kind in enumerate((KIND_SHORT, KIND_SPURIOUS)):
+        while len(builder.commands) % model.QUEUE_DEPTH:
             builder.command(cycle, 9)
             cycle += BURST_CYCLES
-        lost.append(builder.command(cycle, 9, kinds={0: kind}))
-        cycle += 3 * BURST_CYCLES
+        for entry in range(model.QUEUE_DEPTH):
+            framing = (entry + 2 * turn) % 4
+            dead = (entry + 1 + 2 * turn) % 4
+            index = builder.command(cycle, 9, kinds={framing: kind, dead: None})
+            lost.append((index, entry, framing, dead))
+            cycle += 3 * BURST_CYCLES
     return traffic(builder, cycle, 2, (9,), errors=False), lost
 
 
-def check_entry_four(stim, lost):
-    run = model.ScenarioRun(stim, model.SCENARIOS[0]).run()
-    for record in run.accepted:
-        if record.index in lost and (record.tag % model.QUEUE_DEPTH != 4 or not record.bursts[0].framing):
-            raise ValueError(f"command {record.index} does not lose group 0 in queue entry 4")
+def check_entry_errors(stim, lost):
+    records = {record.index: record for record in model.ScenarioRun(stim, model.SCENARIOS[0]).run().accepted}
+    for index, entry, framing, dead in lost:
+        record = records[index]
+        flags = {group for group, burst in record.bursts.items() if burst.framing or burst.no_strobe}
+        if record.tag % model.QUEUE_DEPTH != entry or flags != {framing, dead} or not record.bursts[framing].framing:
+            raise ValueError(f"command {index} does not lose groups {framing} and {dead} in queue entry {entry}")
 
 
 def run_commands():

@@ -740,7 +740,7 @@ module leveler_tb;
       // dead device flagged as no strobe
       // short burst and spurious edge, then framing again
       // burst beyond the skew limit flagged
-      // group 0 framing errors held in queue entry 4
+      // a framing error and a missing strobe held in every queue entry
       "framing": ;
 
       // queue depth at RL 47 with the largest adjustment
