@@ -513,15 +513,6 @@ module leveler_tb;
     if (low_edge < cycle_time(end_cycle))
       low_edge = cycle_time(end_cycle);
     low_edge = low_edge + 50 * ring_period_ns + 3.3;
-
-    // The readback follows the traffic, outside every power window, so a
-    // case with a slow ring (full_load at 100 ns) reads back at 20 ns, as the
-    // other runs shift. Its last frame's answer still leaves at the first
-    // readback frame.
-    if (ring_period_ns > 20.0) begin
-      ring_period_ns = 20.0;
-      u_ring.period_ns = 20.0;
-    end
     next_frame = 0;
 
     // registers first: the log count decides how many entries to read
