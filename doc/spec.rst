@@ -618,6 +618,13 @@ self-checking top-level testbench drives the board model and checks every log
 entry, status output and tap against the model's expectations, which are
 generated into ``tests/cases/``.
 
+In simulation each delay cell takes the library's rise and fall delay at the
+fast or the slow corner (``+corner=slow``), and the strobe cells their own.
+Edge times down a line are exact to the picosecond. A tap's net takes its new
+level when a strobe line end next changes, which is when every flop that
+samples a DQ tap is clocked in the functional mode. The bench runs take about
+20 s together in Verilator.
+
 =================================================  ======================================
 target                                             measured by
 =================================================  ======================================

@@ -39,3 +39,9 @@ repair.
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run signoff/leveler.toml --record`` and committed as
 written; the sign-off command's record check holds later runs within 2% of it.
+
+Verification runs that decided something have records of their own:
+`bench time`_ (the bench from 76 s to 19 s of simulation, and the mutant
+survivors).
+
+.. _bench time: bench_time.rst

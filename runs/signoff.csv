@@ -11,7 +11,7 @@ leveler,hold_slack_ns,0.09221
 leveler,max_delays_ns,75
 leveler,multicycles,3
 leveler,period_ns,10
-leveler,power_mw,27.3292
+leveler,power_mw,27.2949
 leveler,setup_slack_ns,0.420656
 leveler,synth_cells,39320
 leveler,timed_endpoints,53424
