@@ -94,3 +94,9 @@ density = true
 [[goal]]
 figure = "bench_burst_cycles"
 max = 12.0
+
+# frozen outline: the die whose L-shaped core holds the cells and SRAMs at
+# 52% utilization, 2,810 x 2,646 um with its pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 7436000.0
