@@ -2,17 +2,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 2
 
-# core side of a pad pin
-proc pad_net {port pin} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    set pad [$iterm getInst]
-    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
-      return [$pad findITerm $pin]
-    }
-  }
-  error "no pad carries $port"
-}
-
 # the clock root and edge of a flop: buffers and clock gates are passed,
 # inverters flip the edge, anything else is the root
 proc clock_root {iterm} {
@@ -53,7 +42,34 @@ proc output_net {inst pin} {
   return $net
 }
 
-# scan flops by clock root, each root in rows of 100 um that alternate in x
+# the clock gate or root whose branch clocks a flop
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+# Scan flops by clock root, then by the clock gate that feeds them, each
+# branch in rows of 100 um that alternate in x. A chain that stays on one
+# gate's branch joins flops that share most of their clock path, so shift
+# paths need little hold repair. Branches follow each other in the same rows
+# by their middle.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -61,10 +77,26 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set root [clock_root [$inst findITerm CLK]]
+  set branch [clock_branch [$inst findITerm CLK]]
+  dict lappend branch_x $branch $x
+  dict lappend branch_y $branch $y
+  lappend flops [list $root $branch $x $y $inst]
+}
+foreach branch [dict keys $branch_x] {
+  set xs [lsort -integer [dict get $branch_x $branch]]
+  set ys [lsort -integer [dict get $branch_y $branch]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_band [expr {[lindex $ys [expr {[llength $ys] / 2}]] / 100000}]
+  dict set branch_order $branch [expr {$middle_band * 100000000 + ($middle_band % 2 ? -$middle_x : $middle_x)}]
+}
+set keyed {}
+foreach flop $flops {
+  lassign $flop root branch x y inst
   set band [expr {$y / 100000}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $root $band $along $inst]
+  lappend keyed [list $root [dict get $branch_order $branch] $band $along $inst $branch]
 }
+set flops [lsort -index 3 -integer $keyed]
 set flops [lsort -index 2 -integer $flops]
 set flops [lsort -index 1 -integer $flops]
 set flops [lsort -index 0 $flops]
@@ -80,7 +112,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set last [expr {[llength $part] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $part $index 3] getName]]} {
+    if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $part $index 4] getName]]} {
       break
     }
   }
@@ -94,14 +126,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set tie_high [$db findMaster sg13g2_tiehi]
 set lockup [$db findMaster sg13g2_dllrq_1]
 set lockups 0
+set branch_changes 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous ""
   set source [[pad_net scan_in\[$chain\] p2c] getNet]
   foreach entry [lindex $ordered $chain] {
-    lassign $entry root band along inst
+    lassign $entry root order band along inst branch
+    if {$previous ne "" && [lindex $previous 5] ne $branch} {
+      incr branch_changes
+    }
     if {$previous ne "" && [lindex $previous 0] ne $root} {
       # lockup latch, open while the launching flop's clock is low
-      set launch [lindex $previous 3]
+      set launch [lindex $previous 4]
       set name "scan_lockup_${chain}_$lockups"
       set latch [odb::dbInst_create $block $lockup $name]
       set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
@@ -125,9 +161,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set pad_pin [pad_net scan_out\[$chain\] c2p]
   $pad_pin disconnect
   $pad_pin connect $source
-  puts "scan: chain $chain, [llength [lindex $ordered $chain]] flops, ends at [[lindex $previous 3] getName]"
+  puts "scan: chain $chain, [llength [lindex $ordered $chain]] flops, ends at [[lindex $previous 4] getName]"
 }
-puts "scan: $lockups lockup latches"
+puts "scan: $lockups lockup latches, $branch_changes changes of clock branch"
 
 # tie cells that lost every load
 foreach inst [$block getInsts] {

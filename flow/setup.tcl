@@ -65,6 +65,17 @@ proc read_constraints {} {
 }
 read_constraints
 
+# core side of a pad pin
+proc pad_net {port pin} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+      return [$pad findITerm $pin]
+    }
+  }
+  error "no pad carries $port"
+}
+
 # status ports: port, pad and the flop behind any buffers
 proc status_flops {} {
   set block [ord::get_db_block]
