@@ -3,15 +3,62 @@ source $flow_dir/setup.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 estimate_parasitics -placement
 
-# leaves of eight at most, for the fanout limit of the kit
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW)
+# Clock gates next to their loads. The placer weighs a gate's enable and
+# clock input against its one gated clock net, so a gate lands by its enable
+# logic, up to a millimetre from the registers it clocks, and the tree below
+# it then pays that distance again. Each gate goes to the median of the pins
+# that it drives, gates that drive gates after those.
+set block [ord::get_db_block]
+proc gate_height {gate} {
+  set height 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $gate && [string match sg13g2_slgcp* [[$load getMaster] getName]]} {
+      set height [expr {max($height, [gate_height $load] + 1)}]
+    }
+  }
+  return $height
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates [list [gate_height $inst] $inst]
+  }
+}
+set moved 0.0
+foreach item [lsort -integer -index 0 $gates] {
+  set gate [lindex $item 1]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] == 0} continue
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$gate getLocation] x0 y0
+  set moved [expr {$moved + (abs($x - $x0) + abs($y - $y0)) / 1000.0}]
+  $gate setLocation $x $y
+  # the tree builder may copy a gate whose loads lie apart
+  $gate setDoNotTouch 0
+}
+puts "cts: [llength $gates] clock gates moved to their loads, [format %.0f $moved] um in all"
+detailed_placement
+
+# Leaves of eight at most, for the fanout limit of the kit. A slew aim of
+# 0.2 ns at the registers (slow corner), in place of the libraries' 0.09 ns,
+# lets each cell drive further, so the tree has fewer levels.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -clone_clock_gates
 set_propagated_clock [all_clocks]
 
 # The status outputs are due 11.7 ns after the clock pad's edge, and the
 # clock and output pads take 6.6 ns of it, so their flops are clocked from the
-# root buffer, about 3.5 ns ahead of the leaves.
-set block [ord::get_db_block]
+# root buffer, about 2.5 ns ahead of the leaves.
 set root_buffer ""
 foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -24,6 +71,181 @@ foreach {port pad flop} [status_flops] {
   $clock_pin disconnect
   $clock_pin connect $root_net
   puts "cts: [$flop getName] on [$root_net getName]"
+}
+
+# The command inputs are due 1.0 ns after the clock pad's edge at the
+# earliest, against leaves about 1.9 ns behind the pad at the fast corner,
+# so their capture flops took a string of delay cells each for hold, which
+# then cost setup at the slow corner. The capture flops join the status flops
+# on the root buffer. Their hold moves to the paths behind them, where the
+# earlier launch leaves setup room for the delay.
+set command_flops {}
+foreach port [concat cmd_valid [lmap bit {0 1 2 3 4 5} {string cat "cmd_pos\[$bit\]"}]] {
+  set nets [list [[pad_net $port p2c] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D" && $inst ni $command_flops} {
+          lappend command_flops $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach flop $command_flops {
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  puts "cts: [$flop getName] on [$root_net getName]"
+}
+
+# In scan shift the ring's registers take clk through the test clock mux,
+# behind the ring's own short tree, and capture from the core's registers
+# straight. With the mux on an early point of the clk tree they ran about
+# 3 ns ahead of the core and shift hold took over 700 delay cells. The mux
+# now takes clk from the buffer whose arrival plus the ring's tree comes
+# closest to the core registers' mean arrival, the nearer of two alike.
+estimate_parasitics -placement
+proc late_arrival {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  return [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc clock_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found [list tap $output]
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [list register $iterm]
+      }
+    }
+  }
+  return $found
+}
+set taps {}
+set total 0.0
+set registers 0
+foreach item [clock_loads $root_net] {
+  lassign $item kind iterm
+  if {$kind eq "register"} {
+    set total [expr {$total + [late_arrival $iterm]}]
+    incr registers
+  } elseif {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+    lappend taps $iterm
+  }
+}
+set core_latency [expr {$total / $registers}]
+set mux [$block findInst u_core.u_ring.u_ring_clock_mux.u_mux]
+set total 0.0
+set registers 0
+foreach item [clock_loads [[$mux findITerm X] getNet]] {
+  lassign $item kind iterm
+  if {$kind eq "register"} {
+    set total [expr {$total + [late_arrival $iterm]}]
+    incr registers
+  }
+}
+set ring_tree [expr {$total / $registers - [late_arrival [$mux findITerm A0]]}]
+lassign [$mux getLocation] mux_x mux_y
+set best_cost 1e9
+foreach tap $taps {
+  lassign [[$tap getInst] getLocation] x y
+  set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1000.0}]
+  set cost [expr {abs([late_arrival $tap] + $ring_tree - $core_latency) + $distance * 0.0002}]
+  if {$cost < $best_cost} {
+    set best_cost $cost
+    set best_tap $tap
+  }
+}
+set mux_clock [$mux findITerm A1]
+$mux setDoNotTouch 0
+$mux_clock disconnect
+$mux_clock connect [$best_tap getNet]
+$mux setDoNotTouch 1
+puts [format "cts: ring mux takes clk from %s at %.3f ns, ring tree %.3f ns, core registers %.3f ns" \
+  [[$best_tap getNet] getName] [late_arrival $best_tap] $ring_tree $core_latency]
+
+# The SRAMs need about 0.33 ns of hold on their inputs at the fast corner,
+# against 0.1 ns for a flop, so each data and address pin took several delay
+# cells. The fail log's summary registers copy the checkers' registers with
+# no logic between, from a branch two gates deep that the tree times about
+# 0.3 ns ahead of theirs, and took a delay cell each. Each of these clock pins
+# moves up its branch, behind the same clock gate, to the buffer whose
+# arrival comes closest to CLOCK_ADVANCE (slow corner) ahead of its own. The
+# SRAMs' read data and the summaries then leave that much earlier, and the
+# SRAMs' write inputs, with 5 ns to spare, arrive that much later against it.
+set advanced {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    foreach port {A_CLK B_CLK} {
+      lappend advanced [$inst findITerm $port]
+    }
+  } elseif {[string match u_core.u_fail_log.summary*u_summary_gate* [$inst getName]]} {
+    lappend advanced [$inst findITerm CLK]
+  }
+}
+foreach clock_pin $advanced {
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set inst [$clock_pin getInst]
+  set port [[$clock_pin getMTerm] getName]
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set target [expr {[late_arrival $clock_pin] - $::env(CLOCK_ADVANCE)}]
+  set best [$clock_pin getNet]
+  set best_error $::env(CLOCK_ADVANCE)
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream $iterm
+      }
+    }
+    if {$upstream eq ""} break
+    set error [expr {abs([late_arrival $upstream] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    set from [late_arrival $clock_pin]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "cts: %s/%s on %s, %.3f ns earlier" [$inst getName] $port [$best getName] \
+      [expr {$from - [late_arrival $clock_pin]}]]
+  }
+  $inst setDoNotTouch $dont_touch
 }
 
 # port budgets follow the tree: read the constraints again before repair

@@ -47,7 +47,9 @@ export PLACE_DENSITY ?= 0.60
 export SCAN_SYNC_FIRST ?= *stage1*
 
 # clock tree and routing
-export CTS_MAX_SKEW ?= 0.15
+export CTS_MAX_SKEW ?= 0.3
+export CTS_MAX_SLEW ?= 0.2
+export CLOCK_ADVANCE ?= 0.5
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # repairs on the routed layout: load margin in percent, shift-mode hold margin in ns

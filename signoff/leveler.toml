@@ -123,6 +123,13 @@ reason = "board load of 10 pF on the status and ring outputs, within the pad's d
 name = ["u_core.u_status.level*"]
 reason = "status output flops clocked from the tree's root for the pad budget"
 
+# The command capture flops are clocked from the same root buffer, so that
+# the inputs' 1.0 ns of least delay meets hold without a string of delay
+# cells, which then cost the 4.5 ns input budget its setup.
+[[timing.offset]]
+name = ["u_core.u_sequencer.command*"]
+reason = "command capture flops clocked from the tree's root for the input hold budget"
+
 # Scan is stitched in layout: scan flops, the clock gates' test enables and
 # the chains' ends on the scan outputs, which the RTL ties low.
 [[inserted]]
