@@ -14,7 +14,7 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_FIT := $(abspath $(BUILD)/fit/fit.tcl)
 
-.PHONY: all synth fit floorplan place cts route eco eco_repair finish views gds image layout_image signoff check_floorplan test_check_floorplan clean FORCE
+.PHONY: all synth fit floorplan place cts route eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan test_check_floorplan clean FORCE
 all: place check_floorplan
 
 # each stage is redone when the content of its committed inputs or settings
@@ -130,6 +130,13 @@ SIGNOFF_CORES ?= 8
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) --out build/signoff/leveler
 	$(MAKE) checks delay_line_routed power_ratio
+
+# the tree of clk by level, at slow and fast, on the final layout
+clock_tree: $(BUILD)/reports/clock_tree.rpt
+$(BUILD)/reports/clock_tree.rpt: $(BUILD)/6_final.def scripts/clock_tree.tcl
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) CLOCK_TREE_SPEF=$(abspath $(BUILD)/6_final.spef) CLOCK_TREE_REPORT=$(abspath $@) \
+	  $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree.log)
+	cat $@
 
 image: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/image.tcl
