@@ -38,19 +38,43 @@ $(BENCH_DIR)/kit/sg13g2_stdcell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdc
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT)
 
-# each run with its plusargs from design.json, as sign-off runs it
+# bench_runs: binary, runs, log folder, extra run arguments; each run with its
+# plusargs from design.json, as sign-off runs it
+define bench_runs
+status=0; mkdir -p $(3); \
+for run in $(2); do \
+  args=$$(python3 -c 'import json,sys; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run); \
+  start=$$(date +%s.%N); \
+  $(1) $$args $(4) +period_ns=10 > $(3)/$$run.log 2>&1; \
+  end=$$(date +%s.%N); \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(3)/$$run.log | tail -1); \
+  printf '%-12s %-11s %6.1f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$end - $$start" | bc); \
+  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+done; \
+exit $$status
+endef
+
 bench: $(BENCH_BIN)
-	@status=0; \
-	for run in $(if $(RUN),$(RUN),$(BENCH_RUNS)); do \
-	  args=$$(python3 -c 'import json,sys; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run); \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$args +period_ns=10 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
-	  printf '%-12s %-11s %6.1f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$end - $$start" | bc); \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; \
-	exit $$status
+	@$(call bench_runs,$(BENCH_BIN),$(if $(RUN),$(RUN),$(BENCH_RUNS)),$(BENCH_DIR))
+
+# Random start state: the same bench built with every flop, memory and bench
+# variable drawn from SEED at time 0, where the sign-off bench starts them all
+# at zero.
+RANDOM_DIR  ?= build/bench_random
+RANDOM_BIN  := $(RANDOM_DIR)/obj/Vleveler_tb
+RANDOM_RUNS ?= resets
+SEED        ?= 1
+
+.PHONY: bench_random
+
+$(RANDOM_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
+	mkdir -p $(RANDOM_DIR)
+	verilator $(BENCH_FLAGS) --x-initial unique --Mdir $(RANDOM_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) \
+	  > $(RANDOM_DIR).log 2>&1 || { tail -20 $(RANDOM_DIR).log; exit 1; }
+
+bench_random: $(RANDOM_BIN)
+	@echo "random start, seed $(SEED)"; \
+	$(call bench_runs,$(RANDOM_BIN),$(if $(RUN),$(RUN),$(RANDOM_RUNS)),$(RANDOM_DIR)/seed$(SEED),+verilator+rand+reset+2 +verilator+seed+$(SEED))
 
 # the delay cell model's own checks: timing of a small line, and a stop on
 # each of its three structural faults
