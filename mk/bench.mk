@@ -8,7 +8,7 @@ RUN         ?=
 BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split()[0].split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb
 BENCH_RTL   := $(wildcard rtl/*.sv)
-BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/sram_binds.sv
+BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/dut_checks.sv tb/sram_binds.sv
 BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v $(BENCH_BINDS) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # kit models; the delay cell is left out, since tb/ models it with delays

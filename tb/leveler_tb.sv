@@ -107,6 +107,10 @@ module leveler_tb;
   bit   ring_active = 1'b0;
   bit   ready_seen = 1'b0;
 
+  // vote to tap, where the checks inside the design are bound
+  int   vote_to_tap_steps = 0;
+  int   vote_to_tap_worst = -1;
+
   // end-of-run values
   logic [31:0] final_status;
   logic [31:0] final_log_count;
@@ -670,6 +674,10 @@ module leveler_tb;
   // run
 
   task automatic finish_run();
+    if (vote_to_tap_steps > 0) begin
+      $display("FIGURE vote_to_tap_cycles %0d", vote_to_tap_worst);
+      $display("vote to tap: %0d tap steps", vote_to_tap_steps);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

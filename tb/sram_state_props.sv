@@ -5,22 +5,16 @@ module sram_state_props (
   input logic       men,
   input logic       wen,
   input logic       ren,
-  input logic [5:0] addr,
   input logic       bist_en,
   input logic       quiet,
   input logic       traffic
 );
 
   localparam int BURST_CYCLES = 12;
-  localparam int WRITEBACK_WITHIN = 6;
 
-  real                     access_time [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
-  logic [5:0]              read_addr [WRITEBACK_WITHIN];
-  logic [WRITEBACK_WITHIN-1:0] read_valid = '0;
+  real access_time [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
 
   wire access = men && (wen || ren) && !bist_en;
-  wire write  = men && wen && !bist_en;
-  wire read   = men && ren && !wen && !bist_en;
 
   // no SRAM enabled while idle
   always @(posedge clk) begin
@@ -43,24 +37,6 @@ module sram_state_props (
       access_time <= '{$realtime, access_time[0], access_time[1], access_time[2]};
     if (traffic && access && count > 4)
       leveler_tb.fail($sformatf("state SRAM made %0d accesses in %0d cycles", count, BURST_CYCLES));
-  end
-
-  // vote to tap within seven cycles: the state read follows the last beat by
-  // one cycle, so the write-back that stores the new tap must come at most
-  // six cycles after a read of the same position
-  always @(posedge clk) begin
-    bit found;
-    found = 1'b0;
-    for (int i = 0; i < WRITEBACK_WITHIN; i++)
-      if (read_valid[i] && read_addr[i] == addr)
-        found = 1'b1;
-    if (traffic && write && !found)
-      leveler_tb.fail($sformatf("state SRAM write of position %0d with no read of it in the %0d cycles before",
-                                addr, WRITEBACK_WITHIN));
-    read_valid <= {read_valid[WRITEBACK_WITHIN-2:0], read};
-    for (int i = WRITEBACK_WITHIN - 1; i > 0; i--)
-      read_addr[i] <= read_addr[i-1];
-    read_addr[0] <= addr;
   end
 
 endmodule
