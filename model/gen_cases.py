@@ -55,6 +55,7 @@ class Builder:
         self.cursor = FIRST_FRAME
         self.bist_mode = False
         self.checked_positions = set()
+        self.lost_answers = set()
 
     def write(self, address, data, cycle=None):
         self.frame(Frame(self.next_frame(cycle), True, address, data))
@@ -508,20 +509,28 @@ def full_vote_taps(builder, group, lane, pos, offset=4):
     return taps
 
 
+RESET_CYCLES = 40
+RING_TRANSFER_CYCLES = 24
+FIFO_TRANSFER_CYCLES = 16
+LOST_ANSWER_CARE = 0x7FFF << 32
+
+
 def run_resets():
     builder = Builder("fast", 10)
+    ring_transfer_resets(builder)
+
     configure(builder, 0x3)
     cycle = builder.cursor
     positions = (2, 4, 6)
     cycle = traffic(builder, cycle, 30, positions, groups=(0, 1))
 
-    # ring reset alone in mid-traffic, then a frame straight after it
+    # ring reset alone in mid-traffic, with a frame shifting in from the first ring_clk edge after it
     reset = cycle - 15 * BURST_CYCLES
-    builder.resets.append((reset, 40, RESET_RING))
-    builder.read(ADDR_CTRL, reset + 40 + 490)
+    builder.resets.append((reset, RESET_CYCLES, RESET_RING))
+    builder.read(ADDR_CTRL, reset + RESET_CYCLES + FRAME_EDGES * 2 - 2)
     cycle = traffic(builder, cycle, 100, positions, groups=(0, 1))
 
-    # core reset alone, then commands around the end of the clear
+    # core reset alone, then commands in its first cycle and around the end of the clear
     cycle = reset_in_traffic(builder, cycle, RESET_CORE)
     builder.commands.append((cycle + 65, 2))
     builder.commands.append((cycle + 66, 2))
@@ -530,25 +539,77 @@ def run_resets():
     configure(builder, 0x3, seeds=False)
     cycle = traffic(builder, builder.cursor, 20, positions, groups=(0, 1))
 
-    # both resets together
+    # both resets together, with a command and a frame from their first cycles
     cycle = reset_in_traffic(builder, cycle, RESET_CORE | RESET_RING)
     builder.commands.append((cycle + 66, 4))
-    builder.read(ADDR_TAG_LOW, max(builder.cursor, cycle + 490))
+    builder.read(ADDR_TAG_LOW, max(builder.cursor, cycle + FRAME_EDGES * 2 - 2))
     configure(builder, 0x3, seeds=False)
     cycle = traffic(builder, builder.cursor, 20, positions, groups=(0, 1))
-    return builder.finish(cycle)
+
+    cycle = fifo_transfer_resets(builder, cycle + SETTLE)
+    cycle = traffic(builder, cycle, 10, positions, groups=(0, 1))
+    stim = builder.finish(cycle)
+    stim.lost_answers = builder.lost_answers
+    return stim
 
 
 def reset_in_traffic(builder, end, which):
     """Reset at the minimum length six bursts before the end of the traffic; returns the release edge."""
     reset = end - 6 * BURST_CYCLES
-    builder.resets.append((reset, 40, which))
-    release = reset + 40
+    builder.resets.append((reset, RESET_CYCLES, which))
+    release = reset + RESET_CYCLES
     for index, (cycle, _) in enumerate(builder.commands):
         if cycle > reset:
             for group in range(4):
                 builder.drives.pop((index, group), None)
+    first_access(builder, release, 2)
     return release
+
+
+def first_access(builder, release, pos):
+    """A command sampled at the edge that first sees the reset released, which the core ignores."""
+    later = [index for index, (cycle, _) in enumerate(builder.commands) if cycle >= release]
+    if any(builder.commands[index][0] == release for index in later):
+        return
+    if any((index, group) in builder.drives for index in later for group in range(4)):
+        raise ValueError(f"command at cycle {release} would move a burst's command")
+    builder.commands.insert(later[0] if later else len(builder.commands), (release, pos))
+
+
+def ring_transfer_resets(builder):
+    """Each reset at each cycle of a ring transfer, from the edge that sees ring_en low to the idle handshake.
+
+    The frame that a reset meets loses its answer: only its address is compared, as a refusal and
+    an answer both carry it. The next frame, a read of STATUS, is compared in full.
+    """
+    for offset in range(RING_TRANSFER_CYCLES):
+        for which in (RESET_RING, RESET_CORE, RESET_CORE | RESET_RING):
+            builder.read(ADDR_ID)
+            builder.lost_answers.add(len(builder.frames) - 1)
+            builder.resets.append((builder.frames[-1].cycle + offset, RESET_CYCLES, which))
+            builder.read(ADDR_STATUS)
+
+
+def fifo_transfer_resets(builder, cycle):
+    """A core reset, alone and with the ring reset, at each cycle of a burst's FIFO transfer.
+
+    A burst with one bit error is logged, and the next is cut by the reset in cycle offset of its
+    transfer, from its expected preamble to after its write-back. The clear leaves the log SRAMs
+    as they are, so the fail mask of the first burst is read back after the reset, before the
+    groups are enabled again.
+    """
+    for offset in range(FIFO_TRANSFER_CYCLES):
+        for which in (RESET_CORE, RESET_CORE | RESET_RING):
+            builder.command(cycle, 8, (0, 1), errors=single_error(builder.random, (0, 1)))
+            builder.command(cycle + 2 * BURST_CYCLES, 10, (0, 1))
+            reset = cycle + 3 * BURST_CYCLES + offset
+            builder.resets.append((reset, RESET_CYCLES, which))
+            release = reset + RESET_CYCLES
+            first_access(builder, release, 8)
+            builder.read(ADDR_LOG + 2, release + 105)
+            builder.write(ADDR_CTRL, TRAIN_ON | 0x3)
+            cycle = builder.frames[-1].cycle + 10
+    return cycle
 
 
 def run_bist():
@@ -634,7 +695,9 @@ def render(name, stim, prediction):
               len(stim.frames), len(stim.resets), len(prediction.log), len(states), stim.end_cycle, JITTER_PS,
               delay["strobe_rise"], delay["strobe_fall"], stim.ring_period, stim.entry_words]
     frames = []
-    for frame, (answer, care) in zip(stim.frames, prediction.answers):
+    for index, (frame, (answer, care)) in enumerate(zip(stim.frames, prediction.answers)):
+        if index in getattr(stim, "lost_answers", ()):
+            care &= LOST_ANSWER_CARE
         request = int(frame.write) << 47 | (frame.address & 0x7FFF) << 32 | (frame.data & 0xFFFF_FFFF)
         frames.append(frame.cycle << 144 | request << 96 | answer << 48 | care)
     files = {
