@@ -511,7 +511,7 @@ def full_vote_taps(builder, group, lane, pos, offset=4):
 
 RESET_CYCLES = 40
 RING_TRANSFER_CYCLES = 24
-FIFO_TRANSFER_CYCLES = 16
+FIFO_TRANSFER_CYCLES = 21
 LOST_ANSWER_CARE = 0x7FFF << 32
 
 
@@ -594,9 +594,9 @@ def fifo_transfer_resets(builder, cycle):
     """A core reset, alone and with the ring reset, at each cycle of a burst's FIFO transfer.
 
     A burst with one bit error is logged, and the next is cut by the reset in cycle offset of its
-    transfer, from its expected preamble to after its write-back. The clear leaves the log SRAMs
-    as they are, so the fail mask of the first burst is read back after the reset, before the
-    groups are enabled again.
+    transfer, from its expected preamble through its last FIFO read (12 or 13 cycles later) and
+    its write-back (16 or 17). The clear leaves the log SRAMs as they are, so the fail mask of
+    the first burst is read back after the reset, before the groups are enabled again.
     """
     for offset in range(FIFO_TRANSFER_CYCLES):
         for which in (RESET_CORE, RESET_CORE | RESET_RING):
@@ -606,6 +606,8 @@ def fifo_transfer_resets(builder, cycle):
             builder.resets.append((reset, RESET_CYCLES, which))
             release = reset + RESET_CYCLES
             first_access(builder, release, 8)
+
+            # the read's clock window starts only after the ring clock of the reset has ended
             builder.read(ADDR_LOG + 2, release + 105)
             builder.write(ADDR_CTRL, TRAIN_ON | 0x3)
             cycle = builder.frames[-1].cycle + 10
