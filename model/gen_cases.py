@@ -595,8 +595,9 @@ def fifo_transfer_resets(builder, cycle):
 
     A burst with one bit error is logged, and the next is cut by the reset in cycle offset of its
     transfer, from its expected preamble through its last FIFO read (12 or 13 cycles later) and
-    its write-back (16 or 17). The clear leaves the log SRAMs as they are, so the fail mask of
-    the first burst is read back after the reset, before the groups are enabled again.
+    its write-back (16 or 17). The clear leaves the log SRAMs as they are, so the fail masks of
+    entry 0, the first burst after the previous clear, are read back after the reset, before
+    the groups are enabled again.
     """
     for offset in range(FIFO_TRANSFER_CYCLES):
         for which in (RESET_CORE, RESET_CORE | RESET_RING):

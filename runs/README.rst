@@ -42,6 +42,8 @@ written; the sign-off command's record check holds later runs within 2% of it.
 
 Verification runs that decided something have records of their own:
 `bench time`_ (the bench from 76 s to 19 s of simulation, and the mutant
-survivors).
+survivors) and `resets from a random start`_ (every reset in each cycle of a
+ring and a FIFO transfer, random start states, and the vote-to-tap interval).
 
 .. _bench time: bench_time.rst
+.. _resets from a random start: resets_random.rst
