@@ -756,7 +756,8 @@ module leveler_tb;
       // log full, then a log clear meeting a log write
       "log": ;
 
-      // each reset alone and both in traffic, first access after each
+      // each reset alone and both in traffic, and in each cycle of a ring
+      // and a FIFO transfer, first access after each
       "resets": ;
 
       default: ;
