@@ -102,12 +102,26 @@ foreach port [concat cmd_valid [lmap bit {0 1 2 3 4 5} {string cat "cmd_pos\[$bi
     }
   }
 }
+# one buffer of their own keeps the root net within the fanout limit of 8
+set command_clock [odb::dbNet_create $block command_clock]
+$command_clock setSigType CLOCK
+set command_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] command_clock_buffer]
+[$command_buffer findITerm A] connect $root_net
+[$command_buffer findITerm X] connect $command_clock
+set xs {}
+set ys {}
 foreach flop $command_flops {
   set clock_pin [$flop findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $root_net
-  puts "cts: [$flop getName] on [$root_net getName]"
+  $clock_pin connect $command_clock
+  lassign [$flop getLocation] x y
+  lappend xs $x
+  lappend ys $y
+  puts "cts: [$flop getName] on [$command_clock getName]"
 }
+$command_buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+$command_buffer setPlacementStatus PLACED
+global_connect
 
 # In scan shift the ring's registers take clk through the test clock mux,
 # behind the ring's own short tree, and capture from the core's registers
@@ -119,6 +133,16 @@ estimate_parasitics -placement
 proc late_arrival {iterm} {
   set name [string map {\\ {}} [[$iterm getInst] getName]]
   return [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+# a net that takes one more clock pin must stay within the fanout limit of 8
+proc has_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads < 8}]
 }
 proc clock_loads {net} {
   set found {}
@@ -171,6 +195,7 @@ set ring_tree [expr {$total / $registers - [late_arrival [$mux findITerm A0]]}]
 lassign [$mux getLocation] mux_x mux_y
 set best_cost 1e9
 foreach tap $taps {
+  if {![has_room [$tap getNet]]} continue
   lassign [[$tap getInst] getLocation] x y
   set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1000.0}]
   set cost [expr {abs([late_arrival $tap] + $ring_tree - $core_latency) + $distance * 0.0002}]
@@ -233,7 +258,7 @@ foreach clock_pin $advanced {
     }
     if {$upstream eq ""} break
     set error [expr {abs([late_arrival $upstream] - $target)}]
-    if {$error < $best_error} {
+    if {$error < $best_error && [has_room $net]} {
       set best_error $error
       set best $net
     }
