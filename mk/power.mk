@@ -53,3 +53,22 @@ test_power_reports:
 	head -1000 $(POWER_REPORT_DIR)/one_group.slow.instances > $(CHECKS_DIR)/tests/power_reports/one_group.slow.instances
 	@$(call expect_failure,power_reports,$(PYTHON) scripts/power_report.py --netlist $(POWER_DIR)/leveler.v \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --dir $(CHECKS_DIR)/tests/power_reports --windows $(POWER_DIR),^power_report: .* instances add to)
+
+# static drop of VDD and VSS over the die, from sign-off's per-segment
+# voltages scaled to 1.25 times its full-load power
+IR_MAP_PNG ?= doc/ir_map.png
+ir_map_fail = { echo "ir_map: $(1)"; echo "IR_MAP FAIL"; exit 1; }
+
+ir_map:
+	@test -n "$(SIGNOFF_DIR)" || $(call ir_map_fail,name sign-off's folder with SIGNOFF_DIR)
+	@test -d $(SIGNOFF_DIR)/ir || $(call ir_map_fail,$(SIGNOFF_DIR)/ir is missing)
+	$(PYTHON) scripts/ir_map.py --ir $(SIGNOFF_DIR)/ir --def $(POWER_FLOW)/6_final.def --out $(IR_MAP_PNG)
+
+# sign-off's VDD voltages beside an empty VSS file
+test_ir_map:
+	@test -s $(SIGNOFF_DIR)/ir/VDD.voltage.csv || $(call ir_map_fail,name a sign-off folder with SIGNOFF_DIR)
+	rm -rf $(CHECKS_DIR)/tests/ir; mkdir -p $(CHECKS_DIR)/tests/ir
+	cp $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(CHECKS_DIR)/tests/ir/
+	: > $(CHECKS_DIR)/tests/ir/VSS.voltage.csv
+	@$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py --ir $(CHECKS_DIR)/tests/ir \
+	  --out $(CHECKS_DIR)/tests/ir/ir_map.png,^ir_map: .*VSS.voltage.csv is empty)
