@@ -45,5 +45,10 @@ Verification runs that decided something have records of their own:
 survivors) and `resets from a random start`_ (every reset in each cycle of a
 ring and a FIFO transfer, random start states, and the vote-to-tap interval).
 
+The `power reports`_ give the three workloads' power at the typical and slow
+corners by class and by unit, the shared part of one group's power, and the
+static IR drop map at 1.25 times full-load power.
+
 .. _bench time: bench_time.rst
 .. _resets from a random start: resets_random.rst
+.. _power reports: power_reports.rst
