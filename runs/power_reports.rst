@@ -44,9 +44,8 @@ within 1%, or the target fails.
 Units come from the instance names (``u_core.group[*].u_strobe``,
 ``lane[*]``, ``u_fifo``, ``u_checker``, ``u_tracker``, ``u_group_gate``,
 ``u_sequencer``, ``u_fail_log``, ``u_ring``, ``u_bist``, ``u_status``,
-``u_reset_sync`` and the pads). About 38,000 cells have no such name: the
-synthesized logic, repair and hold buffers, and the clock tree (40,395
-of 189,768 instances, fill included). Such a cell
+``u_reset_sync`` and the pads). 40,395 cells have no such name: the
+synthesized logic, repair and hold buffers, and the clock tree. Such a cell
 is given to the unit that it feeds. A clock buffer that feeds several units of
 one group counts as that group's clock, and one that feeds more as the shared
 clock tree. Logic that fans out into several units belongs to the unit that
@@ -210,12 +209,12 @@ u_core.u_fail_log.u_unit_gate                 17         0.067  0.025      0.092
 ============================================  =========  =====  =========  =====  ==========  ==========
 
 The sequencer's unit gate passes every edge under traffic, whatever the
-number of groups that receive it, so its 29 registers and the tree below the
-gate cost the same in one_group as in full load. The group gates of the three
+number of groups that receive it, so its 29 registers and the buffers below
+it are clocked as often in one_group as in full load. The group gates of the three
 groups without traffic still pass a quarter of the edges, 0.30 mW together.
 Both are RTL behaviour (the gates' enables), which the RTL freeze leaves as
-it is. The 269 buffers below the sequencer's 29 gates, for its 740 registers,
-are a matter of the layout, as is the tree above.
+it is. The sequencer's own 269 clock buffers, for its 740 registers, are a
+matter of the layout, as is the tree above them.
 
 IR drop
 -------
