@@ -92,7 +92,8 @@
       "+test=log",
       "+test=ring_state",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault"
     ],
     "timescale": "1ns/1ps"
   },

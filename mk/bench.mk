@@ -9,15 +9,13 @@ BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split()[0].spli
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb
 BENCH_RTL   := $(wildcard rtl/*.sv)
 BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/dut_checks.sv tb/sram_binds.sv
-BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v $(BENCH_BINDS) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v tb/sram_macros.v $(BENCH_BINDS) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# kit models; the delay cell is left out, since tb/ models it with delays
+# kit models; the delay cell and the SRAMs are left out, since tb/ models
+# them, the SRAMs with an optional stuck cell
 BENCH_KIT   := $(BENCH_DIR)/kit/sg13g2_stdcell.v \
                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-               $(BENCH_DIR)/kit/sg13g2_io.v \
-               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+               $(BENCH_DIR)/kit/sg13g2_io.v
 
 BENCH_FLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                +define+FUNCTIONAL --top-module leveler_tb -j $(BENCH_JOBS)

@@ -16,13 +16,16 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# the SRAMs' functional models, which can hold a stuck cell for the bist_fault run
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+model = "tb/sram_macros.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
+model = "tb/sram_macros.v"
 
 # the kit's corners, each with the pad ring's Liberty
 [[corner]]
