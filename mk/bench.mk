@@ -5,7 +5,12 @@ BENCH_JOBS  ?= 4
 KIT_REF     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RUN         ?=
 
-BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split()[0].split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+# the runs of design.json, then those of the extra benches in the sign-off configuration
+BENCH_LIST  := python3 -c 'import json, tomllib; \
+  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  runs += [p for b in tomllib.load(open("signoff/leveler.toml", "rb")).get("extra_bench", []) for p in b["plusargs"]]; \
+  print("\n".join(runs))'
+BENCH_RUNS  := $(shell $(BENCH_LIST) | sed 's/^+test=\([^ ]*\).*/\1/')
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb
 BENCH_RTL   := $(wildcard rtl/*.sv)
 BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/dut_checks.sv tb/sram_binds.sv
@@ -37,11 +42,11 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT)
 
 # bench_runs: binary, runs, log folder, extra run arguments; each run with its
-# plusargs from design.json, as sign-off runs it
+# plusargs, as sign-off runs it
 define bench_runs
 status=0; mkdir -p $(3); \
 for run in $(2); do \
-  args=$$(python3 -c 'import json,sys; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $$run); \
+  args=$$($(BENCH_LIST) | grep -E "^\+test=$$run( |$$)"); \
   start=$$(date +%s.%N); \
   $(1) $$args $(4) +period_ns=10 > $(3)/$$run.log 2>&1; \
   end=$$(date +%s.%N); \

@@ -44,8 +44,36 @@ def run_bist_fault():
     return stim, prediction, {"fault.hex": fault_line(LOG_FAULT)}
 
 
+# A late burst that the next device's early one overlaps on group 3. The later
+# device drives its preamble 42 ns after the first and pulls the strobe low
+# during the first burst's beats, so the gate counts its fourth edge at the
+# second burst's spurious pulse, 86 ns after the opening, and opens again at the
+# first burst's last falling edge 4 ns later. Both edges reach clk in the same
+# cycle, nine cycles after the opening toggle: the new opening ends the count,
+# and the first burst is a framing error although four entries are in.
+OVERLAP_LATE_PS = 26_000
+OVERLAP_EARLY_PS = OVERLAP_LATE_PS - 120_000 + 42_000
+
+
+def run_overlap():
+    builder = gen_cases.Builder("fast", 12)
+    gen_cases.configure(builder, 0x8)
+    builder.preload((3,), (30,))
+    cycle = builder.cursor
+    builder.command(cycle, 29, groups=(3,), offsets={3: OVERLAP_LATE_PS})
+    builder.command(cycle + gen_cases.BURST_CYCLES, 29, groups=(3,), kinds={3: model.KIND_SPURIOUS},
+                    offsets={3: OVERLAP_EARLY_PS})
+    cycle += 4 * gen_cases.BURST_CYCLES
+
+    # the queue and the group go on as before
+    end = gen_cases.traffic(builder, cycle, 6, (30,), groups=(3,))
+    stim = builder.finish(end)
+    return stim, model.predict(stim), {}
+
+
 RUNS = {
     "bist_fault": run_bist_fault,
+    "overlap": run_overlap,
 }
 
 

@@ -40,6 +40,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The bench's twelfth run is bist_fault, so the run with two devices'
+# bursts overlapping on one strobe stands in a bench of its own, which is the
+# same testbench with its own run.
+[[extra_bench]]
+top = "leveler_tb"
+files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
+plusargs = ["+test=overlap"]
+timescale = "1ns/1ps"
+
 # full-load power over the command stream alone, as the bench prints its span;
 # before it the run spends most of its time configuring over the ring
 [power]
