@@ -114,11 +114,13 @@ which loses a burst to a framing error and another to a missing strobe in
 every queue entry, in groups that rotate from entry to entry (commits 0880c52
 to 8e53afb). The control draw is then caught 16 of 20 times.
 
-No port-visible test was found for the other eight, for these reasons:
+No port-visible test was found for the other eight at the time, for these
+reasons. The record `Mutant survivors`_ has since answered five of them, as
+the last column shows.
 
-=========================================  ================================================
-survivor                                   reason
-=========================================  ================================================
+=========================================  ================================================  =====================
+survivor                                   reason                                            now
+=========================================  ================================================  =====================
 sequencer decision pulse without reset     differs only while the core is in reset
 checker ``beat_valid`` without reset       differs only while the core is in reset; the
                                            registers it can disturb are reloaded by the
@@ -126,17 +128,20 @@ checker ``beat_valid`` without reset       differs only while the core is in res
 checker ``starts`` inverted                needs two FIFO entries in one core cycle in a
                                            framed burst, a capture the model does not
                                            predict
-BIST ``check_read`` stuck at 0             needs a faulty SRAM
-group clock enable stuck at 1              costs power only
-tracker read position on every access      needs a second tap read of a group, with
-                                           another read latency and the group disabled,
-                                           within about 40 cycles, which takes two ring
+BIST ``check_read`` stuck at 0             needs a faulty SRAM                               caught by
+                                                                                             ``bist_fault``
+group clock enable stuck at 1              costs power only                                  shown equivalent
+tracker read position on every access      needs a second tap read of a group, with          shown equivalent
+                                           another read latency and the group disabled,      under the ring's
+                                           within about 40 cycles, which takes two ring      clock
                                            writes that far apart
-log SRAM 1 read-done on every access       reloads the value the output register holds
-sequencer ``counting`` stuck at 0          needs a second gate opening within 10 cycles
-                                           of a counted toggle with fewer than four
+log SRAM 1 read-done on every access       reloads the value the output register holds       shown equivalent
+sequencer ``counting`` stuck at 0          needs a second gate opening within 10 cycles      caught by
+                                           of a counted toggle with fewer than four          ``overlap``
                                            entries in, which only overlapping bursts give
-=========================================  ================================================
+=========================================  ================================================  =====================
+
+.. _Mutant survivors: mutants.rst
 
 Sign-off
 --------
