@@ -44,13 +44,10 @@ def run_bist_fault():
     return stim, prediction, {"fault.hex": fault_line(LOG_FAULT)}
 
 
-# A late burst that the next device's early one overlaps on group 3. The later
-# device drives its preamble 42 ns after the first and pulls the strobe low
-# during the first burst's beats, so the gate counts its fourth edge at the
-# second burst's spurious pulse, 86 ns after the opening, and opens again at the
-# first burst's last falling edge 4 ns later. Both edges reach clk in the same
-# cycle, nine cycles after the opening toggle: the new opening ends the count,
-# and the first burst is a framing error although four entries are in.
+# The next device's preamble starts 42 ns into a late burst on group 3. The gate
+# counts its fourth edge at that device's spurious pulse and opens again 4 ns
+# later, both seen in the same clk cycle, so the new opening ends a count that
+# has four entries and would otherwise frame the first burst.
 OVERLAP_LATE_PS = 26_000
 OVERLAP_EARLY_PS = OVERLAP_LATE_PS - 120_000 + 42_000
 

@@ -160,8 +160,30 @@ macro's output directly. The mutant is equivalent.
 Results
 -------
 
-=======================  ==========================  ===========================
-sign-off run             mutants, all modules        mutants, control logic
-=======================  ==========================  ===========================
-``mutants_before``       26 of 30                    16 of 20
-=======================  ==========================  ===========================
+Both runs are ``signoff run signoff/leveler.toml --only
+lock,design,bench,mutants -j 3``, ``mutants_before`` at commit 124b75f and
+``mutants_after`` at commit 1ef31de. The draw is the same in both.
+
+=======================  ================  ================  ==================
+figure                   before            after             after, bench alone
+=======================  ================  ================  ==================
+mutants, all modules     26 of 30          27 of 30          27 of 30
+mutants, control logic   16 of 20          17 of 20          16 of 20
+bench runs               11                12, and 1 extra   12
+``rtl_simulation_s``     19.7 s            21.1 s
+=======================  ================  ================  ==================
+
+The last column is what binds at a release, where the extra bench does not
+count. The mutants.csv rows of the two caught mutants:
+
+::
+
+  9,all,caught,test=bist_fault,rtl/sram_bist.sv:117: u_core.u_bist.check_read stuck at 0
+  103,control,caught,leveler_tb.test=overlap,"rtl/burst_sequencer.sv:230: ... counting stuck at 0
+      in 'counting & toggle_event[g]', in the logic of u_core.u_sequencer.group[3].superseded"
+
+The survivors 15, 90 and 99 stay in sign-off's count, as its proof does not
+decide them. The two lost resets (2 and 92) and the checker's ``starts`` (5)
+remain. Coverage and gate-level simulation of the two new runs were not run
+here, and neither was the power check, which now simulates the SRAMs with the
+models of ``tb/sram_macros.v``.
