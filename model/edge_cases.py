@@ -65,7 +65,23 @@ def run_overlap():
     # the queue and the group go on as before
     end = gen_cases.traffic(builder, cycle, 6, (30,), groups=(3,))
     stim = builder.finish(end)
-    return stim, model.predict(stim), {}
+    prediction = model.predict(stim)
+    check_overlap(stim, prediction)
+    return stim, prediction, {}
+
+
+def check_overlap(stim, prediction):
+    # the fourth counted edge and the new opening must fall between the same two clk edges
+    fourth = (OVERLAP_LATE_PS + 86_000 + model.strobe_delay_ps(stim.corner)) % model.CYCLE_PS
+    margin = model.SYNC_GUARD_PS + model.JITTER_PS
+    if not margin < fourth < model.CYCLE_PS - 4_000 - margin:
+        raise ValueError(f"overlap: the fourth edge lies {fourth} ps into its cycle, so the opening may be seen later")
+    run = model.ScenarioRun(stim, model.SCENARIOS[0]).run()
+    tags = {record.index: record.tag for record in run.accepted}
+    for index in (0, 1):
+        entry = next((e for e in prediction.log if e.tag == tags.get(index)), None)
+        if entry is None or entry.optional or not entry.value >> 60 & 1:
+            raise ValueError(f"overlap: command {index} is not a framing error of group 3")
 
 
 RUNS = {

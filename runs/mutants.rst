@@ -82,7 +82,11 @@ failures, and group 3 learns its arrival from it:
   log entry 0: a8000000ff0000000001d00000000000, expected 00000000000000001001d00000000000
   log entry 2: 00000000000000001001e00000000002, expected 3c000000080000000011e00000000002
 
-and 13 more mismatches, where the unchanged RTL passes. The bench's twelve
+and 13 more mismatches, where the unchanged RTL passes. The generator stops when
+the fourth edge lies too close to the end of its cycle for the opening to be
+seen in the same one (seen with the first burst 30 ns late), or when the model
+does not predict both bursts as framing errors (seen with both bursts within
+6 ns of their times). The bench's twelve
 runs being taken, ``overlap`` stands in an ``[[extra_bench]]`` of the
 sign-off configuration (the same testbench, with this run alone), which the
 coverage and mutants checks run. At a release the extra bench does not count,
