@@ -16,6 +16,9 @@ LOG_FAULT = (1024, 0x2A5, 37, 0)
 LOG_RESULT = 0x300
 BIST_DONE_BIT = 1 << 16
 
+# the march reaches the log SRAMs only after ten accesses to each word of the eight state SRAMs
+STATE_MARCH_CYCLES = 10 * 8 * 64
+
 
 def fault_line(fault):
     words, address, bit, level = fault
@@ -35,6 +38,9 @@ def run_bist_fault():
         if frame.address == ADDR_BIST_RESULT and answer & care & BIST_DONE_BIT:
             answer |= LOG_RESULT
             patched += 1
+        elif frame.address == ADDR_BIST_RESULT and frame.cycle >= STATE_MARCH_CYCLES:
+            # the log SRAMs may already have failed before the march ends
+            care &= ~LOG_RESULT
         elif frame.address == ADDR_STATUS and answer & care & STATUS_BIST_DONE:
             answer |= STATUS_BIST_FAIL
             patched += 1
