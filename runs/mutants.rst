@@ -188,6 +188,13 @@ count. The mutants.csv rows of the two caught mutants:
 
 The survivors 15, 90 and 99 stay in sign-off's count, as its proof does not
 decide them. The two lost resets (2 and 92) and the checker's ``starts`` (5)
-remain. Coverage and gate-level simulation of the two new runs were not run
-here, and neither was the power check, which now simulates the SRAMs with the
-models of ``tb/sram_macros.v``.
+remain.
+
+Sign-off's gate-level check alone (``--only gatesim -j 3``, run
+``gatesim_new``) passed 24 of 24 on the synthesized and final netlists of the
+current layout build, with ``bist_fault`` passing from all four starts on
+both, so the SRAM models take their fault in a netlist as well. That check
+does not run the extra bench, so ``overlap`` was simulated on the RTL alone.
+The coverage and power checks were not run. The power check now simulates the
+SRAMs with the models of ``tb/sram_macros.v``, which behave as the kit's
+functional model when no run gives them a fault.
