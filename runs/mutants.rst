@@ -195,6 +195,8 @@ Sign-off's gate-level check alone (``--only gatesim -j 3``, run
 current layout build, with ``bist_fault`` passing from all four starts on
 both, so the SRAM models take their fault in a netlist as well. That check
 does not run the extra bench, so ``overlap`` was simulated on the RTL alone.
-The coverage and power checks were not run. The power check now simulates the
+The coverage check alone (run ``coverage_new``) gives 97.8% of lines and 97.2%
+of branches by the bench alone, against 97.6% and 97.0% in the full run
+``full6``. The power check was not run. It now simulates the
 SRAMs with the models of ``tb/sram_macros.v``, which behave as the kit's
 functional model when no run gives them a fault.
