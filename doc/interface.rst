@@ -238,6 +238,10 @@ log full                                               ``LOG_COUNT`` stays at 10
                                                        ``LOG_CLEAR``.
 ring frame during core reset or SRAM clear             refused, answer bit 47 is 0
 ring write of ``GROUP_EN`` with bursts in flight       those bursts keep the enables of their acceptance
+gate opening in the core cycle of the counted burst's  The counted burst is logged with a framing error, and the
+fourth entry                                           opening goes to the next armed burst without that entry.
+                                                       Only a strobe with a spurious edge, or a burst too close
+                                                       to the one before it, gives this.
 ``FORCE_HOLD`` during traffic                          the group is held until the release point of the next
                                                        burst armed after the write; bursts in between are
                                                        logged with no strobe or a framing error

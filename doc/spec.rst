@@ -306,22 +306,40 @@ The gate-opened toggle and the write pointer are synchronized into ``clk``. For
 each group the sequencer keeps an arrival offset ``A(g)``, the cycle in which
 the toggle is expected, counted from ``Tpre``. A burst is framed when:
 
-- its toggle arrives within ``Tpre + A - 1`` to ``Tpre + A + 1``, and
-- four entries arrive from the toggle up to ten cycles after it, the fourth
-  no earlier than eight cycles after the toggle.
+- its toggle arrives within ``Tpre + A - 1`` to ``Tpre + A + 1``,
+- four entries arrive after the toggle's cycle and up to ten cycles after
+  it, the fourth no earlier than eight cycles after the toggle, and
+- no other toggle arrives before the fourth entry or in its cycle.
 
 The decision is made when the fourth entry arrives, ten cycles after the
 toggle with fewer entries, or at once when another toggle arrives while the
 entries are counted. A burst with no toggle by ``Tpre + A + 1`` has no strobe.
 A toggle that arrives after ``arm`` rose but before the window is charged to
-the armed burst as a framing error, and so is a burst that fails either
+the armed burst as a framing error, and so is a burst that fails any
 condition above. Such an early toggle is decided right away, without waiting
 for entries, so that a burst cut off by a hold is decided while the group is
-still held. Entries after the fourth belong to the next gate opening. While ``A(g)`` is 0
-(after reset, or after the ring writes 0), the window is ``Tpre + 1`` to
-``Tpre + 9`` and the first framed burst sets ``A(g)`` to its measured arrival.
-``LAST_ARRIVAL`` holds, for each group, the low four bits of the cycle of the
-last toggle charged to a burst, counted from that burst's ``Tpre``.
+still held. Entries after the fourth belong to the next gate opening. While
+``A(g)`` is 0 (after reset, or after the ring writes 0), the window is
+``Tpre + 1`` to ``Tpre + 9`` and the first framed burst sets ``A(g)`` to its
+measured arrival. ``LAST_ARRIVAL`` holds, for each group, the low four bits of
+the cycle of the last toggle charged to a burst, counted from that burst's
+``Tpre``.
+
+The count starts from the write pointer as it stands in the toggle's cycle,
+so an entry that arrives in that cycle belongs to neither burst. Another toggle
+in the cycle of the fourth entry therefore decides the counted burst as a
+framing error. This can only happen on a faulty strobe, because the closing
+edge and the next opening edge must fall within one core cycle, and a burst
+within the board's limits starts at least 24 ns after the last falling edge
+of the burst before it. Such a count has taken an edge that is not one of the
+burst's own, and a framing error keeps its samples out of the lane state and
+reports the strobe, where a framed decision would train and track on them.
+
+A framed burst is checked on the four entries that it counted, whichever
+edges wrote them. Each entry holds the samples of the falling edge that wrote
+it and of the rising edge before it. When the gate opens on an earlier burst's
+edge, or a spurious edge falls inside the count, the samples are shifted
+against the beats and the lanes fail where they differ.
 
 A burst with no strobe or a framing error is logged with the group's flag, its
 votes and sweep result are dropped, and ``hold`` is set. The hold clears the

@@ -20,6 +20,7 @@ CELL_DELAY_PS = {
 JITTER_PS = 50
 GUARD_PS = 2 * JITTER_PS
 SYNC_GUARD_PS = 150
+BEAT_EDGES = tuple(beat * BEAT_PS for beat in range(8))
 
 # core pipeline offsets in cycles
 TAP_READ_BEFORE = 8
@@ -147,24 +148,25 @@ def sync_arrival(time_ps, late):
     return edge + SYNC_EXTRA, near
 
 
-def capture(corner, beat0_ps, skew_ps, lane_bits, tap):
+def capture(corner, beat0_ps, skew_ps, lane_bits, tap, edges=None):
     """Possible values of the eight samples of one lane at one tap.
 
-    beat0_ps is the pad time at which the strobe edge of beat 0 occurs. The DQ
-    line is driven low outside the eight beats.
+    beat0_ps is the pad time at which the strobe edge of beat 0 occurs, and
+    edges gives each sample's strobe edge after it, one beat apart unless a
+    capture is shifted. The DQ line is driven low outside the eight beats.
     """
-    return capture_relative(corner, skew_ps, tuple(lane_bits), tap)
+    return capture_relative(corner, skew_ps, tuple(lane_bits), tap, edges or BEAT_EDGES)
 
 
 @functools.lru_cache(maxsize=None)
-def capture_relative(corner, skew_ps, lane_bits, tap):
+def capture_relative(corner, skew_ps, lane_bits, tap, edges):
     beat0_ps = 0
     delay = CELL_DELAY_PS[corner]
     strobe = strobe_delay_ps(corner)
     values = [0] + list(lane_bits) + [0]
     samples = []
     for beat in range(8):
-        when = beat0_ps + beat * BEAT_PS + strobe
+        when = beat0_ps + edges[beat] + strobe
         seen = {values[0]}
         for boundary in range(9):
             before = values[boundary]
@@ -251,6 +253,7 @@ class Burst:
         self.opening = None
         self.edges = []
         self.counted = []
+        self.superseded = False
 
 
 class Command:
@@ -278,6 +281,7 @@ class GroupPath:
         self.events = []
         self.last_edge = None
         self.changes = []
+        self.arrivals = []
 
 
 class ScenarioRun:
@@ -290,6 +294,7 @@ class ScenarioRun:
         self.schedule = []
         self.sequence = itertools.count()
         self.answers = [None] * len(stimulus.frames)
+        self.releases = [[] for _ in range(4)]
         self.expected_data = {}
         self.tpre = {}
         self.discarded = {}
@@ -355,9 +360,9 @@ class ScenarioRun:
     def run(self):
         stim = self.stim
         for index, (cycle, pos) in enumerate(stim.commands):
-            self.at(cycle, 6, self.command, index, pos, stimulus=True)
+            self.at(cycle, 7, self.command, index, pos, stimulus=True)
         for index, frame in enumerate(stim.frames):
-            self.at(frame.cycle + self.scenario.ring_delay, 5, self.ring_apply, index, stimulus=True)
+            self.at(frame.cycle + self.scenario.ring_delay, 6, self.ring_apply, index, stimulus=True)
         for cycle, length, which in stim.resets:
             self.at(cycle + 1, 0, self.reset_assert, which, stimulus=True)
             self.at(cycle + length, 0, self.reset_release, which, stimulus=True)
@@ -390,7 +395,7 @@ class ScenarioRun:
     def strobe_event(self):
         group = min((g for g in range(4) if self.groups[g].events), key=lambda g: self.groups[g].events[0][0])
         path = self.groups[group]
-        time_ps, _, burst, label = heapq.heappop(path.events)
+        time_ps, _, burst, label, rise_ps = heapq.heappop(path.events)
         path.last_edge = time_ps
         if path.hold:
             return
@@ -408,7 +413,7 @@ class ScenarioRun:
         arrival, near = sync_arrival(time_ps, self.scenario.sync_late)
         if near:
             self.flag(f"group {group} FIFO write at {time_ps} ps lies close to a clk edge")
-        self.at(arrival, 1, self.entry_arrives, group, (path.owner, burst, label))
+        self.at(arrival, 2, self.entry_arrives, group, (path.owner, burst, label, rise_ps, time_ps))
         if path.count == 4:
             path.gate_open = False
             path.count = 0
@@ -430,13 +435,20 @@ class ScenarioRun:
     def add_drive(self, command, group, tpre, drive):
         path = self.groups[group]
         preamble = tpre * CYCLE_PS + drive.offset_ps + self.strobe_ps
-        falls = [(0, "preamble"), (30_000, "edge"), (50_000, "edge"), (70_000, "edge")]
+
+        # each falling edge with the rising edge before it, the preamble's being the last release of the strobe
+        releases = [end for end in self.releases[group] if end <= preamble]
+        falls = [(0, "preamble", max(releases) - preamble if releases else None), (30_000, "edge", 20_000),
+                 (50_000, "edge", 40_000), (70_000, "edge", 60_000)]
         if drive.kind != KIND_SHORT:
-            falls.append((90_000, "edge"))
+            falls.append((90_000, "edge", 80_000))
         if drive.kind == KIND_SPURIOUS:
-            falls.append((44_000, "spurious"))
-        for offset, label in falls:
-            heapq.heappush(path.events, (preamble + offset, next(self.sequence), command, label))
+            falls[2] = (50_000, "edge", 46_000)
+            falls.append((44_000, "spurious", 40_000))
+        self.releases[group].append(preamble + (90_000 if drive.kind == KIND_SHORT else 110_000))
+        for offset, label, rise in falls:
+            rise_ps = None if rise is None else preamble + rise
+            heapq.heappush(path.events, (preamble + offset, next(self.sequence), command, label, rise_ps))
 
     # resets
     def reset_assert(self, cycle, which):
@@ -503,8 +515,8 @@ class ScenarioRun:
             burst = Burst((tag, group), tag, group, pos, tpre, self.tap_offset)
             record.bursts[group] = burst
             self.groups[group].bursts.append(burst)
-            self.at(tpre - TAP_READ_BEFORE, 7, self.tap_read, burst)
-            self.at(tpre - ARM_BEFORE, 8, self.arm, burst)
+            self.at(tpre - TAP_READ_BEFORE, 8, self.tap_read, burst)
+            self.at(tpre - ARM_BEFORE, 9, self.arm, burst)
         if not record.bursts:
             del self.commands[tag]
 
@@ -580,13 +592,13 @@ class ScenarioRun:
         if path.hold and path.hold_set < cycle and path.release is None:
             path.release = burst
             path.release_cycle = burst.tpre + self.hold_release
-            self.at(path.release_cycle, 4, self.release_hold, burst)
+            self.at(path.release_cycle, 5, self.release_hold, burst)
         low, high = LEARN_WINDOW
         a = self.arrival[burst.group]
         if a:
             low, high = a - 1, a + 1
         burst.window = (burst.tpre + low, burst.tpre + high)
-        self.at(burst.window[1], 2, self.window_end, burst)
+        self.at(burst.window[1], 3, self.window_end, burst)
         path.changes.append("arm")
 
     def waiting(self, group):
@@ -616,14 +628,13 @@ class ScenarioRun:
         path = self.groups[group]
         if path.release is not None and cycle - HOLD_SET_DELAY < path.release_cycle <= cycle:
             self.flag(f"group {group} hold release at cycle {path.release_cycle} meets a decision")
-        self.at(cycle, 3, self.set_hold, group, True)
+        self.at(cycle, 4, self.set_hold, group, True)
 
     def toggle_arrives(self, cycle, group, source):
         path = self.groups[group]
         for burst in path.bursts:
             if burst.toggle is not None and burst.decided is None:
-                if cycle in burst.entries:
-                    self.flag(f"group {group} toggle at cycle {cycle} meets an entry of tag {burst.command}")
+                burst.superseded = True
                 self.decide(cycle, burst)
         waiting = self.waiting(group)
         if not waiting:
@@ -638,14 +649,20 @@ class ScenarioRun:
         if cycle < burst.window[0]:
             self.decide(cycle, burst)
             return
-        self.at(cycle + DECISION_AFTER_TOGGLE, 2, self.decide, burst)
+        self.at(cycle + DECISION_AFTER_TOGGLE, 3, self.decide, burst)
 
     def entry_arrives(self, cycle, group, source):
         path = self.groups[group]
-        if any(b.toggle == cycle for b in path.bursts):
-            self.flag(f"group {group} entry at cycle {cycle} meets a toggle")
+
+        # the count starts from the pointer as it stands in the toggle's cycle, and the checker's first entry
+        # from the pointer one cycle later, so an entry in that later cycle would be counted but not checked
+        if any(b.toggle == cycle - 1 for b in path.bursts):
+            self.flag(f"group {group} entry at cycle {cycle} follows a toggle by one cycle")
+        if any(b.decided == cycle and len(b.entries) == 4 and b.entries[3] == cycle for b in path.bursts):
+            self.flag(f"group {group} fifth entry at cycle {cycle} arrives with the fourth")
+        path.arrivals.append((cycle, source))
         for burst in path.bursts:
-            if burst.toggle is not None and burst.decided is None and cycle <= burst.toggle + DECISION_AFTER_TOGGLE:
+            if burst.toggle is not None and burst.decided is None and burst.toggle < cycle <= burst.toggle + DECISION_AFTER_TOGGLE:
                 burst.entries.append(cycle)
                 burst.counted.append(source)
                 if len(burst.entries) == 4:
@@ -672,13 +689,12 @@ class ScenarioRun:
         if burst.framed:
             if self.arrival[group] == 0:
                 self.arrival[group] = burst.toggle - burst.tpre
-            self.check_capture(burst)
             self.evaluate(burst)
             burst.summary = max(cycle, burst.entries[3] + SUMMARY_AFTER_LAST_ENTRY)
             burst.writeback = burst.toggle + self.scenario.writeback
             last_beat = burst.writeback - WRITEBACK_AFTER_LAST_BEAT
             burst.state_read = last_beat + STATE_READ_AFTER_LAST_BEAT
-            self.at(burst.writeback, 9, self.update, burst)
+            self.at(burst.writeback, 10, self.update, burst)
         else:
             burst.summary = cycle
             if burst.no_strobe:
@@ -697,14 +713,32 @@ class ScenarioRun:
             ready = max(ready, self.last_log_write + 1)
             self.last_log_write = ready
             command.log_cycle = ready
-            self.at(ready, 10, self.log_write, command)
+            self.at(ready, 11, self.log_write, command)
 
-    def check_capture(self, burst):
-        opening_tag, opening_label = burst.opening
-        labels = [label for _, tag, label in burst.counted]
-        tags = {tag for _, tag, _ in burst.counted}
-        if opening_tag != burst.command or opening_label != "preamble" or labels != ["edge"] * 4 or tags != {burst.command}:
-            self.flag(f"tag {burst.command} group {burst.group} frames with a shifted capture")
+    def capture_edges(self, burst, beat0):
+        """Strobe edges of the eight samples, after beat 0's edge: each entry's rising edge, then its falling edge."""
+        edges = []
+        for _, _, _, rise, fall in burst.counted:
+            if rise is None:
+                self.flag(f"tag {burst.command} group {burst.group} captures a rising edge before the first burst")
+                rise = fall - BEAT_PS
+            edges += [rise - self.strobe_ps - beat0, fall - self.strobe_ps - beat0]
+        return tuple(edges)
+
+    def check_isolation(self, burst, edges, beat0):
+        # a shifted capture reaches outside its own beats, where another burst's data must not be on the lines
+        delay = CELL_DELAY_PS[self.corner]
+        reach = (TAPS - 1) * max(delay["rise"], delay["fall"]) + GUARD_PS
+        first = beat0 + min(edges) + self.strobe_ps - reach
+        last = beat0 + max(edges) + self.strobe_ps + GUARD_PS
+        for (index, group), tpre in self.tpre.items():
+            drive = self.stim.drives[(index, group)]
+            if group != burst.group or self.commands[burst.command].index == index:
+                continue
+            start = tpre * CYCLE_PS + drive.offset_ps + PREAMBLE_PS
+            spread = 1500 + abs(drive.drift_ps)
+            if start - spread < last and first < start + 8 * BEAT_PS + spread:
+                self.flag(f"tag {burst.command} group {burst.group} captures data of command {index}")
 
     def forget_capture(self, burst):
         for lane in range(8):
@@ -719,9 +753,15 @@ class ScenarioRun:
         command = burst.command
         index = self.commands[command].index
         drive = self.stim.drives.get((index, burst.group))
+        if drive is None:
+            self.flag(f"tag {command} group {burst.group} frames on another command's strobe")
+            drive = Drive()
         expected = self.expected_data[(index, burst.group)]
         data = expected ^ drive.errors
         beat0 = burst.tpre * CYCLE_PS + drive.offset_ps + PREAMBLE_PS
+        edges = self.capture_edges(burst, beat0)
+        if edges != BEAT_EDGES:
+            self.check_isolation(burst, edges, beat0)
         for lane in range(8):
             key = (burst.group, lane, burst.pos)
             taps = {dict(pend)[burst.ident] for _, _, _, pend in self.lane_states(*key)}
@@ -729,9 +769,9 @@ class ScenarioRun:
             bits = [data >> (8 * beat + lane) & 1 for beat in range(8)]
             wanted = [expected >> (8 * beat + lane) & 1 for beat in range(8)]
             for tap in taps:
-                center = capture(self.corner, beat0, skew, bits, tap)
-                early = capture(self.corner, beat0, skew, bits, clamp(tap - burst.tap_offset, 0, TAPS - 1))
-                late = capture(self.corner, beat0, skew, bits, clamp(tap + burst.tap_offset, 0, TAPS - 1))
+                center = capture(self.corner, beat0, skew, bits, tap, edges)
+                early = capture(self.corner, beat0, skew, bits, clamp(tap - burst.tap_offset, 0, TAPS - 1), edges)
+                late = capture(self.corner, beat0, skew, bits, clamp(tap + burst.tap_offset, 0, TAPS - 1), edges)
                 beat_fail = [frozenset(value != wanted[beat] for value in center[beat]) for beat in range(8)]
                 burst.lanes[(lane, tap)] = LaneResult(center, beat_fail, disagreements(early, center), disagreements(late, center))
 
@@ -959,7 +999,7 @@ class ScenarioRun:
         group, lane, pos = offset // 512, offset // 64 % 8, offset % 64
         for burst in self.groups[group].bursts:
             if burst.framed and burst.state_read is not None and burst.state_read <= cycle <= burst.writeback:
-                self.at(burst.writeback + 1, 5, self.ring_apply, index)
+                self.at(burst.writeback + 1, 6, self.ring_apply, index)
                 return True
         data &= 0xFFFF
         key = (group, lane, pos)
@@ -972,8 +1012,6 @@ class ScenarioRun:
             self.ctrl = data & 0x3F
             for group in range(4):
                 if old >> group & 1 and not data >> group & 1:
-                    if any(b.decided is None for b in self.groups[group].bursts):
-                        self.flag(f"group {group} disabled with bursts in flight at cycle {cycle}")
                     self.set_hold(cycle, group)
                 if data >> (12 + group) & 1:
                     if any(b.decided is None for b in self.groups[group].bursts):

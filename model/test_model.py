@@ -351,6 +351,51 @@ def test_another_toggle_decides_a_counting_burst_at_once():
     assert second.toggle == second.tpre + 2 and second.decided is None
 
 
+def counting_pair():
+    run = run_with_rules()
+    run.ctrl = 0x31
+    run.command(100, 0, 0)
+    run.command(112, 1, 0)
+    first, second = (run.commands[tag].bursts[0] for tag in (0, 1))
+    for burst in (first, second):
+        run.arm(burst.tpre - model.ARM_BEFORE, burst)
+    run.toggle_arrives(first.tpre + 3, 0, (0, "preamble"))
+    return run, first, second
+
+
+def test_toggle_in_the_cycle_of_the_fourth_entry_is_a_framing_error():
+    run, first, second = counting_pair()
+    fourth = first.tpre + 12
+    for cycle in (first.tpre + 5, first.tpre + 7, first.tpre + 10):
+        run.at(cycle, 2, run.entry_arrives, 0, (0, 0, "edge", None, 0))
+    run.at(fourth, 2, run.entry_arrives, 0, (0, 0, "spurious", None, 0))
+    run.at(fourth, 1, run.toggle_arrives, 0, (0, "edge"))
+    run.stim.end_cycle = fourth + 1
+    run.run()
+    assert first.decided == fourth and first.superseded and first.framing
+    assert first.entries == [first.tpre + 5, first.tpre + 7, first.tpre + 10]
+    assert second.toggle == fourth and second.entries == []
+
+
+def test_entry_in_the_toggle_cycle_is_not_counted():
+    run, first, _ = counting_pair()
+    run.entry_arrives(first.tpre + 3, 0, (0, 0, "edge", None, 0))
+    run.entry_arrives(first.tpre + 5, 0, (0, 0, "edge", None, 0))
+    assert first.entries == [first.tpre + 5]
+
+
+def test_spurious_edge_shifts_the_captured_samples():
+    run = run_with_rules()
+    run.releases[0] = [0]
+    run.add_drive(0, 0, 10, Drive(kind=model.KIND_SPURIOUS))
+    start = 10 * model.CYCLE_PS + run.strobe_ps
+    falls = sorted(event for event in run.groups[0].events)
+    burst = model.Burst((0, 0), 0, 0, 0, 10, 4)
+    burst.counted = [(None, 0, label, rise, fall) for fall, _, _, label, rise in falls[1:5]]
+    edges = run.capture_edges(burst, start - run.strobe_ps + model.PREAMBLE_PS)
+    assert edges == (0, 10_000, 20_000, 24_000, 26_000, 30_000, 40_000, 50_000)
+
+
 # lane state
 def test_update_compares_the_clamped_stored_tap():
     frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
