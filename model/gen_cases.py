@@ -235,27 +235,112 @@ def run_framing():
     cycle = traffic(builder, cycle + BURST_CYCLES, 5, (9,), errors=False)
     builder.read(ADDR_ARRIVAL, max(builder.cursor, cycle + SETTLE))
     builder.read(ADDR_LAST_ARRIVAL)
-    cycle, lost = entry_errors(builder, builder.cursor)
+    cycle, decisions = sequencer_decisions(builder, builder.cursor)
+    cycle, lost = entry_errors(builder, cycle)
     stim = builder.finish(cycle)
+    check_sequencer_decisions(stim, decisions)
     check_entry_errors(stim, lost)
     return stim
 
 
+# Three groups each open their gate on a chosen edge. A group that is held opens at the first falling
+# edge after the hold is released at Tpre, so a burst driven early or late puts any edge there. Times
+# are in ps after the clk edge of X's Tpre, at the strobe line's end.
+FOURTH_ENTRY_GROUP = 1
+SHIFTED_GROUP = 2
+SUPERSEDE_GROUP = 3
+DECISION_PULSE_AFTER_EARLY_TOGGLE = 2
+
+
+def sequencer_decisions(builder, cycle):
+    """A toggle in the cycle of the fourth entry, a framed capture shifted by a spurious edge, and a toggle
+    that supersedes a count of three entries.
+
+    W's burst comes too late for its window, so it is lost with no strobe and
+    holds the group until X's Tpre. In group 1 the gate then opens on W's
+    seventh falling edge, so X's spurious edge is its fourth entry and X's next
+    edge, in the same core cycle, opens the gate for Y: X is decided at once
+    as a framing error. In group 2 the gate opens on W's last edge, so X frames
+    with two entries in one cycle and its samples shifted, and the next gate
+    opening charges an early toggle to Y, whose decision reaches the checker in
+    the cycle in which Y's burst starts there. In group 3 no W is driven, and X
+    comes early, so its gate opens on the spurious edge with the next edge in
+    the same cycle, outside the count. Y's burst follows X's release after only
+    2 ns, so its second edge opens the gate while X has counted three entries.
+    """
+    strobe = strobe_delay_ps(builder.corner)
+    spacing = BURST_CYCLES + 2
+
+    def offset(target, tpre_before, edge):
+        return target + CYCLE_PS * tpre_before - edge - strobe
+
+    cycle += 3 * BURST_CYCLES
+    offsets_w = {FOURTH_ENTRY_GROUP: offset(10_500, spacing, 70_000), SHIFTED_GROUP: offset(15_200, spacing, 90_000)}
+    offsets_x = {FOURTH_ENTRY_GROUP: offset(58_000, 0, 0), SHIFTED_GROUP: offset(48_000, 0, 0),
+                 SUPERSEDE_GROUP: offset(11_000, 0, 44_000)}
+    offsets_y = {SUPERSEDE_GROUP: offset(79_000, -BURST_CYCLES, 0)}
+    spurious = {g: KIND_SPURIOUS for g in (FOURTH_ENTRY_GROUP, SHIFTED_GROUP, SUPERSEDE_GROUP)}
+    w = builder.command(cycle, 9, kinds={SUPERSEDE_GROUP: None}, offsets=offsets_w)
+    x = builder.command(cycle + spacing, 9, kinds=spurious, offsets=offsets_x)
+    y = builder.command(cycle + spacing + BURST_CYCLES, 9, kinds={FOURTH_ENTRY_GROUP: None, SHIFTED_GROUP: None},
+                        offsets=offsets_y)
+    cycle += spacing + 5 * BURST_CYCLES
+    return traffic(builder, cycle, 2, (9,), errors=False), (w, x, y)
+
+
+def check_sequencer_decisions(stim, commands):
+    _, x, y = commands
+    for scenario in model.SCENARIOS:
+        run = model.ScenarioRun(stim, scenario).run()
+        records = {record.index: record for record in run.accepted}
+        arrivals = {group: run.groups[group].arrivals for group in range(4)}
+
+        def entry(group, index, label):
+            tag = records[index].tag
+            return next(cycle for cycle, source in arrivals[group] if source[1] == tag and source[2] == label)
+
+        group = FOURTH_ENTRY_GROUP
+        first, second = records[x].bursts[group], records[y].bursts[group]
+        fourth = entry(group, x, "spurious")
+        if not (first.superseded and first.framing and len(first.entries) == 3 and second.toggle == fourth
+                and first.toggle + 8 <= fourth <= first.toggle + 10):
+            raise ValueError("group 1: the next toggle does not meet X's fourth entry inside its count")
+
+        group = SHIFTED_GROUP
+        first, second = records[x].bursts[group], records[y].bursts[group]
+        labels = [source[2] for source in first.counted]
+        start = min(cycle for cycle, _ in arrivals[group] if cycle > second.toggle)
+        if not (first.framed and labels == ["preamble", "edge", "spurious", "edge"]
+                and first.entries[2] == first.entries[3]):
+            raise ValueError("group 2: X does not frame with two entries in one cycle")
+        if not (second.framing and second.decided == second.toggle and first.entries[3] + 4 <= start
+                and start == second.toggle + DECISION_PULSE_AFTER_EARLY_TOGGLE):
+            raise ValueError("group 2: Y's decision does not reach the checker as its burst starts")
+
+        group = SUPERSEDE_GROUP
+        first, second = records[x].bursts[group], records[y].bursts[group]
+        if not (first.superseded and len(first.entries) == 3 and entry(group, x, "edge") == first.toggle
+                and second.toggle <= first.toggle + 9):
+            raise ValueError("group 3: Y's toggle does not supersede X's count of three")
+
+
 def entry_errors(builder, cycle):
-    """Every queue entry carries a framing error and a missing strobe, in two groups that change from entry to entry.
+    """Every queue entry carries a framing error and a missing strobe in every group.
 
     The queue's six entries take the accepted commands in turn from reset, so a
-    command's tag modulo six names its entry. The first pass loses short bursts
-    and the second bursts with a spurious edge, and a dead device goes with each.
+    command's tag modulo six names its entry. Each pass loses one group's burst
+    and the next group's device in every entry, and the groups move on by one
+    from pass to pass. The passes lose short bursts and bursts with a spurious
+    edge in turn.
     """
     lost = []
-    for turn, kind in enumerate((KIND_SHORT, KIND_SPURIOUS)):
+    for turn, kind in enumerate((KIND_SHORT, KIND_SPURIOUS, KIND_SHORT, KIND_SPURIOUS)):
         while len(builder.commands) % model.QUEUE_DEPTH:
             builder.command(cycle, 9)
             cycle += BURST_CYCLES
         for entry in range(model.QUEUE_DEPTH):
-            framing = (entry + 2 * turn) % 4
-            dead = (entry + 1 + 2 * turn) % 4
+            framing = (entry + turn) % 4
+            dead = (entry + turn + 1) % 4
             index = builder.command(cycle, 9, kinds={framing: kind, dead: None})
             lost.append((index, entry, framing, dead))
             cycle += 3 * BURST_CYCLES
@@ -264,11 +349,15 @@ def entry_errors(builder, cycle):
 
 def check_entry_errors(stim, lost):
     records = {record.index: record for record in model.ScenarioRun(stim, model.SCENARIOS[0]).run().accepted}
+    held = set()
     for index, entry, framing, dead in lost:
         record = records[index]
         flags = {group for group, burst in record.bursts.items() if burst.framing or burst.no_strobe}
         if record.tag % model.QUEUE_DEPTH != entry or flags != {framing, dead} or not record.bursts[framing].framing:
             raise ValueError(f"command {index} does not lose groups {framing} and {dead} in queue entry {entry}")
+        held |= {("framing", entry, framing), ("no strobe", entry, dead)}
+    if len(held) != 2 * 4 * model.QUEUE_DEPTH:
+        raise ValueError("some queue entry never holds a flag of some group")
 
 
 def run_commands():

@@ -739,7 +739,10 @@ module leveler_tb;
       // dead device flagged as no strobe
       // short burst and spurious edge, then framing again
       // burst beyond the skew limit flagged
-      // a framing error and a missing strobe held in every queue entry
+      // a framing error and a missing strobe in every queue entry of every group
+      // a toggle in the cycle of the fourth entry, and one that supersedes a count of three
+      // a framed capture shifted by a spurious edge, two entries in one cycle
+      // an early toggle's decision in the cycle its burst starts in the checker
       "framing": ;
 
       // queue depth at RL 47 with the largest adjustment
