@@ -408,14 +408,72 @@ def run_commands():
         builder.command(cycle, 5, kinds=kinds, offsets=offsets)
         cycle += BURST_CYCLES
 
+    builder.cursor = max(builder.cursor, cycle + SETTLE)
+    cycle, changes = in_flight_changes(builder, 5)
+
     # position 0 carries no burst above, and its words are read back in every group
     builder.cursor = max(builder.cursor, cycle + SETTLE)
     line_end = line_ends(builder, 0)
     window_beyond(builder, 0)
-    cycle = update_holds(builder, 1)
+    cycle, update_frames = update_holds(builder, (1, 2, 3))
     stim = builder.finish(cycle)
     check_line_ends(stim, *line_end)
+    check_in_flight_changes(stim, changes)
+    check_update_holds(stim, update_frames)
     return stim
+
+
+CHANGED_TIMING = (36, (0, 1, 2, 3))
+DISABLED_GROUP = 1
+
+
+def in_flight_changes(builder, pos):
+    """RL and the adjustments change, and then a group is disabled, each with bursts in flight.
+
+    The TIMING write lands between two commands while the four before it are
+    still queued, and RL rises from 12 to 36, so the bursts keep the timing of
+    their acceptance and the next ones start 24 cycles later than before. The
+    write that disables group 1 lands while its burst B counts its entries, so
+    B is cut off with a framing error. B is decided ten cycles after its toggle,
+    after the next burst has been released and has opened its gate, so B's
+    hold cuts that burst in turn, and so on for the three group 1 bursts that
+    were accepted before the write.
+    """
+    latency, adjust = CHANGED_TIMING
+    builder.write(ADDR_TIMING, 12)
+    start = builder.cursor
+    commands = [builder.command(start + BURST_CYCLES * number, pos) for number in range(4)]
+    builder.write(ADDR_TIMING, latency | sum(a << (8 + 2 * g) for g, a in enumerate(adjust)), start + 39)
+    for number in range(4, 15):
+        commands.append(builder.command(start + BURST_CYCLES * number, pos))
+    cut = start + BURST_CYCLES * 15
+    for number in range(15, 19):
+        commands.append(builder.command(start + BURST_CYCLES * number, pos))
+    builder.write(ADDR_CTRL, TRAIN_ON | 0xF & ~(1 << DISABLED_GROUP), cut + latency + adjust[DISABLED_GROUP])
+    enabled = tuple(g for g in range(4) if g != DISABLED_GROUP)
+    for number in range(19, 24):
+        commands.append(builder.command(start + BURST_CYCLES * number, pos, groups=enabled))
+    cycle = start + BURST_CYCLES * 24
+    builder.write(ADDR_CTRL, TRAIN_ON | 0xF, max(builder.cursor, cycle + SETTLE))
+    return cycle, commands
+
+
+def check_in_flight_changes(stim, commands):
+    latency, adjust = CHANGED_TIMING
+    for scenario in model.SCENARIOS:
+        records = {record.index: record for record in model.ScenarioRun(stim, scenario).run().accepted}
+        tpre = [records[index].tpre for index in commands]
+        cycles = [records[index].cycle for index in commands]
+        if any(tpre[n][g] != cycles[n] + 12 for n in range(4) for g in range(4)) or \
+                any(tpre[n][g] != cycles[n] + latency + adjust[g] for n in range(4, 24) for g in range(4)):
+            raise ValueError("the TIMING write does not fall between the fourth and fifth command")
+        group = DISABLED_GROUP
+        bursts = [records[index].bursts.get(group) for index in commands[15:]]
+        cut = bursts[0]
+        if not (cut.framing and cut.toggle is not None and len(cut.entries) < 4
+                and all(b.framing and b.toggle is not None for b in bursts[1:4]) and all(b is None for b in bursts[4:])):
+            raise ValueError("group 1 is not disabled while its burst counts, with three bursts in flight after it")
+
 
 
 def line_ends(builder, pos):
@@ -472,34 +530,55 @@ def window_beyond(builder, pos):
     builder.cursor += SETTLE
 
 
-# the cycles after a command at which a ring frame reaches the tracker while that
-# burst lies between its state read and its write-back, at RL 12, and the offsets
-# around them
-UPDATE_FRAME_AFTER = 19
-UPDATE_OFFSETS = range(5)
+# The first cycle after a burst's Tpre at which a ring frame can reach the tracker
+# while that burst lies between its state read and its write-back, and the offsets
+# from it. The frame's path and the write-back each have a range, so the
+# offsets are two cycles apart and span them all.
+UPDATE_FRAME_AFTER = 7
+UPDATE_OFFSETS = range(1, 10, 2)
+
+# RL with each group's adjustment, so that both RL limits meet both adjustment limits
+UPDATE_TIMINGS = ((12, (0, 0, 0, 0)), (47, (3, 0, 3, 0)), (12, (0, 3, 0, 3)))
 
 
-def update_holds(builder, pos):
+def update_holds(builder, positions):
     """Ring writes to a lane of the burst in update wait for its write-back.
 
     Each group runs alone, with one burst per frame, and each frame writes a
     different lane at a cycle that steps across the burst's state read and
     write-back. The lanes start locked at their center taps, so every burst
     passes and logs nothing, and each write moves its lane's tap by one, which
-    a write lost under the write-back would leave where it was. The offsets
-    hold for RL 12 and no adjustment.
+    a write lost under the write-back would leave where it was. Every timing
+    has a position of its own, since a later write to the same word would
+    hide a lost one, and its writes move the taps the other way and carry
+    other votes than the timing before.
     """
-    cycle = builder.cursor
-    builder.write(ADDR_TIMING, 12)
-    builder.preload(range(4), (pos,))
-    for group in range(4):
-        builder.write(ADDR_CTRL, TRAIN_ON | 1 << group)
-        for lane, step in enumerate(UPDATE_OFFSETS):
-            cycle = builder.cursor
-            builder.command(cycle, pos, groups=(group,), offsets={group: builder.offset(-500, 500)})
-            word = 3 << 8 | 0x80 | builder.center_tap(group, lane, pos) + (1 if lane % 2 else -1)
-            builder.write(state_address(group, lane, pos), word, cycle + UPDATE_FRAME_AFTER + step)
-    return cycle + BURST_CYCLES
+    frames = []
+    for number, ((latency, adjust), pos) in enumerate(zip(UPDATE_TIMINGS, positions)):
+        builder.write(ADDR_TIMING, latency | sum(a << (8 + 2 * g) for g, a in enumerate(adjust)))
+        builder.preload(range(4), (pos,))
+        sign = 1 if number % 2 else -1
+        for group in range(4):
+            builder.write(ADDR_CTRL, TRAIN_ON | 1 << group)
+            for lane, step in enumerate(UPDATE_OFFSETS):
+                cycle = builder.cursor
+                builder.command(cycle, pos, groups=(group,), offsets={group: builder.offset(-500, 500)})
+                tap = builder.center_tap(group, lane, pos) + (sign if lane % 2 else -sign)
+                frame = cycle + latency + adjust[group] + UPDATE_FRAME_AFTER + step
+                builder.write(state_address(group, lane, pos), (3 + number) << 8 | 0x80 | tap, frame)
+                frames.append((number, group, len(builder.frames) - 1))
+    return cycle + BURST_CYCLES, frames
+
+
+def check_update_holds(stim, frames):
+    """Every timing and group has a write that waits for the write-back and one that does not."""
+    for scenario in model.SCENARIOS:
+        held = model.ScenarioRun(stim, scenario).run().held_writes
+        for number in range(len(UPDATE_TIMINGS)):
+            for group in range(4):
+                waits = {index in held for n, g, index in frames if (n, g) == (number, group)}
+                if waits != {True, False}:
+                    raise ValueError(f"update timing {UPDATE_TIMINGS[number]} group {group}: writes do not straddle the update")
 
 
 def run_log():

@@ -299,6 +299,7 @@ class ScenarioRun:
         self.tpre = {}
         self.discarded = {}
         self.dropped_updates = 0
+        self.held_writes = set()
         self.log_writes = []
         self.now = 0
         self.log_sram = {}
@@ -999,6 +1000,7 @@ class ScenarioRun:
         group, lane, pos = offset // 512, offset // 64 % 8, offset % 64
         for burst in self.groups[group].bursts:
             if burst.framed and burst.state_read is not None and burst.state_read <= cycle <= burst.writeback:
+                self.held_writes.add(index)
                 self.at(burst.writeback + 1, 6, self.ring_apply, index)
                 return True
         data &= 0xFFFF

@@ -750,7 +750,10 @@ module leveler_tb;
       // commands in the first cycles after the clear
       // every lane captures through the whole of its delay line
       // a training window that begins beyond its failing tap is discarded
-      // a ring write to a lane in update waits for the write-back, in every group
+      // a ring write to a lane in update waits for the write-back, in every group,
+      // at RL 12 and 47 with adjustments 0 and 3
+      // RL and adjustments raised with commands in flight
+      // a group disabled while its burst counts, with its bursts in flight
       "commands": ;
 
       // ring write to a state word at every pipeline offset
