@@ -610,25 +610,43 @@ def run_log():
     return stim
 
 
-def run_ring_state():
-    builder = Builder("fast", 9)
-    configure(builder, 0x1)
-    builder.preload((0,), (7,))
-    start = builder.cursor
+def write_sweep(builder, group, pos, sign, votes, bursts):
+    """Twelve writes to a group's lanes while its bursts run, one at every cycle of the pipeline.
 
-    # the frames step by one cycle against the burst grid, so twelve of them meet every cycle of the pipeline
+    The frames step by one cycle against the burst grid, and each meets the
+    bursts around it. Each write moves its lane's tap by one and sets its
+    votes, and the four lanes that are written twice get the other tap and
+    other votes the second time, so that no write repeats the value before it.
+    """
+    start = builder.cursor
     step = builder.ring_gap + (1 - builder.ring_gap) % BURST_CYCLES
     for number in range(13):
         write = start + 40 + number * step
         first = start + (write - 36 - start) // BURST_CYCLES * BURST_CYCLES
-        end = traffic(builder, first, 8, (7,), groups=(0,), errors=False)
+        end = traffic(builder, first, bursts, (pos,), groups=(group,), errors=False)
         lane = number % 8
         if number == 12:
-            builder.read(state_address(0, lane, 7), write)
+            builder.read(state_address(group, lane, pos), write)
             continue
-        tap = builder.center_tap(0, lane, 7) + (1 if number % 2 else -1)
-        votes = number % 8
-        builder.write(state_address(0, lane, 7), votes << 8 | 0x80 | tap, write)
+        direction = sign * (1 if number % 2 else -1) * (-1 if number >= 8 else 1)
+        tap = builder.center_tap(group, lane, pos) + direction
+        builder.write(state_address(group, lane, pos), (votes(number) & 0xFF) << 8 | 0x80 | tap, write)
+    return end
+
+
+def run_ring_state():
+    builder = Builder("fast", 9)
+    configure(builder, 0x1)
+    builder.preload((0,), (7,))
+    end = write_sweep(builder, 0, 7, 1, lambda number: number, 8)
+
+    # a second sweep in every group, with the other taps and negative votes, and five bursts a frame
+    for group in range(4):
+        builder.cursor = max(builder.cursor, end + SETTLE)
+        builder.write(ADDR_CTRL, TRAIN_ON | 1 << group)
+        if group:
+            builder.preload((group,), (7,))
+        end = write_sweep(builder, group, 7, -1, lambda number: -1 - number, 5)
 
     # the threshold field has seven bits, so 200 lands as 72, and 127 is clamped to 120
     cycle = max(builder.cursor, end + SETTLE)
@@ -637,6 +655,7 @@ def run_ring_state():
     builder.read(ADDR_TRACK)
 
     # one lane climbs from 0 to exactly 120, one saturates from 124, one holds a tap code past the line
+    builder.write(ADDR_CTRL, TRAIN_ON | 0x1)
     pos = 13
     steady, saturating = [lane for lane in range(8) if len(full_vote_taps(builder, 0, lane, pos)) >= 2][:2]
     beyond = next(lane for lane in range(8) if lane not in (steady, saturating))
@@ -649,8 +668,13 @@ def run_ring_state():
         elif lane == beyond:
             word = 100 | 0x80
         builder.write(state_address(0, lane, pos), word)
+    # A toggle two cycles after Tpre would put a write-back that moves a tap in the cycle of the tap read
+    # two bursts on, so every burst here comes late enough for the third cycle.
     first = len(builder.commands)
-    end = traffic(builder, builder.cursor, 15, (pos,), groups=(0,), errors=False)
+    end = builder.cursor
+    for number in range(15):
+        builder.command(end, pos, groups=(0,), offsets={0: builder.offset(500, 3000)})
+        end += BURST_CYCLES
     stim = builder.finish(end)
 
     # drive both lanes with alternating bits, so the early tap sees the next beat in every beat

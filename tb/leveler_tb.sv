@@ -756,7 +756,8 @@ module leveler_tb;
       // a group disabled while its burst counts, with its bursts in flight
       "commands": ;
 
-      // ring write to a state word at every pipeline offset
+      // ring write to a state word at every pipeline offset, in every group,
+      // and a second write to a lane with another value
       "ring_state": ;
 
       // log full, then a log clear meeting a log write
