@@ -641,7 +641,7 @@ fast or the slow corner (``+corner=slow``), and the strobe cells their own.
 Edge times down a line are exact to the picosecond. A tap's net takes its new
 level when a strobe line end next changes, which is when every flop that
 samples a DQ tap is clocked in the functional mode. The bench runs take about
-20 s together in Verilator.
+22 s together in Verilator.
 
 =================================================  ======================================
 target                                             measured by

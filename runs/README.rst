@@ -43,9 +43,11 @@ written; the sign-off command's record check holds later runs within 2% of it.
 Verification runs that decided something have records of their own:
 `bench time`_ (the bench from 76 s to 19 s of simulation, and the mutant
 survivors), `resets from a random start`_ (every reset in each cycle of a
-ring and a FIFO transfer, random start states, and the vote-to-tap interval)
-and `mutant survivors`_ (tests for two survivors, and the arguments that
-three more are equivalent).
+ring and a FIFO transfer, random start states, and the vote-to-tap interval),
+`mutant survivors`_ (tests for two survivors, and the arguments that three
+more are equivalent) and `bench gaps`_ (the toggle in the cycle of the fourth
+entry settled as a framing error, and cases for the stimuli that no run
+drove).
 
 The `power reports`_ give the three workloads' power at the typical and slow
 corners by class and by unit, the shared part of one group's power, and the
@@ -54,4 +56,5 @@ static IR drop map at 1.25 times full-load power.
 .. _bench time: bench_time.rst
 .. _resets from a random start: resets_random.rst
 .. _mutant survivors: mutants.rst
+.. _bench gaps: bench_gaps.rst
 .. _power reports: power_reports.rst
