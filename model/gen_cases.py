@@ -285,11 +285,22 @@ def sequencer_decisions(builder, cycle):
     y = builder.command(cycle + spacing + BURST_CYCLES, 9, kinds={FOURTH_ENTRY_GROUP: None, SHIFTED_GROUP: None},
                         offsets=offsets_y)
     cycle += spacing + 5 * BURST_CYCLES
-    return traffic(builder, cycle, 2, (9,), errors=False), (w, x, y)
+    cycle = traffic(builder, cycle, 2, (9,), errors=False)
+
+    # the shifted capture once more in the other groups, since each group has a checker of its own
+    cycle += 3 * BURST_CYCLES
+    others = [g for g in range(4) if g != SHIFTED_GROUP]
+    builder.command(cycle, 9, offsets={g: offsets_w[SHIFTED_GROUP] for g in others})
+    shifted_x = builder.command(cycle + spacing, 9, kinds={g: KIND_SPURIOUS for g in others},
+                                offsets={g: offsets_x[SHIFTED_GROUP] for g in others})
+    builder.command(cycle + spacing + BURST_CYCLES, 9, kinds={g: None for g in others})
+    cycle += spacing + 5 * BURST_CYCLES
+    shifted = [(SHIFTED_GROUP, x)] + [(g, shifted_x) for g in others]
+    return traffic(builder, cycle, 2, (9,), errors=False), (w, x, y, shifted)
 
 
 def check_sequencer_decisions(stim, commands):
-    _, x, y = commands
+    _, x, y, shifted = commands
     for scenario in model.SCENARIOS:
         run = model.ScenarioRun(stim, scenario).run()
         records = {record.index: record for record in run.accepted}
@@ -306,16 +317,16 @@ def check_sequencer_decisions(stim, commands):
                 and first.toggle + 8 <= fourth <= first.toggle + 10):
             raise ValueError("group 1: the next toggle does not meet X's fourth entry inside its count")
 
-        group = SHIFTED_GROUP
-        first, second = records[x].bursts[group], records[y].bursts[group]
-        labels = [source[2] for source in first.counted]
-        start = min(cycle for cycle, _ in arrivals[group] if cycle > second.toggle)
-        if not (first.framed and labels == ["preamble", "edge", "spurious", "edge"]
-                and first.entries[2] == first.entries[3]):
-            raise ValueError("group 2: X does not frame with two entries in one cycle")
-        if not (second.framing and second.decided == second.toggle and first.entries[3] + 4 <= start
-                and start == second.toggle + DECISION_PULSE_AFTER_EARLY_TOGGLE):
-            raise ValueError("group 2: Y's decision does not reach the checker as its burst starts")
+        for group, index in shifted:
+            first, second = records[index].bursts[group], records[index + 1].bursts[group]
+            labels = [source[2] for source in first.counted]
+            start = min(cycle for cycle, _ in arrivals[group] if cycle > second.toggle)
+            if not (first.framed and labels == ["preamble", "edge", "spurious", "edge"]
+                    and first.entries[2] == first.entries[3]):
+                raise ValueError(f"group {group}: X does not frame with two entries in one cycle")
+            if not (second.framing and second.decided == second.toggle and first.entries[3] + 4 <= start
+                    and start == second.toggle + DECISION_PULSE_AFTER_EARLY_TOGGLE):
+                raise ValueError(f"group {group}: Y's decision does not reach the checker as its burst starts")
 
         group = SUPERSEDE_GROUP
         first, second = records[x].bursts[group], records[y].bursts[group]
