@@ -38,7 +38,8 @@ Cases
 -----
 
 The framing run (slow corner, position 9) drives three commands W, X and Y
-with chosen edges in groups 1 to 3. A group that is held opens its gate on the
+with chosen edges in groups 1 to 3, and three more that repeat group 2's
+edges in groups 0, 1 and 3. A group that is held opens its gate on the
 first falling edge after the release at Tpre, so a burst driven early or late
 puts any edge there. W's burst comes too late for its window, is lost with no
 strobe and holds the group until X's Tpre. These bursts lie outside the
@@ -66,7 +67,8 @@ in flight (c)         RL 12 to 36, adjustments 0, 1, 2, 3,       the later burst
 shifted capture (d)   group 2: W 41.0 ns late, X spurious 23.8   X framed, every lane failing from beat 0
 (framing)             ns late; the gate opens on W's last edge,  with center byte 0, and the votes of the
                       X's spurious and 50 ns edges arrive in     shifted samples
-                      one cycle, 8 cycles after the toggle
+                      one cycle, 8 cycles after the toggle;
+                      repeated in groups 0, 1 and 3
 second sweep (e)      the first sweep's second writes to lanes   every written word, tap and votes
 (ring_state)          0 to 3 take other taps and votes; twelve
                       more writes in each group, one at each
@@ -75,7 +77,7 @@ update window (f)     five writes per group two cycles apart     the five writte
 (commands)            over the update at RL 12 (adjustments 0),  timing
                       RL 47 (3, 0, 3, 0) and RL 12 (0, 3, 0,
                       3), each timing on its own position
-start cycle (g)       group 2: X's 70 ns edge opens the gate     Y framing, and the following bursts
+start cycle (g)       each group: X's 70 ns edge opens the gate  Y framing, and the following bursts
 (framing)             for Y two cycles after X's fourth entry,   frame and pass, so the checker's PRBS and
                       an early toggle; Y's first entry arrives   read pointer stay in step
                       as the decision reaches the checker
@@ -102,7 +104,10 @@ changed model into the run's case folder:
 
   framing, fourth entry framed:   log entry 11: 000000b400ff00001400900000000024,
                                   expected 000000b400ffff001000900000000024
-  framing, capture not shifted:   log entry 11 as above, and state fields 1, 1 and -1, expected 0
+                                  state 4209: field -1, expected 0 to 0
+  framing, capture not shifted:   ring frame 43 (LOG_COUNT): answer 801100000028, expected 801100000027
+                                  log entry 11: 000000b400ff00001400900000000024,
+                                  expected 00c900b4000000001400900000000024, and entries 14 to 19
   ring_state, one write lost:     state 4647: tap 34 lock 1, expected tap 32 to 32 lock 1
 
 The supersede case logs what a decision at the count's timeout would log, so
@@ -115,56 +120,75 @@ Disabled group in back-to-back traffic
 --------------------------------------
 
 The burst that the disable cuts off has no fourth entry and is decided ten
-cycles after its toggle, two cycles after the next burst has been released and
-has opened its gate. The hold of that decision clears the next burst's gate,
-and so on, so all three group 1 bursts that were in flight are lost with
+cycles after its toggle, one cycle after the next burst has been released. The
+hold of that decision follows two cycles later, after the next burst has
+opened its gate, and clears it, and so on, so all three group 1 bursts that were in flight are lost with
 framing errors as well. Model and RTL agree. The interface specification said
 that those bursts keep their enables, and now adds the lost bursts. A
 ``FORCE_HOLD`` that lands while a burst counts takes the same path in the
-sequencer and would lose every later burst of unbroken back-to-back traffic;
-no run drives it.
+sequencer and is expected to lose every later burst of unbroken back-to-back
+traffic; no run drives it.
 
 Results
 -------
 
 Wall time of each run with the same bench binary, on the cases of 124b75f
-(before) and of this change (after), both taken while the machine carried a
-load of about 18:
+(before) and of f82b546 (after), one after the other while the machine
+carried a load of about 6. The unchanged runs vary by up to 10% between
+such measurements, and the three changed runs grow by about 2.5 s:
 
 ===========  ==========  ==========
 run          before (s)  after (s)
 ===========  ==========  ==========
-full_load    2.85        2.96
-idle         0.11        0.11
-one_group    1.73        1.75
-train_fast   3.85        3.89
-train_slow   4.69        4.77
-framing      1.06        1.50
-commands     1.78        2.63
-log          3.74        3.71
-ring_state   0.74        1.95
-resets       1.39        1.50
-bist         0.51        0.75
-total        22.45       25.52
+full_load    3.07        3.13
+idle         0.14        0.13
+one_group    1.70        1.91
+train_fast   4.35        4.06
+train_slow   4.82        5.03
+framing      1.10        1.55
+commands     1.81        2.61
+log          4.21        3.70
+ring_state   0.72        1.92
+resets       1.55        1.42
+bist         0.61        0.64
+total        24.08       26.10
 ===========  ==========  ==========
 
 ``signoff run signoff/leveler.toml --only lock,design,bench,coverage -j 2``
-(run ``model1``, commit 6131e44):
+(run ``model2``, commit f82b546), and ``--only mutants -j 3`` (run
+``model_mutants2``, same commit):
 
 ::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  design       14 of 14 items passed, 1 s
-  PASS  bench        19 of 19 items passed, 198 s
-  PASS  coverage     3 of 3 items passed, 215 s
-  figures: bench_burst_cycles=12 bench_traffic_from_ns=4.964e+05 bench_traffic_to_ns=5.0408e+05
+  PASS  bench        19 of 19 items passed, 207 s
+  PASS  coverage     3 of 3 items passed, 229 s
+  PASS  mutants      2 of 2 items passed, 512 s
+  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+  control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
 =====================  ==========================  ===============
 figure                 before                      after
 =====================  ==========================  ===============
-rtl_simulation_s       19.2 s (bench alone)        22.2 s
+rtl_simulation_s       19.2 s (bench alone)        22.5 s
 lines, branches        97.6%, 97.0%                97.8%, 97.5%
+mutants, control       26 of 30, 16 of 20          27 of 30, 17 of 20
 =====================  ==========================  ===============
+
+Two survivors of the earlier draw are now caught, both by the framing run.
+The supersede case catches the sequencer's ``counting`` stuck at 0 in the
+supersede term of group 3, where it runs. The checker's ``starts`` inverted in
+the logic of ``active_framed`` survived a first mutants run at 6131e44, in
+which the shifted capture ran in group 2 alone: the mutant sits in group 1's
+checker. With the capture repeated in the other groups it fails. It clears
+``active_framed`` in the cycle after the decision, and only a burst whose
+last beat is read two cycles after its decision, as after two entries in one
+cycle, loses its state read. The six survivors left are the sequencer's
+``decision`` and the checker's ``beat_valid`` without reset, the BIST's
+``check_read``, a group clock enable stuck at 1, the tracker's read position
+loaded on every access, and log SRAM 1's read-done on every access, which
+the bench time record explains.
 
 ``make model-test`` passes 45 tests, ``make cases CHECK=1`` finds the
 committed cases equal to a fresh copy, and ``make bench`` passes all eleven
