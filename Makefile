@@ -115,15 +115,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/gds.py scripts/fill.py
 	  > $(BUILD)/logs/6_fill.log 2>&1 || { tail -5 $(BUILD)/logs/6_fill.log; exit 1; }
 	tail -1 $(BUILD)/logs/6_fill.log
 
-# timing views of the die, one session a corner
-VIEW_CORNERS := slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/leveler_$(corner).lib)
-$(BUILD)/views/leveler_%.lib: $(BUILD)/6_final.def scripts/views.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DB=$(abspath $(BUILD)/5_2_eco.odb) VIEW_SDC=$(abspath $(SDC)) \
-	  VIEW_SPEF=$(abspath $(BUILD)/6_final.spef) VIEW_LIB=$(abspath $@) \
-	  $(call run_layout,scripts/views.tcl,$(BUILD)/logs/views_$*.log)
-
 # sign-off on the final layout, then the project's own checks; one run takes
 # about half an hour and 30 GB at this size
 SIGNOFF_CORES ?= 8

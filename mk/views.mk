@@ -1,0 +1,89 @@
+# hand-off views of the die, made from a layout folder and, when given, the
+# parasitics of a sign-off run on that layout:
+#   make views VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
+
+VIEWS_FLOW    ?= build/flow
+VIEWS_SIGNOFF ?=
+VIEWS_DIR     ?= build/views
+VIEWS_JOBS    ?= 3
+VIEWS_WORK    := $(VIEWS_DIR)/work
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES   := func shift bist
+VIEWS_FILES   := leveler.gds leveler.lef leveler.v leveler_pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),leveler_$(corner).lib leveler_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),leveler_$(mode).sdc)
+VIEWS_INPUTS  := $(VIEWS_FLOW)/5_2_eco.odb $(VIEWS_FLOW)/6_final.def $(VIEWS_FLOW)/6_final.gds
+
+# sign-off's corner names and its extraction of each
+views_signoff_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typ,typ_1p20V_25C,$(patsubst fast,fast_1p32V_m40C,$(1))))
+views_signoff_spef = $(VIEWS_SIGNOFF)/parasitics/$(call views_signoff_corner,$(1)).spef
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/MANIFEST
+
+# The layout folder is read, never built from here: its files count by
+# their stamp, so that a new layout or sign-off run makes the views again.
+$(VIEWS_WORK)/inputs.hash: FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_INPUTS) $(if $(VIEWS_SIGNOFF),$(foreach corner,$(VIEWS_CORNERS),$(call views_signoff_spef,$(corner)))); do \
+	  test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
+	@ls -lL --time-style=full-iso $(VIEWS_INPUTS) $(if $(VIEWS_SIGNOFF),$(foreach corner,$(VIEWS_CORNERS),$(call views_signoff_spef,$(corner)))) \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/leveler.gds: $(VIEWS_WORK)/inputs.hash
+	cp $(VIEWS_FLOW)/6_final.gds $@
+
+# abstract and netlists from the final database
+$(VIEWS_DIR)/leveler.lef $(VIEWS_DIR)/leveler.v $(VIEWS_DIR)/leveler_pg.v &: $(VIEWS_WORK)/inputs.hash scripts/views_layout.tcl
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DB=$(abspath $(VIEWS_FLOW)/5_2_eco.odb) \
+	  $(call run_layout,scripts/views_layout.tcl,$(VIEWS_WORK)/layout.log)
+
+# Parasitics: sign-off's own extraction of each corner, or the same made
+# here from the final DEF. That extraction reads the typical wires, and the
+# slow and fast corners take them with 12% more and less capacitance, as
+# sign-off's maximum and minimum RC do.
+views_cap_scale = $(if $(filter slow,$(1)),1.12,$(if $(filter fast,$(1)),0.88,1))
+
+ifneq ($(VIEWS_SIGNOFF),)
+$(VIEWS_DIR)/leveler_%.spef: $(VIEWS_WORK)/inputs.hash
+	cp $(call views_signoff_spef,$*) $@
+else
+$(VIEWS_WORK)/typical.spef: $(VIEWS_WORK)/inputs.hash scripts/views_extract.tcl
+	VIEWS_DEF=$(abspath $(VIEWS_FLOW)/6_final.def) VIEWS_SPEF=$(abspath $@) \
+	  openroad -threads $(VIEWS_JOBS) -no_init -exit scripts/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/extract.log; exit 1; }
+
+$(VIEWS_DIR)/leveler_%.spef: $(VIEWS_WORK)/typical.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(call views_cap_scale,$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(call views_cap_scale,$*) PF$$' $@
+endif
+
+# constraints of each mode as sign-off and the layout read them
+$(VIEWS_DIR)/leveler_func.sdc: constraints/func.sdc
+	cp $< $@
+$(VIEWS_DIR)/leveler_shift.sdc: constraints/shift.sdc
+	cp $< $@
+$(VIEWS_DIR)/leveler_bist.sdc: constraints/func.sdc constraints/bist.sdc
+	cat $^ > $@
+
+# Liberty of the functional mode. The board's drivers and loads stay out of
+# the model, since with a driving cell on the clock port every arc would
+# carry it. The model takes no derate either, so the derates go too, and so
+# does the one bound that names inner cells, which a top cannot see.
+$(VIEWS_WORK)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^set_(driving_cell|load|timing_derate) |get_cells' $< > $@
+
+$(VIEWS_DIR)/leveler_%.lib: $(VIEWS_DIR)/leveler.v $(VIEWS_DIR)/leveler_%.spef $(VIEWS_WORK)/model.sdc \
+  scripts/views.tcl scripts/views_corners.tcl
+	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS_DIR)/leveler.v VIEW_SPEF=$(VIEWS_DIR)/leveler_$*.spef \
+	  VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_LIB=$@ \
+	  sta -no_init -exit scripts/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/MANIFEST: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) scripts/views_manifest.py
+	$(PYTHON) scripts/views_manifest.py --dir $(VIEWS_DIR) --layout $(VIEWS_FLOW) --signoff "$(VIEWS_SIGNOFF)" $(VIEWS_FILES)
+
+$(VIEWS_DIR)/%: LAYOUT_THREADS = $(VIEWS_JOBS)
+
