@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # cells, pads and SRAMs of each corner; the SRAMs have no -40 C view
 array set view_suffix {
@@ -7,11 +8,21 @@ array set view_suffix {
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 
-proc read_corner_libraries {corner} {
-  global kit view_suffix
-  lassign $view_suffix($corner) cells pads srams
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-  read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$srams.lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$srams.lib
+# Sign-off times the standard cells with the flow platform's copy of their
+# Liberty (revision 0.1.3), while synthesis and layout read the kit's own
+# (0.1.4), whose tables differ. The views follow sign-off.
+proc corner_libraries {corner {cells platform}} {
+  global kit platform view_suffix
+  lassign $view_suffix($corner) cell_suffix pad_suffix sram_suffix
+  set cell_folder [expr {$cells eq "kit" ? "$kit/sg13g2_stdcell/lib" : "$platform/lib"}]
+  return [list $cell_folder/sg13g2_stdcell_$cell_suffix.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_$pad_suffix.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_suffix.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib]
+}
+
+proc read_corner_libraries {corner {cells platform}} {
+  foreach library [corner_libraries $corner $cells] {
+    read_liberty $library
+  }
 }
