@@ -1,6 +1,7 @@
 # hand-off views of the die, made from a layout folder and, when given, the
 # parasitics of a sign-off run on that layout:
 #   make views VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
+#   make views_check VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
 
 VIEWS_FLOW    ?= build/flow
 VIEWS_SIGNOFF ?=
@@ -18,7 +19,7 @@ VIEWS_INPUTS  := $(VIEWS_FLOW)/5_2_eco.odb $(VIEWS_FLOW)/6_final.def $(VIEWS_FLO
 views_signoff_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typ,typ_1p20V_25C,$(patsubst fast,fast_1p32V_m40C,$(1))))
 views_signoff_spef = $(VIEWS_SIGNOFF)/parasitics/$(call views_signoff_corner,$(1)).spef
 
-.PHONY: views
+.PHONY: views views_check test_views_check
 
 views: $(VIEWS_DIR)/MANIFEST
 
@@ -87,3 +88,48 @@ $(VIEWS_DIR)/MANIFEST: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) scripts/views_m
 
 $(VIEWS_DIR)/%: LAYOUT_THREADS = $(VIEWS_JOBS)
 
+# read-back: each mode at slow and fast against sign-off's slack, each
+# Liberty view against the flat netlist under the model's own constraints,
+# the abstract against the DEF, and the stream's top cell
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_CHECK_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_WORK)/check_$(mode)_$(corner).log))
+VIEWS_MODEL_LOGS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat_$(corner).log $(VIEWS_WORK)/model_$(corner).log)
+
+views_check:
+	@test -s $(VIEWS_DIR)/MANIFEST || { echo "views: no views in $(VIEWS_DIR) (make views)"; echo "VIEWS FAIL"; exit 1; }
+	@test -n "$(VIEWS_SIGNOFF)" || { echo "views: VIEWS_SIGNOFF names no sign-off run to compare with"; echo "VIEWS FAIL"; exit 1; }
+	rm -f $(VIEWS_CHECK_LOGS) $(VIEWS_MODEL_LOGS) $(VIEWS_WORK)/lef.log
+	-$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK_LOGS) $(VIEWS_MODEL_LOGS) $(VIEWS_WORK)/lef.log
+	$(PYTHON) scripts/views_check.py --def $(VIEWS_FLOW)/6_final.def --netlist $(VIEWS_DIR)/leveler.v \
+	  --lef-log $(VIEWS_WORK)/lef.log --gds $(VIEWS_DIR)/leveler.gds --signoff $(VIEWS_SIGNOFF) \
+	  $(foreach corner,$(VIEWS_CORNERS),--model $(VIEWS_WORK)/flat_$(corner).log:$(VIEWS_WORK)/model_$(corner).log) \
+	  $(VIEWS_CHECK_LOGS)
+
+$(VIEWS_WORK)/check_%.log:
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_NETLIST=$(VIEWS_DIR)/leveler.v \
+	  CHECK_SPEF=$(VIEWS_DIR)/leveler_$(word 2,$(subst _, ,$*)).spef CHECK_SDC=$(VIEWS_DIR)/leveler_$(word 1,$(subst _, ,$*)).sdc \
+	  sta -no_init -exit scripts/views_check.tcl > $@ 2>&1
+
+$(VIEWS_WORK)/flat_%.log:
+	CHECK_MODE=func CHECK_CORNER=$* CHECK_NETLIST=$(VIEWS_DIR)/leveler.v CHECK_SPEF=$(VIEWS_DIR)/leveler_$*.spef \
+	  CHECK_SDC=$(VIEWS_WORK)/model.sdc sta -no_init -exit scripts/views_check.tcl > $@ 2>&1
+
+$(VIEWS_WORK)/wrapper.v: $(VIEWS_DIR)/leveler.v scripts/views_check.py
+	$(PYTHON) scripts/views_check.py --wrapper $@ --netlist $<
+
+$(VIEWS_WORK)/model_%.log: $(VIEWS_WORK)/wrapper.v
+	CHECK_CORNER=$* CHECK_LIB=$(VIEWS_DIR)/leveler_$*.lib CHECK_WRAPPER=$< CHECK_SDC=$(VIEWS_WORK)/model.sdc \
+	  sta -no_init -exit scripts/views_model.tcl > $@ 2>&1
+
+$(VIEWS_WORK)/lef.log:
+	CHECK_LEF=$(VIEWS_DIR)/leveler.lef openroad -no_init -exit scripts/views_lef.tcl > $@ 2>&1
+
+# The slow corner's parasitics swapped for the typical ones in a copy of the
+# views: the check must fail on slow and pass the rest.
+test_views_check:
+	rm -rf $(VIEWS_DIR)_swapped
+	cp -al $(VIEWS_DIR) $(VIEWS_DIR)_swapped
+	rm -rf $(VIEWS_DIR)_swapped/work/*.log $(VIEWS_DIR)_swapped/leveler_slow.spef
+	cp $(VIEWS_DIR)/leveler_typ.spef $(VIEWS_DIR)_swapped/leveler_slow.spef
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,views_check,$(MAKE) --no-print-directory views_check VIEWS_DIR=$(VIEWS_DIR)_swapped,^views: func slow setup)
