@@ -51,10 +51,13 @@ drove).
 
 The `power reports`_ give the three workloads' power at the typical and slow
 corners by class and by unit, the shared part of one group's power, and the
-static IR drop map at 1.25 times full-load power.
+static IR drop map at 1.25 times full-load power. The `timer correlation`_
+explains why the flow read +0.084 ns where sign-off read +0.421 ns on the same
+layout.
 
 .. _bench time: bench_time.rst
 .. _resets from a random start: resets_random.rst
 .. _mutant survivors: mutants.rst
 .. _bench gaps: bench_gaps.rst
 .. _power reports: power_reports.rst
+.. _timer correlation: timer_correlation.rst
