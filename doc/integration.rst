@@ -1,75 +1,315 @@
 Integration notes
 =================
 
-The leveler is delivered as a complete die with its own pad ring and seal
-ring, so chip integration places it on the burn-in board's module and does not
-add a level above it. These notes list what the board and the next revision
-must respect. Ports and registers are in the interface specification, and the
-function is in the specification.
+The leveler is delivered as a complete die of 2,810 x 2,646 um with its own
+ring of 74 pads and a seal ring on its edge. It is bonded on the burn-in
+board's module, and no level is placed above it, so the board and the next
+revision of the die are its only integrators. The ports and registers are in
+the interface specification and the function is in the specification.
 
 Views
 -----
 
-``make signoff`` builds every view from the repository, and the hand-off views
-are written to ``build/flow/``:
+``make views`` writes the hand-off views to ``build/views/`` from a layout
+folder (``VIEWS_FLOW``, default ``build/flow``) and, when ``VIEWS_SIGNOFF``
+names a sign-off run of that layout, from that run's parasitics. Nothing in
+it is committed.
 
-=================  ============================================================
-view               content
-=================  ============================================================
-``6_final.gds``    sealed and filled layout, top cell ``leveler``
-``6_final.lef``    abstract of the die with its pad openings
-``6_final.v``      routed netlist with scan stitched
-``6_final.spef``   extracted parasitics
-``6_final.sdc``    constraints of the functional mode as used by the layout
-``views/``         Liberty views of the die at slow, typical and fast
-                   (``make views``), each written in a session of its own
-=================  ============================================================
+=======================  ==============================================  ==============================================
+file                     content                                         made by
+=======================  ==============================================  ==============================================
+``leveler.gds``          sealed and filled stream, top cell ``leveler``  a copy of the layout's ``6_final.gds``: the
+                                                                         routed DEF with the kit's cell layouts, the
+                                                                         kit's seal ring and the project's tile fill
+``leveler.lef``          abstract of the die: its size, the 74 bond      ``write_abstract_lef -bloat_occupied_layers``
+                         pads of its 64 ports as pins on TopMetal2,      on the final database
+                         and blockages on every layer
+``leveler.v``            routed netlist without supply pins, fill,       ``write_verilog -remove_cells`` on the final
+                         pad-ring spacers, corners and bond pads         database
+``leveler_pg.v``         routed netlist with supply pins and every       ``write_verilog -include_pwr_gnd`` on the
+                         physical cell                                   final database
+``leveler_CORNER.spef``  parasitics at ``slow``, ``typ`` and ``fast``    sign-off's own extraction of each corner, or,
+                                                                         with no sign-off run named, the same extraction
+                                                                         made here (OpenRCX with the platform's rules on
+                                                                         the final DEF)
+``leveler_CORNER.lib``   timing model of the die in the functional       ``write_timing_model`` in OpenSTA, one corner
+                         mode at each corner                             in a session, on the netlist and that corner's
+                                                                         parasitics
+``leveler_MODE.sdc``     constraints of ``func``, ``shift`` and          copies of ``constraints/func.sdc`` and
+                         ``bist`` as layout and sign-off time them       ``constraints/shift.sdc``; ``bist`` is
+                                                                         ``func.sdc`` followed by ``bist.sdc``
+``MANIFEST``             each file with its size and SHA-256, the        ``scripts/views_manifest.py``
+                         commit, the layout folder and the sign-off run
+=======================  ==============================================  ==============================================
 
-The constraints of the three modes are ``constraints/func.sdc``,
-``constraints/shift.sdc`` and ``constraints/bist.sdc``.
+The corners are those of sign-off. The slow corner's parasitics carry 12%
+more capacitance than the typical extraction, and the fast corner's 12% less.
+
+=======  =====================  ========================  =========================
+corner   standard cells         pads                      SRAMs
+=======  =====================  ========================  =========================
+slow     1.08 V, 125 C          1.08 V and 3.0 V, 125 C   1.08 V, 125 C
+typ      1.20 V, 25 C           1.2 V and 3.3 V, 25 C     1.20 V, 25 C
+fast     1.32 V, -40 C          1.32 V and 3.6 V, -40 C   1.32 V, -55 C
+=======  =====================  ========================  =========================
+
+The standard cells are timed with the flow platform's copy of their Liberty
+(revision 0.1.3), as sign-off times them. Synthesis and layout read the
+kit's own copy (revision 0.1.4), whose tables give up to 28 ps less slack on
+this design (Timer correlation between the flow and sign-off, section Cause).
+
+The Liberty views model the functional mode alone. They are written from the
+functional constraints without the board's driver and loads, so that an
+integrator's own apply, and without the derates, which the model does not
+take. With the 5% derates applied at the top, the view's output arcs are
+derated like the die's own paths, but its input setup and hold constraints
+are not, so at the slow corner the command and ring inputs read 0.2 to
+0.6 ns more slack than flat timing gives (0.56 ns of setup on
+``cmd_valid``). Each output also has one clock-to-output table, the late
+one, so hold at the outputs reads 20 to 60 ps optimistic. Flat timing with
+the netlist and parasitics has neither limitation and should be preferred.
+
+``make views_check`` reads the views back and fails on any difference. The
+netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
+in a session, give sign-off's worst slack in every mode at slow and fast (the
+sign-off run of the final layout, its own path reports):
+
+=====  ======  ==========  ==========  ==========  ==========
+mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
+=====  ======  ==========  ==========  ==========  ==========
+func   slow    +0.4207     +0.4207     +0.3204     +0.3204
+func   fast    +3.7243     +3.7243     +0.0922     +0.0922
+shift  slow    +5.4106     +5.4106     +0.3205     +0.3205
+shift  fast    +15.9513    +15.9513    +0.0922     +0.0922
+bist   slow    +0.4207     +0.4207     +0.3204     +0.3204
+bist   fast    +3.8390     +3.8390     +0.0922     +0.0922
+=====  ======  ==========  ==========  ==========  ==========
+
+The same check times each Liberty view as one instance under the same
+constraints and compares every port's setup and hold with flat timing, reads
+the abstract back into OpenROAD and compares its size and pin shapes with the
+DEF, and requires the stream's only top cell to be ``leveler`` with the die's
+outline. ``make test_views_check`` gives it the typical parasitics in place of
+the slow ones, and it then fails on every slow figure (``func slow setup:
++0.4890 ns read back, sign-off +0.4207 ns``).
+
+Pads
+----
+
+Every pad is a kit I/O cell with a 70 x 70 um bond pad on TopMetal2 above
+its outer end. The coordinates below are the bond pads' centres, from the
+die's lower-left corner. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. The names of the supply pad instances come from the
+RTL and do not follow the side that each stands on.
+
+.. include:: pads.rst
+
+The table is written by ``make pad_table`` from the final DEF.
 
 Supplies
 --------
 
-The core runs from ``VDD`` and ``VSS`` (1.2 V nominal, five pads each, spread
-around the ring) and the pad ring from ``IOVDD`` and ``IOVSS`` (3.3 V, two pads
-each, on the top and right sides nearest the notch). The static IR-drop budget
-of 2% per rail at 1.25 times full-load power is spent entirely inside the die,
-because the die has no level above it. A package or board that adds drop
-between the supply pads and the source must hold its own share outside this
-budget.
+The core runs from ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 to 1.32 V over
+the corners), five pads each, spread over all four sides. The pad ring runs
+from ``IOVDD`` and ``IOVSS`` at 3.3 V nominal (3.0 to 3.6 V), two pads each,
+on the top and right sides next to the reserved area. The power grid is on
+TopMetal1 and TopMetal2, fed from the ten core supply pads through the pad
+ring, with Metal5 straps over each SRAM.
 
-Clocks and timing at the pins
------------------------------
+The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
+1.6% at full-load power. The die has no level above it, so the whole budget
+is spent inside it: sign-off measured a drop of 0.29% (3.51 mV) at a full
+load of 27.33 mW on the layout of commit 2d22e4e, which later commits leave
+unchanged. A package or board that adds drop between the supply pads and the
+source must hold its share outside this budget.
 
-``clk`` is forwarded by the board sequencer together with ``cmd_valid`` and
-``cmd_pos``, so the command budget (4.5 ns maximum and 1.0 ns minimum input
-delay) counts from the ``clk`` pad. The status outputs are specified at 8 ns
-into 10 pF with each value held for two cycles, and the board must sample them
-no earlier than the second edge after a change. The ring pins are specified at
-40 ns against ``ring_clk``. The strobes and ``dq`` pins carry no timing budget,
-because the read eye is found by training, but every burst of a group must
-start within 3 ns of its expected time after the group adjustment.
+Timing at the pins
+------------------
 
-Resets and modes
-----------------
+Every time is at the pads and counts from the edge of the clock at its own
+pad. Each input is driven by the equivalent of ``sg13g2_buf_4``. Sign-off
+holds the constraints to the specification's budgets, and those that the
+specification leaves to the project (the scan ports and the tester's timing
+in the shift mode) to the port entries of its configuration.
+
+=====================  ==============  ===================  ==================
+clock                  period          setup uncertainty    hold uncertainty
+=====================  ==============  ===================  ==================
+``clk``                10 ns, 50 ns    0.3 ns               0.05 ns
+                       in ``shift``
+``dqs0`` to ``dqs3``   20 ns           0.6 ns               0.05 ns
+``ring_clk``           100 ns          3.0 ns               0.05 ns
+=====================  ==============  ===================  ==================
+
+The strobes and the ring clock are clocks in ``func`` and ``bist`` only.
+
+In ``func`` and ``bist`` (the latter with ``bist_mode`` held high), with
+the worst slack of each port's paths at slow and fast as sign-off's
+extraction gives it in ``func``:
+
+==================  ===  ============  ===========  =========  ======  ====================  ===================
+port                dir  clock         max (ns)     min (ns)   load    setup slow / fast     hold slow / fast
+==================  ===  ============  ===========  =========  ======  ====================  ===================
+``cmd_valid``       in   ``clk``       4.5          1.0                +1.505 / +3.724       +2.788 / +1.691
+``cmd_pos[5:0]``    in   ``clk``       4.5          1.0                +1.750 / +3.839       +0.392 / +0.697
+``ring_en``         in   ``ring_clk``  40           0                  +48.295 / +53.676     +1.415 / +0.488
+``ring_in``         in   ``ring_clk``  40           0                  +55.080 / +56.225     +0.407 / +0.163
+``sts_done``        out  ``clk``       8.0          0.0        10 pF   +5.400 / +9.088       +5.174 / +1.909
+``sts_fail``        out  ``clk``       8.0          0.0        10 pF   +5.867 / +9.246       +4.816 / +1.785
+``sts_alert``       out  ``clk``       8.0          0.0        10 pF   +5.624 / +9.168       +4.931 / +1.825
+``ring_out``        out  ``ring_clk``  40           0          10 pF   +49.161 / +53.753     +6.595 / +2.498
+``scan_in[1:0]``    in   ``clk``       5.0          1.0
+``scan_out[1:0]``   out  ``clk``       5.0          0.0        2 pF    false path            false path
+``scan_en``         in   ``clk``       5.0          1.0                held at 0             held at 0
+``bist_mode``       in                 20 (bound)                                            not checked
+``rst_n``           in                 20 (bound)                                            not checked
+``ring_rst_n``      in                 20 (bound)                                            not checked
+``dq0..3[7:0]``     in                 40 (bound)                                            not checked
+``test_mode``       in                                                 held at 0             held at 0
+==================  ===  ============  ===========  =========  ======  ====================  ===================
+
+The status outputs are timed with a multicycle path of two cycles for setup
+and one for hold, because each value is held for two cycles. The board must
+therefore sample a status output no earlier than the second ``clk`` edge
+after it changes. The status flops are clocked from the root of the ``clk``
+tree, about 3.5 ns ahead of the other registers, to meet the 8 ns into 10 pF.
+A bound is a ``set_max_delay -ignore_clock_latency`` from the pad with no
+hold check. Every burst of a group must still
+start within 3 ns of its expected time after the group adjustment, because
+the read eye is found by training and not by timing.
+
+In ``shift``, with ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n``
+held high and ``bist_mode`` low, ``clk`` is the only clock:
+
+===============================  ===  ==========  ========  =====
+port                             dir  max (ns)    min (ns)  load
+===============================  ===  ==========  ========  =====
+``scan_in[1:0]``                 in   25          20
+``cmd_valid``, ``cmd_pos[5:0]``  in   25          20
+``ring_en``, ``ring_in``         in   25          20
+``scan_out[1:0]``                out  5.0         0.0       2 pF
+``sts_done``, ``sts_fail``       out  8.0         0.0       10 pF
+``sts_alert``, ``ring_out``      out  8.0         0.0       10 pF
+``dq0..3[7:0]``                  in   40 (bound)
+===============================  ===  ==========  ========  =====
+
+Resets and mode sequencing
+--------------------------
 
 ``rst_n`` and ``ring_rst_n`` must each be held low for at least 400 ns with
-all clocks running. ``bist_mode`` and ``test_mode`` are static and may change
-only while ``rst_n`` is low. In normal operation ``test_mode`` and ``scan_en``
-are tied low on the board.
+``clk`` and ``ring_clk`` running. ``bist_mode`` and ``test_mode`` are static
+and may change only while ``rst_n`` is low. On the board ``test_mode`` and
+``scan_en`` are tied low.
+
+Counting the rising edges of ``clk`` from edge 0, the first that samples
+``rst_n`` high, the normal start is:
+
+================  ============================================================
+edge              event
+================  ============================================================
+0                 ``rst_n`` sampled high
+1                 the synchronized core reset is released
+2 to 65           the state SRAMs are cleared, one address an edge
+65                ``READY`` is set; ``sts_done`` follows one or two cycles
+                  later
+66 and later      commands are accepted; ring frames are applied
+================  ============================================================
+
+A command sampled before edge 66 is ignored, and a ring frame that arrives
+while the core is in reset or in its SRAM clear is refused. The ring needs
+``ring_clk`` for at least 16 periods after ``ring_en`` falls. The host
+enables the groups over the ring (``GROUP_EN`` is 0 after reset) before it
+sends commands, which must be at least 12 core cycles apart.
+
+With ``bist_mode`` high through the reset, the SRAM clear does not run and
+commands are ignored. ``READY`` rises at edge 2 so that the ring can read the
+registers, while the SRAM windows stay refused. To return to normal
+operation, ``rst_n`` is taken low again, ``bist_mode`` is lowered, and the
+normal start follows.
 
 Test
 ----
 
-With ``test_mode`` and ``scan_en`` high and ``clk`` at 20 MHz, the two scan
-chains run from ``scan_in[1:0]`` to ``scan_out[1:0]``. Their lengths and the
-lockup latches are in the run records. With ``bist_mode`` high the SRAM BIST
-runs once after reset and its result appears on ``sts_done`` and ``sts_fail``.
+The scan chains shift with ``test_mode`` and ``scan_en`` high, both resets
+held high and ``clk`` at 50 ns (20 MHz). The tester drives the scan inputs
+20 to 25 ns after the ``clk`` edge at its pad and strobes the outputs at the
+end of the cycle. In test mode the root clock muxes put every flop on ``clk``
+and the reset synchronizer is bypassed, and ``scan_en`` holds every clock gate
+open.
+
+=====  ================  =================  =====  ========  ===============
+chain  input             output             flops  lockups   last flop
+=====  ================  =================  =====  ========  ===============
+0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``group[1].u_checker.next_state[1]``
+1      ``scan_in[1]``    ``scan_out[1]``    3,662  8         ``group[3].u_fifo.slot[0].data[47]``
+=====  ================  =================  =====  ========  ===============
+
+The chains cover all 7,325 flops and neither inverts, so a full load takes
+3,663 shift cycles, 183 us at 20 MHz. A lockup latch (``sg13g2_dllrq_1``,
+open while its launching clock is low) stands wherever a chain passes from
+one functional clock domain or edge to another. Outside scan shift each scan
+output shows the last flop of its chain, a known level. The counts are from
+``scripts/scan_chains.py`` on the final netlist, and the project's scan-shift
+simulation shifts a pattern through both chains of the placed netlist. No
+test patterns for capture have been generated.
+
+The SRAM BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0, up r0) with all-zero and all-one words on each SRAM in turn through its
+BIST port, the eight 64x64 state SRAMs first and then the two 1024x64 log
+SRAMs. At ten accesses a word it takes 25,600 cycles and a few between
+SRAMs, about 256 us at 100 MHz, and it runs once after each reset in BIST
+mode:
+
+1. Hold ``rst_n`` low, raise ``bist_mode``, run ``clk``.
+2. Release ``rst_n``. The BIST starts once the reset ends.
+3. Wait for ``sts_done`` (``BIST_DONE``), or poll ``BIST_RESULT`` bit 16 over
+   the ring. The testbench reads the result at cycle 32,000.
+4. ``sts_fail`` (``BIST_FAIL``) high means a fault was found.
+   ``BIST_RESULT`` bits 9:0 name the SRAMs that failed, state SRAMs 0 to 7 and
+   log SRAMs 8 and 9.
 
 Reserved area
 -------------
 
-The top-right ninth of the core is kept empty of cells and signal wiring for
-the next revision's temperature sensor. Only the power grid on TopMetal1 and
-TopMetal2 crosses it.
+The top-right corner of the core, from (1752.96, 1640.52) um to the core's
+corner at (2449.92, 2283.12) um, is kept for the next revision's temperature
+sensor. It holds no cell, and routing blockages on Metal1 to Metal5 reach
+1 um beyond it. The power grid's TopMetal1 and TopMetal2 stripes cross it,
+and the stream fills it with floating density squares on Activ, GatPoly and
+every metal like the rest of the die. The next revision must clear that fill
+where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
+``VSS`` on the top and right sides stand next to it.
+
+Known limitations
+-----------------
+
+Sign-off's verdict on the final layout is SIGNOFF OPEN. The one open item
+stands in ``signoff/pending``:
+
+=============================  ===============================================  =========================================
+item                           reason                                           what stands in
+=============================  ===============================================  =========================================
+``leveler:routing:top_layer``  the check counts ports as wiring, and each of    ``scripts/check_floorplan.py`` confirms
+                               the 60 signal ports is a bond pad whose pin      on the routed DEF that no signal wire is
+                               lies on TopMetal2, where the bond wire lands     routed above Metal5
+=============================  ===============================================  =========================================
+
+Other limitations:
+
+* The kit's extra DRC rules were not run on the stream, which passes the
+  main rules and the density rules.
+* The Liberty views cover only the functional mode and carry no derate, as
+  described under Views.
+* The abstract blocks every layer over the whole die, and its TopMetal2
+  blockage covers the bond pads as well, so a tool that reads it must take
+  the pins as reachable through it.
+* The output pads drive the board's 10 pF above their own Liberty limit
+  (2.1 pF). Sign-off holds them to the range of their delay tables instead,
+  which reach 15 pF.
+* The ``dq`` inputs are not timed against their strobes. The taps found by
+  training absorb the skew, and the 40 ns bound only keeps each delay line's
+  wiring short.
+* The layout tool's own timing reads up to 0.34 ns less setup than sign-off
+  on this die, mostly because it extracts the pad cells' pin metal onto the
+  port nets (Timer correlation between the flow and sign-off). Only
+  sign-off's figures count.

@@ -133,3 +133,8 @@ test_views_check:
 	cp $(VIEWS_DIR)/leveler_typ.spef $(VIEWS_DIR)_swapped/leveler_slow.spef
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,views_check,$(MAKE) --no-print-directory views_check VIEWS_DIR=$(VIEWS_DIR)_swapped,^views: func slow setup)
+
+# the pad table of the integration notes, from a layout's DEF
+.PHONY: pad_table
+pad_table:
+	$(PYTHON) scripts/pad_table.py $(VIEWS_FLOW)/6_final.def --out doc/pads.rst
