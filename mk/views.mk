@@ -101,7 +101,7 @@ views_check:
 	rm -f $(VIEWS_CHECK_LOGS) $(VIEWS_MODEL_LOGS) $(VIEWS_WORK)/lef.log
 	-$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK_LOGS) $(VIEWS_MODEL_LOGS) $(VIEWS_WORK)/lef.log
 	$(PYTHON) scripts/views_check.py --def $(VIEWS_FLOW)/6_final.def --netlist $(VIEWS_DIR)/leveler.v \
-	  --lef-log $(VIEWS_WORK)/lef.log --gds $(VIEWS_DIR)/leveler.gds --signoff $(VIEWS_SIGNOFF) \
+	  --lef-log $(VIEWS_WORK)/lef.log --gds $(VIEWS_DIR)/leveler.gds --manifest $(VIEWS_DIR)/MANIFEST --signoff $(VIEWS_SIGNOFF) \
 	  $(foreach corner,$(VIEWS_CORNERS),--model $(VIEWS_WORK)/flat_$(corner).log:$(VIEWS_WORK)/model_$(corner).log) \
 	  $(VIEWS_CHECK_LOGS)
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -108,6 +109,33 @@ def check_lef(args):
     return faults
 
 
+def check_manifest(args):
+    """every file of the manifest as it was written"""
+    faults = []
+    folder = pathlib.Path(args.manifest).parent
+    listed = 0
+    for line in pathlib.Path(args.manifest).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3 or not fields[1].isdigit():
+            continue
+        listed += 1
+        name, size, digest = fields
+        path = folder / name
+        if not path.is_file():
+            faults.append(f"{name} of the manifest is missing")
+            continue
+        sha = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                sha.update(block)
+        if path.stat().st_size != int(size) or sha.hexdigest() != digest:
+            faults.append(f"{name} differs from the manifest")
+    if listed == 0:
+        faults.append("the manifest lists no file")
+    print(f"manifest: {listed} files")
+    return faults
+
+
 def check_gds(args):
     import klayout.db as db
     layout = db.Layout()
@@ -211,6 +239,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-log", dest="log", help="the abstract as read back")
     parser.add_argument("--gds")
+    parser.add_argument("--manifest")
     parser.add_argument("--signoff", help="sign-off run folder, with its timing reports")
     parser.add_argument("--model", action="append", default=[], help="FLAT_LOG:VIEW_LOG of one corner")
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns")
@@ -224,7 +253,7 @@ def main():
     faults = []
     if not args.logs or not args.model:
         faults.append("no timing sessions given")
-    for check in (check_lef, check_gds, check_timing, check_models):
+    for check in (check_manifest, check_lef, check_gds, check_timing, check_models):
         try:
             faults += check(args)
         except Exception as error:
