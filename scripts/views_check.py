@@ -147,9 +147,17 @@ def check_gds(args):
         faults.append(f"top cells {tops}, expected leveler alone")
     else:
         box = layout.top_cell().dbbox()
-        print(f"gds: top cell leveler, {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f})")
+        print(f"gds: top cell leveler, {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f}), "
+              "seal ring and fill looked for")
         if abs(box.width() - (die[2] - die[0])) > 0.01 or abs(box.height() - (die[3] - die[1])) > 0.01:
             faults.append(f"stream outline {box.width():.3f} x {box.height():.3f} um, die {die[2] - die[0]} x {die[3] - die[1]} um")
+        # sealed and filled: the kit's seal ring and fill on the first metal
+        children = {instance.cell.name for instance in layout.top_cell().each_inst()}
+        if not any(name.startswith("sealring") for name in children):
+            faults.append("the stream has no seal ring")
+        fill = layout.find_layer(8, 22)
+        if fill is None or layout.top_cell().bbox_per_layer(fill).empty():
+            faults.append("the stream has no Metal1 fill")
     return faults
 
 
