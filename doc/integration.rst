@@ -29,9 +29,9 @@ file                     content                                         made by
 ``leveler_pg.v``         routed netlist with supply pins and every       ``write_verilog -include_pwr_gnd`` on the
                          physical cell                                   final database
 ``leveler_CORNER.spef``  parasitics at ``slow``, ``typ`` and ``fast``    sign-off's own extraction of each corner, or,
-                                                                         with no sign-off run named, the same extraction
-                                                                         made here (OpenRCX with the platform's rules on
-                                                                         the final DEF)
+                                                                         with no sign-off run named, the same made here
+                                                                         by OpenRCX on the final DEF, which gives files
+                                                                         equal to sign-off's
 ``leveler_CORNER.lib``   timing model of the die in the functional       ``write_timing_model`` in OpenSTA, one corner
                          mode at each corner                             in a session, on the netlist and that corner's
                                                                          parasitics
@@ -59,7 +59,7 @@ kit's own copy (revision 0.1.4), whose tables give up to 28 ps less slack on
 this design (Timer correlation between the flow and sign-off, section Cause).
 
 The Liberty views model the functional mode alone. They are written from the
-functional constraints without the board's driver and loads, so that an
+functional constraints without the board's driver and loads, so that the
 integrator's own apply, and without the derates, which the model does not
 take. With the 5% derates applied at the top, the view's output arcs are
 derated like the die's own paths, but its input setup and hold constraints
@@ -88,16 +88,17 @@ bist   fast    +3.8390     +3.8390     +0.0922     +0.0922
 The same check times each Liberty view as one instance under the same
 constraints and compares every port's setup and hold with flat timing, reads
 the abstract back into OpenROAD and compares its size and pin shapes with the
-DEF, and requires the stream's only top cell to be ``leveler`` with the die's
-outline. ``make test_views_check`` gives it the typical parasitics in place of
+DEF, requires the stream's only top cell to be ``leveler`` with the die's
+outline, its seal ring and its fill, and holds every file to the size and
+SHA-256 of the manifest. ``make test_views_check`` gives it the typical parasitics in place of
 the slow ones, and it then fails on every slow figure (``func slow setup:
 +0.4890 ns read back, sign-off +0.4207 ns``).
 
 Pads
 ----
 
-Every pad is a kit I/O cell with a 70 x 70 um bond pad on TopMetal2 above
-its outer end. The coordinates below are the bond pads' centres, from the
+Every pad is a kit I/O cell with a 70 x 70 um bond pad on TopMetal2 just
+outside its outer end, between the pad cell and the seal ring. The coordinates below are the bond pads' centres, from the
 die's lower-left corner. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``. The names of the supply pad instances come from the
 RTL and do not follow the side that each stands on.
@@ -118,9 +119,9 @@ ring, with Metal5 straps over each SRAM.
 
 The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
-is spent inside it: sign-off measured a drop of 0.29% (3.51 mV) at a full
-load of 27.33 mW on the layout of commit 2d22e4e, which later commits leave
-unchanged. A package or board that adds drop between the supply pads and the
+is spent inside it. On the final layout sign-off measured 0.29% (3.51 mV) on
+``VDD`` and 0.22% (2.64 mV) on ``VSS`` at the full-load power of the command
+stream. A package or board that adds drop between the supply pads and the
 source must hold its share outside this budget.
 
 Timing at the pins
@@ -158,7 +159,7 @@ port                dir  clock         max (ns)     min (ns)   load    setup slo
 ``sts_fail``        out  ``clk``       8.0          0.0        10 pF   +5.867 / +9.246       +4.816 / +1.785
 ``sts_alert``       out  ``clk``       8.0          0.0        10 pF   +5.624 / +9.168       +4.931 / +1.825
 ``ring_out``        out  ``ring_clk``  40           0          10 pF   +49.161 / +53.753     +6.595 / +2.498
-``scan_in[1:0]``    in   ``clk``       5.0          1.0
+``scan_in[1:0]``    in   ``clk``       5.0          1.0                +2.818 / +3.852       +0.813 / +1.028
 ``scan_out[1:0]``   out  ``clk``       5.0          0.0        2 pF    false path            false path
 ``scan_en``         in   ``clk``       5.0          1.0                held at 0             held at 0
 ``bist_mode``       in                 20 (bound)                                            not checked
@@ -174,9 +175,9 @@ therefore sample a status output no earlier than the second ``clk`` edge
 after it changes. The status flops are clocked from the root of the ``clk``
 tree, about 3.5 ns ahead of the other registers, to meet the 8 ns into 10 pF.
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pad with no
-hold check. Every burst of a group must still
-start within 3 ns of its expected time after the group adjustment, because
-the read eye is found by training and not by timing.
+hold check. Every burst of a group must still start within 3 ns of its
+expected time after the group adjustment, because the read eye is found by
+training and not by timing.
 
 In ``shift``, with ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n``
 held high and ``bist_mode`` low, ``clk`` is the only clock:
