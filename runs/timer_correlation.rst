@@ -155,12 +155,13 @@ the change, in each mode on the same database:
 mode   flow now               with the change        sign-off
 =====  =====================  =====================  =====================
 func   +0.084 / +0.085        +0.376 / +0.095        +0.421 / +0.092
-shift  not timed              +5.234 / +0.095        +5.411 / +0.092
+shift  +2.036 / +0.086         +5.234 / +0.095        +5.411 / +0.092
 bist   not timed              +0.376 / +0.095        +0.421 / +0.092
 =====  =====================  =====================  =====================
 
-Setup and hold in ns, the worst over both corners. The same parasitics in
-OpenSTA, by corner:
+Setup and hold in ns, the worst over both corners. The flow's shift figures
+are those of its repair stage, which times that mode. The same parasitics
+in OpenSTA, by corner:
 
 ======  ======  ===================  ===================  =======  =======
 mode    corner  with the change      sign-off             setup    hold
