@@ -66,7 +66,7 @@ derated like the die's own paths, but its input setup and hold constraints
 are not, so at the slow corner the command and ring inputs read 0.2 to
 0.6 ns more slack than flat timing gives (0.56 ns of setup on
 ``cmd_valid``). Each output also has one clock-to-output table, the late
-one, so hold at the outputs reads 20 to 60 ps optimistic. Flat timing with
+one, so hold at the outputs reads 10 to 26 ps optimistic. Flat timing with
 the netlist and parasitics has neither limitation and should be preferred.
 
 ``make views_check`` reads the views back and fails on any difference. The
