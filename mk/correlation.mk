@@ -18,7 +18,7 @@ timer_correlation:
 	$(PYTHON) scripts/timer_correlation.py $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).log)
 
 corr_mode_sdc = $(if $(filter bist,$(1)),constraints/func.sdc constraints/bist.sdc,constraints/$(1).sdc)
-corr_run = CORR_NAME=$(1) CORR_NETLIST=$(CORR_NETLIST) $(2) sta -no_init -exit scripts/timer_correlation.tcl > $(CORR_DIR)/$(1).log 2>&1
+corr_run = CORR_NAME=$(1) CORR_NETLIST=$(CORR_NETLIST) $(2) sta -threads 1 -no_init -exit scripts/timer_correlation.tcl > $(CORR_DIR)/$(1).log 2>&1
 
 # The flow's own reading: the kit's Liberty, both corners in one session,
 # its extraction for both, and in the functional mode scan enable and BIST

@@ -51,7 +51,8 @@ ifneq ($(VIEWS_SIGNOFF),)
 $(VIEWS_DIR)/leveler_%.spef: $(VIEWS_WORK)/inputs.hash
 	cp $(call views_signoff_spef,$*) $@
 else
-$(VIEWS_WORK)/typical.spef: $(VIEWS_WORK)/inputs.hash scripts/views_extract.tcl
+# after the layout session, so that the two never share the thread budget
+$(VIEWS_WORK)/typical.spef: $(VIEWS_WORK)/inputs.hash scripts/views_extract.tcl | $(VIEWS_DIR)/leveler.v
 	VIEWS_DEF=$(abspath $(VIEWS_FLOW)/6_final.def) VIEWS_SPEF=$(abspath $@) \
 	  openroad -threads $(VIEWS_JOBS) -no_init -exit scripts/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/extract.log; exit 1; }
@@ -81,7 +82,7 @@ $(VIEWS_DIR)/leveler_%.lib: $(VIEWS_DIR)/leveler.v $(VIEWS_DIR)/leveler_%.spef $
   scripts/views.tcl scripts/views_corners.tcl
 	VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS_DIR)/leveler.v VIEW_SPEF=$(VIEWS_DIR)/leveler_$*.spef \
 	  VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_LIB=$@ \
-	  sta -no_init -exit scripts/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+	  sta -threads 1 -no_init -exit scripts/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 
 $(VIEWS_DIR)/MANIFEST: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) scripts/views_manifest.py
 	$(PYTHON) scripts/views_manifest.py --dir $(VIEWS_DIR) --layout $(VIEWS_FLOW) --signoff "$(VIEWS_SIGNOFF)" $(VIEWS_FILES)
@@ -108,21 +109,21 @@ views_check:
 $(VIEWS_WORK)/check_%.log:
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_NETLIST=$(VIEWS_DIR)/leveler.v \
 	  CHECK_SPEF=$(VIEWS_DIR)/leveler_$(word 2,$(subst _, ,$*)).spef CHECK_SDC=$(VIEWS_DIR)/leveler_$(word 1,$(subst _, ,$*)).sdc \
-	  sta -no_init -exit scripts/views_check.tcl > $@ 2>&1
+	  sta -threads 1 -no_init -exit scripts/views_check.tcl > $@ 2>&1
 
 $(VIEWS_WORK)/flat_%.log:
 	CHECK_MODE=func CHECK_CORNER=$* CHECK_NETLIST=$(VIEWS_DIR)/leveler.v CHECK_SPEF=$(VIEWS_DIR)/leveler_$*.spef \
-	  CHECK_SDC=$(VIEWS_WORK)/model.sdc sta -no_init -exit scripts/views_check.tcl > $@ 2>&1
+	  CHECK_SDC=$(VIEWS_WORK)/model.sdc sta -threads 1 -no_init -exit scripts/views_check.tcl > $@ 2>&1
 
 $(VIEWS_WORK)/wrapper.v: $(VIEWS_DIR)/leveler.v scripts/views_check.py
 	$(PYTHON) scripts/views_check.py --wrapper $@ --netlist $<
 
 $(VIEWS_WORK)/model_%.log: $(VIEWS_WORK)/wrapper.v
 	CHECK_CORNER=$* CHECK_LIB=$(VIEWS_DIR)/leveler_$*.lib CHECK_WRAPPER=$< CHECK_SDC=$(VIEWS_WORK)/model.sdc \
-	  sta -no_init -exit scripts/views_model.tcl > $@ 2>&1
+	  sta -threads 1 -no_init -exit scripts/views_model.tcl > $@ 2>&1
 
 $(VIEWS_WORK)/lef.log:
-	CHECK_LEF=$(VIEWS_DIR)/leveler.lef openroad -no_init -exit scripts/views_lef.tcl > $@ 2>&1
+	CHECK_LEF=$(VIEWS_DIR)/leveler.lef openroad -threads 1 -no_init -exit scripts/views_lef.tcl > $@ 2>&1
 
 # The slow corner's parasitics swapped for the typical ones in a copy of the
 # views: the check must fail on slow and pass the rest.
