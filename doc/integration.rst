@@ -121,7 +121,7 @@ The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
 is spent inside it. On the final layout sign-off measured 0.29% (3.51 mV) on
 ``VDD`` and 0.22% (2.64 mV) on ``VSS`` at the full-load power of the command
-stream. A package or board that adds drop between the supply pads and the
+stream, 27.29 mW, of which 2.39 mW are the SRAMs and 0.30 mW the pads. A package or board that adds drop between the supply pads and the
 source must hold its share outside this budget.
 
 Timing at the pins
@@ -298,7 +298,10 @@ item                           reason                                           
 Other limitations:
 
 * The kit's extra DRC rules were not run on the stream, which passes the
-  main rules and the density rules.
+  main rules and the density rules with no marker.
+* Sign-off's DRC and LVS take the kit's pad cells, bond pads and SRAMs as
+  black boxes. The pad rules mark 785 places inside them where a bond pad
+  meets its I/O cell, which are not counted.
 * The Liberty views cover only the functional mode and carry no derate, as
   described under Views.
 * The abstract blocks every layer over the whole die, and its TopMetal2

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -173,6 +174,8 @@ def signoff_slack(folder, mode, corner, kind):
 def check_timing(args):
     faults = []
     rows = []
+    report = pathlib.Path(args.signoff) / "report.json"
+    figures = json.loads(report.read_text()).get("figures", {}) if report.is_file() else {}
     for log in args.logs:
         found = [line.split() for line in pathlib.Path(log).read_text().splitlines() if line.startswith("readback ")]
         if len(found) != 1:
@@ -184,6 +187,10 @@ def check_timing(args):
             if reference is None:
                 faults.append(f"sign-off has no {kind} report for {mode} at {SIGNOFF_CORNERS[corner]}")
                 continue
+            # a finished run also states the figure in its report
+            key = f"{kind}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
+            if key in figures and abs(float(figures[key]) - reference) > args.tolerance:
+                faults.append(f"sign-off's {key} is {figures[key]}, its path report {reference:+.4f} ns")
             difference = value - reference
             rows.append((mode, corner, kind, value, reference, difference))
             if abs(difference) > args.tolerance:
