@@ -174,8 +174,11 @@ bist    slow    +0.391 / +0.311      +0.421 / +0.320      -30 ps   -10 ps
 bist    fast    +3.807 / +0.095      +3.839 / +0.092      -32 ps   +3 ps
 ======  ======  ===================  ===================  =======  =======
 
-Every figure that the flow closes on, setup at slow and hold at fast, then
-lies within 30 ps of sign-off, and on the safe side for setup. Two setup
+On the same parasitics the layout tool's own timer reads 15 ps less setup
+than OpenSTA (+0.376 against +0.391 ns in the functional mode). Every figure
+that the flow closes on, setup at slow and hold at fast, then lies within
+45 ps of sign-off in the layout tool and within 30 ps in OpenSTA, and on the
+safe side for setup. Two setup
 figures stay further off, both pessimistic and far from their limit: the DQ
 lines' 40 ns bound in the shift mode (``group[2].u_fifo.slot[1].data[47]``,
 176 ps on a 37.6 ns path through 76 delay cells) and the command input at
