@@ -125,7 +125,8 @@ signoff: $(BUILD)/6_final.gds
 # the tree of clk by level, at slow and fast, on the final layout
 clock_tree: $(BUILD)/reports/clock_tree.rpt
 $(BUILD)/reports/clock_tree.rpt: $(BUILD)/6_final.def scripts/clock_tree.tcl
-	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) CLOCK_TREE_SPEF=$(abspath $(BUILD)/6_final.spef) CLOCK_TREE_REPORT=$(abspath $@) \
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) CLOCK_TREE_REPORT=$(abspath $@) \
+	  CLOCK_TREE_SPEF="$(abspath $(BUILD)/6_final_slow.spef) $(abspath $(BUILD)/6_final_fast.spef)" \
 	  $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree.log)
 	cat $@
 

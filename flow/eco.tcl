@@ -44,7 +44,7 @@ if {[llength $marker_nets] > 0} {
 # hold check stays at or above the hold margin, until the end meets setup.
 # The changed cells are narrower and keep their places; their nets are
 # routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_1_eco
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set changed {}
@@ -96,7 +96,7 @@ write_db $build/5_1_eco.odb
 write_def $build/5_1_eco.def
 
 # timing on extracted wires, after the database is written
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_1_eco
 report_worst_slack -max -digits 3 > $build/reports/5_1_eco_slack.rpt
 report_tns -digits 3 >> $build/reports/5_1_eco_slack.rpt
 report_worst_slack -min -digits 3 >> $build/reports/5_1_eco_slack.rpt

@@ -9,7 +9,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # flops later than the launch flops. The earlier stages time only the
 # functional mode. The load limits get a margin, because sign-off's
 # extraction reads a few percent more capacitance than this one.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_2_eco
 set block [ord::get_db_block]
 puts "eco_repair: before, hold [format %.3f [sta::worst_slack -min]] ns in shift"
 
@@ -53,7 +53,7 @@ write_db $build/5_2_eco.odb
 write_def $build/5_2_eco.def
 
 # shift timing on extracted wires, after the database is written
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_2_eco
 report_worst_slack -max -digits 3 > $build/reports/5_2_eco_slack.rpt
 report_worst_slack -min -digits 3 >> $build/reports/5_2_eco_slack.rpt
 report_tns -min -digits 3 >> $build/reports/5_2_eco_slack.rpt

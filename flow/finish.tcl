@@ -8,9 +8,7 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 
 # parasitics, then timing on them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+extract_for_timing 6_final
 write_sdc -no_timestamp $build/6_final.sdc
 
 report_worst_slack -max -digits 3 > $build/reports/6_final_slack.rpt

@@ -25,7 +25,7 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # timing on extracted wires, after the database is written
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_route
 report_worst_slack -max -digits 3 > $build/reports/5_route_slack.rpt
 report_tns -digits 3 >> $build/reports/5_route_slack.rpt
 report_worst_slack -min -digits 3 >> $build/reports/5_route_slack.rpt

@@ -11,12 +11,14 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
+# The cells' Liberty is the platform's revision, which sign-off times with;
+# the kit's newer one reads about 30 ps less setup at slow.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -114,5 +116,41 @@ proc status_flops {} {
 }
 
 source $platform/setRC.tcl
+
+# Extraction for timing, as sign-off extracts: wire resistance from the
+# technology LEF, capacitance scaled by 1.12 at slow and 0.88 at fast, and
+# the port nets left out. The extractor puts 1.5 pF of bond pad and pad pin
+# shapes on each port net, which sign-off does not count, and which added
+# 1.5 ns to the clock's insertion and 3 ns to the command inputs. The whole
+# extraction stays in NAME.spef, the timed one per corner in NAME_CORNER.spef.
+proc extract_for_timing {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
+  write_spef $build/$name.spef
+  set block [ord::get_db_block]
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL"} {
+      lappend port_nets [[$bterm getNet] getName]
+    }
+  }
+  set timed_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getName] ni $port_nets} {
+      lappend timed_nets [$net getName]
+    }
+  }
+  write_spef -nets $timed_nets $build/${name}_timed.spef
+  set spef_file [open $build/${name}_timed.spef]
+  set spef_text [read $spef_file]
+  close $spef_file
+  file delete $build/${name}_timed.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_file [open $build/${name}_$corner.spef w]
+    puts -nonewline $corner_file [regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $scale PF"]
+    close $corner_file
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
 
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

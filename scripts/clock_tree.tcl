@@ -1,7 +1,10 @@
 source [file dirname [file normalize [info script]]]/../flow/setup.tcl
 set_propagated_clock [all_clocks]
+# parasitics of the slow corner, then of the fast one
 if {[info exists ::env(CLOCK_TREE_SPEF)]} {
-  read_spef $::env(CLOCK_TREE_SPEF)
+  foreach corner {slow fast} spef $::env(CLOCK_TREE_SPEF) {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
