@@ -116,10 +116,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/gds.py scripts/fill.py
 	tail -1 $(BUILD)/logs/6_fill.log
 
 # sign-off on the final layout, then the project's own checks; one run takes
-# about half an hour and 30 GB at this size
+# about half an hour and 30 GB at this size, and SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) --out build/signoff/leveler
+	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/leveler
 	$(MAKE) checks delay_line_routed power_ratio
 
 # the tree of clk by level, at slow and fast, on the final layout

@@ -73,56 +73,6 @@ foreach {port pad flop} [status_flops] {
   puts "cts: [$flop getName] on [$root_net getName]"
 }
 
-# The command inputs are due 1.0 ns after the clock pad's edge at the
-# earliest, against leaves about 1.9 ns behind the pad at the fast corner,
-# so their capture flops took a string of delay cells each for hold, which
-# then cost setup at the slow corner. The capture flops join the status flops
-# on the root buffer. Their hold moves to the paths behind them, where the
-# earlier launch leaves setup room for the delay.
-set command_flops {}
-foreach port [concat cmd_valid [lmap bit {0 1 2 3 4 5} {string cat "cmd_pos\[$bit\]"}]] {
-  set nets [list [[pad_net $port p2c] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "D" && $inst ni $command_flops} {
-          lappend command_flops $inst
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-}
-# one buffer of their own keeps the root net within the fanout limit of 8
-set command_clock [odb::dbNet_create $block command_clock]
-$command_clock setSigType CLOCK
-set command_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] command_clock_buffer]
-[$command_buffer findITerm A] connect $root_net
-[$command_buffer findITerm X] connect $command_clock
-set xs {}
-set ys {}
-foreach flop $command_flops {
-  set clock_pin [$flop findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $command_clock
-  lassign [$flop getLocation] x y
-  lappend xs $x
-  lappend ys $y
-  puts "cts: [$flop getName] on [$command_clock getName]"
-}
-$command_buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-$command_buffer setPlacementStatus PLACED
-global_connect
-
 # In scan shift the ring's registers take clk through the test clock mux,
 # behind the ring's own short tree, and capture from the core's registers
 # straight. With the mux on an early point of the clk tree they ran about

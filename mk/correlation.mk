@@ -20,13 +20,14 @@ timer_correlation:
 corr_mode_sdc = $(if $(filter bist,$(1)),constraints/func.sdc constraints/bist.sdc,constraints/$(1).sdc)
 corr_run = CORR_NAME=$(1) CORR_NETLIST=$(CORR_NETLIST) $(2) sta -threads 1 -no_init -exit scripts/timer_correlation.tcl > $(CORR_DIR)/$(1).log 2>&1
 
-# The flow's own reading: the kit's Liberty, both corners in one session,
-# its extraction for both, and in the functional mode scan enable and BIST
-# mode left free as flow/setup.tcl leaves them. The shift mode is read as
-# the repair stage reads it, and the BIST mode, which the flow never times,
-# as it stands.
+# The flow's own reading: the platform's Liberty, both corners in one
+# session, each with its timed extraction, and in the functional mode scan
+# enable and BIST mode left free as flow/setup.tcl leaves them. The shift
+# mode is read as the repair stage reads it, and the BIST mode, which the
+# flow never times, as it stands.
 $(CORR_DIR)/flow_%.log:
-	$(call corr_run,flow_$*,CORR_CELLS=kit CORR_CORNERS="slow fast" CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC="$(call corr_mode_sdc,$*)" \
+	$(call corr_run,flow_$*,CORR_CELLS=platform CORR_CORNERS="slow fast" CORR_SPEF_SLOW=$(VIEWS_FLOW)/6_final_slow.spef \
+	  CORR_SPEF_FAST=$(VIEWS_FLOW)/6_final_fast.spef CORR_SDC="$(call corr_mode_sdc,$*)" \
 	  CORR_FREE="$(if $(filter func,$*),$(FLOW_FREE_PORTS))")
 
 # sign-off's reading: the platform's Liberty, one corner a session with
@@ -36,9 +37,9 @@ $(CORR_DIR)/signoff_%.log:
 	  CORR_SPEF=$(call views_signoff_spef,$(word 2,$(subst _, ,$*))) CORR_SDC="$(call corr_mode_sdc,$(word 1,$(subst _, ,$*)))")
 
 # steps between the two, in the functional mode: one corner a session on
-# the flow's extraction, then with the platform's Liberty, then without the
-# port nets' capacitance, then on sign-off's typical extraction, whose
-# capacitance the slow and fast corners scale
+# the flow's whole extraction with the kit's Liberty, then with the
+# platform's, then without the port nets' capacitance, then on sign-off's
+# typical extraction, whose capacitance the slow and fast corners scale
 $(CORR_DIR)/settings_%.log:
 	$(call corr_run,settings_$*,CORR_CELLS=kit CORR_CORNERS=$* CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC=constraints/func.sdc)
 

@@ -25,7 +25,7 @@ proc gate_kind {name} {
 
 # registers clocked apart from the tree for pin timing
 proc offset_register {name} {
-  return [expr {[string match u_core.u_status.level* $name] || [string match u_core.u_sequencer.command* $name]}]
+  return [string match u_core.u_status.level* $name]
 }
 set offset_registers {}
 set advanced_late {}

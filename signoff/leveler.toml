@@ -128,19 +128,12 @@ load_ff = 10000
 name = ["u_pad_sts_done/pad", "u_pad_sts_fail/pad", "u_pad_sts_alert/pad", "u_pad_ring_out/pad"]
 reason = "board load of 10 pF on the status and ring outputs, within the pad's delay tables"
 
-# The status flops are clocked from the root of the clk tree, about 3.5 ns
+# The status flops are clocked from the root of the clk tree, about 3.3 ns
 # ahead of the other registers, so that the status outputs meet 8 ns of board
 # delay into 10 pF.
 [[timing.offset]]
 name = ["u_core.u_status.level*"]
 reason = "status output flops clocked from the tree's root for the pad budget"
-
-# The command capture flops are clocked from the same root buffer, so that
-# the inputs' 1.0 ns of least delay meets hold without a string of delay
-# cells, which then cost the 4.5 ns input budget its setup.
-[[timing.offset]]
-name = ["u_core.u_sequencer.command*"]
-reason = "command capture flops clocked from the tree's root for the input hold budget"
 
 # Scan is stitched in layout: scan flops, the clock gates' test enables and
 # the chains' ends on the scan outputs, which the RTL ties low.
