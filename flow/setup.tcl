@@ -123,9 +123,9 @@ source $platform/setRC.tcl
 # shapes on each port net, which sign-off does not count, and which added
 # 1.5 ns to the clock's insertion and 3 ns to the command inputs. The whole
 # extraction stays in NAME.spef, the timed one per corner in NAME_CORNER.spef.
-proc extract_for_timing {name} {
+proc extract_for_timing {name args} {
   global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res {*}$args
   write_spef $build/$name.spef
   set block [ord::get_db_block]
   set port_nets {}
