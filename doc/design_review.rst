@@ -180,3 +180,62 @@ Second review
      - The strobe line is inverted at its midpoint and at its end, so the
        mismatch cancels.
      - The pulse-width part of ``scripts/delay_line.tcl`` at both corners.
+
+Findings during closure
+-----------------------
+
+These were found after RTL freeze by the closure runs and by reading the
+landed design against the requirements, not by a review of the plan. None
+changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A strobe toggle in the core cycle of a burst's fourth FIFO entry is
+       framed by the framing rule and a framing error by the decision rule.
+     - minor
+     - The rule is settled as a framing error, which only a faulty strobe
+       can cause; the model predicts it.
+     - ``framing``: a toggle in the cycle of the fourth entry.
+   * - A group disabled while one of its bursts counts loses that burst and
+       every burst of the group in flight behind it, not one.
+     - minor
+     - None in the frozen RTL; the interface states the loss, each lost
+       burst logged with a framing error.
+     - ``commands``: group 1 disabled with four bursts in flight.
+   * - ``FORCE_HOLD`` takes the same sequencer path as a disable and probably
+       loses bursts in the same way.
+     - minor
+     - None; listed as untested in the run records.
+     - no run
+   * - The ``clk`` tree took 4.4 ns from the pad at slow, 11.8 buffers of it
+       ahead of the first clock gate, because the gates stood by their enable
+       logic up to 1 mm from their registers.
+     - minor
+     - Gates at the median of their loads, a 0.2 ns slew aim, and early
+       clock pins for the SRAMs and the fail log summaries.
+     - ``make clock_tree``, record Clock tree and hold repair.
+   * - 4,552 hold delay cells, 2,400 of them on scan inputs whose chains
+       crossed gated branches, and 734 in shift mode where the ring's
+       registers ran 3 ns ahead of the core.
+     - minor
+     - Chains stitched one gate's branch at a time; the ring mux takes
+       ``clk`` from a matching point of the tree.
+     - record Clock tree and hold repair.
+   * - The flow's timer read 0.34 ns less setup than sign-off, because its
+       extraction put 1.5 pF of bond pad shapes on every port net.
+     - minor
+     - Timed extraction as sign-off extracts, with the port nets left out.
+     - ``make timer_correlation``, record Timer correlation.
+   * - Vote to tap was checked only through a write-back proxy, and the
+       resets only from one start state.
+     - minor
+     - The interval is measured on every tap step; the resets run from
+       random start states.
+     - ``make bench`` (``FIGURE vote_to_tap_cycles``), ``make bench_random``
+       in CI.

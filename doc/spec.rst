@@ -128,6 +128,31 @@ cycle. The strobe domains are gated at their root by the burst gate. In scan shi
 open through its test enable. The flops behind clock gates must be at least
 90% of all flops.
 
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` starts at one root buffer below the clock pad. Each clock
+gate stands at the median of the pins that it drives, so that the tree below
+it spans only its own registers, and the tree aims at 0.2 ns of slew at the
+registers at the slow corner, which lets each buffer drive further than the
+library's default aim. Three kinds of clock pin are taken from a point of
+the tree ahead of their own branch, behind the same gate:
+
+=================================  ===========================================  ======================================
+pins                               taken                                        reason
+=================================  ===========================================  ======================================
+status flops                       from the root buffer, about 3.3 ns ahead     the 8 ns output budget into 10 pF
+SRAM clocks, fail log summary      about 0.5 ns ahead at the slow corner        the SRAMs' 0.33 ns of input hold at
+gates                                                                           fast; the summaries copy the checkers'
+                                                                                registers with no logic between
+ring clock mux, ``clk`` input      where its arrival plus the ring's own tree   in scan shift the ring's registers
+                                   meets the core registers' mean arrival       capture from the core's straight
+=================================  ===========================================  ======================================
+
+The scan chains follow one clock gate's branch at a time, so that
+neighbouring flops share most of their clock path. The tree's latency and
+spread, level by level, are in the run records.
+
 Resets
 ~~~~~~
 
@@ -536,7 +561,7 @@ Test mode is set by case analysis in every mode. BIST mode is set only in the
 ``bist`` mode and left free in ``func``, so that the BIST registers keep their
 clock and are timed there too; as a static pin it is bounded like the resets.
 The three status flops stand right below their pads and are clocked from the
-root of the ``clk`` tree, about 3.5 ns ahead of the other registers, because
+root of the ``clk`` tree, about 3.3 ns ahead of the other registers, because
 the clock pad and the output pad into 10 pF take 7.2 ns of the status budget.
 
 Constraints by mode
