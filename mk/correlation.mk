@@ -1,6 +1,9 @@
 # the layout tool's timing against sign-off's, on the same netlist in one timer:
 #   make timer_correlation VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
 
+# mk/views.mk sets the layout folder too, but is read after this file, whose
+# rules need it at once
+VIEWS_FLOW   ?= build/flow
 CORR_DIR     ?= build/correlation
 CORR_NETLIST = $(VIEWS_DIR)/leveler.v
 CORR_FLOW_SPEF = $(VIEWS_FLOW)/6_final.spef
