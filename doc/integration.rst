@@ -54,9 +54,10 @@ fast     1.32 V, -40 C          1.32 V and 3.6 V, -40 C   1.32 V, -55 C
 =======  =====================  ========================  =========================
 
 The standard cells are timed with the flow platform's copy of their Liberty
-(revision 0.1.3), as sign-off times them. Synthesis and layout read the
-kit's own copy (revision 0.1.4), whose tables give up to 28 ps less slack on
-this design (Timer correlation between the flow and sign-off, section Cause).
+(revision 0.1.3), as sign-off and the layout's own timing read them.
+Synthesis reads the kit's own copy (revision 0.1.4), whose tables give up to
+28 ps less slack on this design (Timer correlation between the flow and
+sign-off, section Cause).
 
 The Liberty views model the functional mode alone. They are written from the
 functional constraints without the board's driver and loads, so that the
@@ -71,18 +72,18 @@ the netlist and parasitics has neither limitation and should be preferred.
 
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
-in a session, give sign-off's worst slack in every mode at slow and fast (the
-sign-off run of the final layout, its own path reports):
+in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
+``release`` of release 1.0, commit f060ac5, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
 =====  ======  ==========  ==========  ==========  ==========
-func   slow    +0.4207     +0.4207     +0.3204     +0.3204
-func   fast    +3.7243     +3.7243     +0.0922     +0.0922
-shift  slow    +5.4106     +5.4106     +0.3205     +0.3205
-shift  fast    +15.9513    +15.9513    +0.0922     +0.0922
-bist   slow    +0.4207     +0.4207     +0.3204     +0.3204
-bist   fast    +3.8390     +3.8390     +0.0922     +0.0922
+func   slow    +0.9281     +0.9281     +0.2566     +0.2566
+func   fast    +3.7448     +3.7448     +0.0784     +0.0784
+shift  slow    +5.4890     +5.4890     +0.2550     +0.2550
+shift  fast    +16.2183    +16.2183    +0.0784     +0.0784
+bist   slow    +0.9281     +0.9281     +0.2566     +0.2566
+bist   fast    +3.8679     +3.8679     +0.0784     +0.0784
 =====  ======  ==========  ==========  ==========  ==========
 
 The same check times each Liberty view as one instance under the same
@@ -119,9 +120,11 @@ ring, with Metal5 straps over each SRAM.
 
 The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
-is spent inside it. On the final layout sign-off measured 0.29% (3.51 mV) on
-``VDD`` and 0.22% (2.64 mV) on ``VSS`` at the full-load power of the command
-stream, 27.29 mW, of which 2.39 mW are the SRAMs and 0.30 mW the pads. A package or board that adds drop between the supply pads and the
+is spent inside it. On release 1.0 sign-off measured 0.32% (3.80 mV) at the
+full-load power of the command stream, 25.56 mW, of which 2.39 mW are the
+SRAMs and 0.88 mW the pads. At 1.25 times that power the worst drop is 0.40%
+(4.75 mV) on ``VDD`` and 0.28% (3.35 mV) on ``VSS`` (``make ir_map``,
+``doc/ir_map.png``). A package or board that adds drop between the supply pads and the
 source must hold its share outside this budget.
 
 Timing at the pins
@@ -151,15 +154,15 @@ extraction gives it in ``func``:
 ==================  ===  ============  ===========  =========  ======  ====================  ===================
 port                dir  clock         max (ns)     min (ns)   load    setup slow / fast     hold slow / fast
 ==================  ===  ============  ===========  =========  ======  ====================  ===================
-``cmd_valid``       in   ``clk``       4.5          1.0                +1.505 / +3.724       +2.788 / +1.691
-``cmd_pos[5:0]``    in   ``clk``       4.5          1.0                +1.750 / +3.839       +0.392 / +0.697
-``ring_en``         in   ``ring_clk``  40           0                  +48.295 / +53.676     +1.415 / +0.488
-``ring_in``         in   ``ring_clk``  40           0                  +55.080 / +56.225     +0.407 / +0.163
-``sts_done``        out  ``clk``       8.0          0.0        10 pF   +5.400 / +9.088       +5.174 / +1.909
-``sts_fail``        out  ``clk``       8.0          0.0        10 pF   +5.867 / +9.246       +4.816 / +1.785
-``sts_alert``       out  ``clk``       8.0          0.0        10 pF   +5.624 / +9.168       +4.931 / +1.825
-``ring_out``        out  ``ring_clk``  40           0          10 pF   +49.161 / +53.753     +6.595 / +2.498
-``scan_in[1:0]``    in   ``clk``       5.0          1.0                +2.818 / +3.852       +0.813 / +1.028
+``cmd_valid``       in   ``clk``       4.5          1.0                +2.303 / +4.025       +3.378 / +1.955
+``cmd_pos[5:0]``    in   ``clk``       4.5          1.0                +2.552 / +4.134       +0.760 / +0.859
+``ring_en``         in   ``ring_clk``  40           0                  +49.676 / +54.246     +1.767 / +0.627
+``ring_in``         in   ``ring_clk``  40           0                  +55.285 / +56.356     +0.869 / +0.334
+``sts_done``        out  ``clk``       8.0          0.0        10 pF   +7.057 / +9.950       +4.023 / +1.317
+``sts_fail``        out  ``clk``       8.0          0.0        10 pF   +7.972 / +10.244      +3.346 / +1.083
+``sts_alert``       out  ``clk``       8.0          0.0        10 pF   +8.035 / +10.265      +3.312 / +1.070
+``ring_out``        out  ``ring_clk``  40           0          10 pF   +51.345 / +54.783     +5.116 / +1.798
+``scan_in[1:0]``    in   ``clk``       5.0          1.0                +3.443 / +4.218       +0.544 / +0.781
 ``scan_out[1:0]``   out  ``clk``       5.0          0.0        2 pF    false path            false path
 ``scan_en``         in   ``clk``       5.0          1.0                held at 0             held at 0
 ``bist_mode``       in                 20 (bound)                                            not checked
@@ -173,7 +176,7 @@ The status outputs are timed with a multicycle path of two cycles for setup
 and one for hold, because each value is held for two cycles. The board must
 therefore sample a status output no earlier than the second ``clk`` edge
 after it changes. The status flops are clocked from the root of the ``clk``
-tree, about 3.5 ns ahead of the other registers, to meet the 8 ns into 10 pF.
+tree, about 3.3 ns ahead of the other registers, to meet the 8 ns into 10 pF.
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pad with no
 hold check. Every burst of a group must still start within 3 ns of its
 expected time after the group adjustment, because the read eye is found by
@@ -241,12 +244,15 @@ open.
 =====  ================  =================  =====  ========  ===============
 chain  input             output             flops  lockups   last flop
 =====  ================  =================  =====  ========  ===============
-0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``group[1].u_checker.next_state[1]``
-1      ``scan_in[1]``    ``scan_out[1]``    3,662  8         ``group[3].u_fifo.slot[0].data[47]``
+0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``group[2].u_checker.beat_data[20]``
+1      ``scan_in[1]``    ``scan_out[1]``    3,662  8         ``group[3].u_fifo.slot[1].data[47]``
 =====  ================  =================  =====  ========  ===============
 
-The chains cover all 7,325 flops and neither inverts, so a full load takes
-3,663 shift cycles, 183 us at 20 MHz. A lockup latch (``sg13g2_dllrq_1``,
+The chains cover all 7,325 flops and neither inverts. Each follows one clock
+gate's branch at a time, so that neighbouring flops share most of their
+clock path. The scan-shift simulation sees chain 1's first bit at its output
+after 3,665 shifts, so a full load takes 3,665 shift cycles, 183 us at
+20 MHz. A lockup latch (``sg13g2_dllrq_1``,
 open while its launching clock is low) stands wherever a chain passes from
 one functional clock domain or edge to another. Outside scan shift each scan
 output shows the last flop of its chain, a known level. The counts are from
@@ -284,8 +290,8 @@ where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
 Known limitations
 -----------------
 
-Sign-off's verdict on the final layout is SIGNOFF OPEN. The one open item
-stands in ``signoff/pending``:
+Sign-off's verdict on release 1.0 is SIGNOFF OPEN, so the die is not signed
+off. The one open item stands in ``signoff/pending``:
 
 =============================  ===============================================  =========================================
 item                           reason                                           what stands in
@@ -313,7 +319,11 @@ Other limitations:
 * The ``dq`` inputs are not timed against their strobes. The taps found by
   training absorb the skew, and the 40 ns bound only keeps each delay line's
   wiring short.
-* The layout tool's own timing reads up to 0.34 ns less setup than sign-off
-  on this die, mostly because it extracts the pad cells' pin metal onto the
-  port nets (Timer correlation between the flow and sign-off). Only
-  sign-off's figures count.
+* The layout's own timing leaves the port nets out of its extraction, as
+  sign-off does, and reads within 42 ps of sign-off for setup at slow and
+  hold at fast in the functional mode, but 0.2 ns less setup on the DQ
+  lines' bound in the shift mode (Timer correlation between the flow and
+  sign-off). Only sign-off's figures count.
+* The registers' clock arrivals spread over 0.88 ns at the slow corner
+  (Clock tree and hold repair), so an ECO that adds a path between two
+  branches must be timed flat.

@@ -18,6 +18,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `sequencer gating`_    ECO, GDS    +0.340     0.000       +0.004     216 edges        0      1,935,920 (48%)  4f95d6b
 `queue gates`_         ECO, GDS    +0.085     0.000       +0.065     317 edges        0      1,010,098 cells  87ae19b
 `repairs`_             ECO, GDS    +0.084     0.000       +0.085     317 edges        0      1,948,049 (49%)  2d22e4e
+`clock tree`_          ECO, GDS    +0.958     0.000       +0.082     218 edges        0      1,891,950 (47%)  f060ac5
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -28,13 +29,16 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _sequencer gating: sequencer_gating.rst
 .. _queue gates: sequencer_gating.rst
 .. _repairs: sequencer_gating.rst
+.. _clock tree: clock_tree.rst
 
 The rows give the layout tool's own figures after the last ECO or repair
 stage, in the functional mode. Sign-off's figures for the same layouts are in
 their records. An area in cells is the cells' area without fill, as sign-off
 reports it; a percentage is the layout tool's design area over the core.
 Overflow counts the edges after the incremental global route that follows
-repair.
+repair. From the ``clock tree`` row on, the flow times with sign-off's
+Liberty and its kind of extraction, so its figures lie within 42 ps of
+sign-off's (Timer correlation between the flow and sign-off).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run signoff/leveler.toml --record`` and committed as
@@ -49,6 +53,10 @@ more are equivalent) and `bench gaps`_ (the toggle in the cycle of the fourth
 entry settled as a framing error, and cases for the stimuli that no run
 drove).
 
+The `release`_ record gives the build of release 1.0 from a fresh clone,
+its sign-off run with and without the release bars, and the project's
+checks on it.
+
 The `power reports`_ give the three workloads' power at the typical and slow
 corners by class and by unit, the shared part of one group's power, and the
 static IR drop map at 1.25 times full-load power. The `timer correlation`_
@@ -60,4 +68,5 @@ layout.
 .. _mutant survivors: mutants.rst
 .. _bench gaps: bench_gaps.rst
 .. _power reports: power_reports.rst
+.. _release: release.rst
 .. _timer correlation: timer_correlation.rst

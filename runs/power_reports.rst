@@ -216,6 +216,52 @@ Both are RTL behaviour (the gates' enables), which the RTL freeze leaves as
 it is. The sequencer's own 269 clock buffers, for its 740 registers, are a
 matter of the layout, as is the tree above them.
 
+Release 1.0
+-----------
+
+The release build (commit f060ac5, sign-off run ``release``, ``make
+power_reports SIGNOFF_DIR=build/signoff/leveler`` in a fresh clone) has the
+rebuilt clock tree of the record Clock tree and hold repair, same windows:
+
+=========  ======  ======  ========  =========  =======  =====  =========  =====  =====  =====  =====
+workload   corner  total   internal  switching  leakage  clock  registers  logic  SRAMs  pads   cells
+=========  ======  ======  ========  =========  =======  =====  =========  =====  =====  =====  =====
+full_load  typ     26.101  18.023    8.063      0.014    6.048  9.275      7.454  2.495  0.829  22.777
+idle       typ     1.379   0.725     0.641      0.014    1.118  0.241      0.006  0.002  0.012  1.365
+one_group  typ     9.520   6.188     3.318      0.014    3.111  3.319      2.427  0.625  0.037  8.858
+full_load  slow    21.864  15.014    6.782      0.068    4.947  7.942      5.910  2.399  0.666  18.800
+idle       slow    1.189   0.566     0.559      0.064    0.933  0.209      0.024  0.013  0.010  1.166
+one_group  slow    8.015   5.130     2.820      0.065    2.560  2.834      1.967  0.624  0.031  7.361
+=========  ======  ======  ========  =========  =======  =====  =========  =====  =====  =====  =====
+
+=====================  ======  ===========  ===========  =====
+ratio                  corner  before       release      limit
+=====================  ======  ===========  ===========  =====
+idle / full_load       typ     6.7%         6.0%         15%
+one_group / full_load  typ     39.1%        38.9%        40%
+idle / full_load       slow    6.8%         6.2%         15%
+one_group / full_load  slow    39.3%        39.2%        40%
+=====================  ======  ===========  ===========  =====
+
+The clock network's power fell from 8.35 to 6.05 mW at full load and from
+1.43 to 1.12 mW in idle (typical), and the tree above the units' own trees
+from 1.058 to 0.831 mW in one_group. That tree runs in every workload, but
+full load loses the same clock power, so the one-group ratio moved by only
+0.2 points at typical and 0.1 at slow. The shared part is now 35.4% of one
+group's cell power (3.134 mW at typical), led by the sequencer (1.889 mW)
+and the tree above the units (0.831 mW). The aim of two points of margin
+(38%) would need about 0.33 mW less in the shared part at both corners. The
+sequencer's unit gate, open on every edge under traffic, and the idle groups'
+sequencer gates, open on a quarter of them, are the RTL's enables, which the
+RTL freeze leaves as they are, so the aim is not met: the margin is 1.1
+points at typical and 0.8 at slow.
+
+The pads' power at full load rose from 0.28 to 0.83 mW (typical). The scan
+chains now end on other flops, and chain 0's last flop is a checker's beat
+register, which toggles with every burst, so ``scan_out[0]``'s pad drives its
+load in the functional mode too (0.66 mW in sign-off's own power report).
+The pads are outside the standard-cell ratios.
+
 IR drop
 -------
 
@@ -225,22 +271,27 @@ IR drop
 The picture shows the static drop on ``VDD`` and ``VSS`` at each cell and
 macro supply pin at 1.25 times full-load power, with the worst point of each
 net marked. ``scripts/ir_map.py`` reads sign-off's per-pin voltages from the
-``ir`` folder of run ``base`` and scales each drop by 1.25, since a static
+``ir`` folder of a sign-off run and scales each drop by 1.25, since a static
 drop is proportional to the current and sign-off solves the grid at the
-power of the full-load workload (27.295 mW at typical, with the pads' own
-current left out of the grid).
+power of the full-load workload (the pads' own current left out of the
+grid). The picture is from run ``release`` (25.557 mW); run ``base`` had
+27.295 mW.
 
-=====  =============  ==================  ===================  =====
-net    sign-off run   at 1.25 times       worst point (um)     limit
-=====  =============  ==================  ===================  =====
-VDD    3.51 mV        4.39 mV (0.37%)     (1548.0, 986.6)      2%
-VSS    2.64 mV        3.31 mV (0.28%)     (1547.0, 1239.8)     2%
-=====  =============  ==================  ===================  =====
+=====  ======  =============  ==================  ===================  =====
+net    run     sign-off run   at 1.25 times       worst point (um)     limit
+=====  ======  =============  ==================  ===================  =====
+VDD    base    3.51 mV        4.39 mV (0.37%)     (1548.0, 986.6)      2%
+VSS    base    2.64 mV        3.31 mV (0.28%)     (1547.0, 1239.8)     2%
+VDD    release 3.80 mV        4.75 mV (0.40%)     (1552.8, 850.5)      2%
+VSS    release 2.68 mV        3.35 mV (0.28%)     (1539.1, 1081.1)     2%
+=====  ======  =============  ==================  ===================  =====
 
-Both worst points lie in the 38 um channel between group 3's two state SRAMs
+The worst points of both runs lie in the 38 um channel between group 3's two state SRAMs
 (x = 1548 um), on cell rows about 0.9 mm from the nearest ``VDD`` pad and
 1.3 mm from the nearest ``VSS`` pad. The blank columns in the picture are the
-SRAMs, whose few supply pins the map shows as single points.
+SRAMs, whose few supply pins the map shows as single points. The worst drop on
+``VDD`` rose by 0.36 mV with 1.7 mW less power in all; where the current
+moved was not analysed.
 
 What was run and what was not
 -----------------------------
@@ -264,8 +315,6 @@ Run, on the layout of commit 124b75f with the flow folder as
 
 Not run or not covered:
 
-- The new layout with the changed clock tree. The targets take
-  ``POWER_FLOW`` and ``SIGNOFF_DIR``, so they can be run on it as they stand.
 - Glitch power, since the activity comes from a run without cell delays.
 - The fast corner, which no target asks for.
 - The IR drop is scaled from sign-off's solution, not solved again at 1.25

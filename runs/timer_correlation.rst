@@ -184,11 +184,40 @@ lines' 40 ns bound in the shift mode (``group[2].u_fifo.slot[1].data[47]``,
 176 ps on a 37.6 ns path through 76 delay cells) and the command input at
 the fast corner (64 ps).
 
+Applied
+-------
+
+Commit a9beb5a applied the change to the flow, in every stage that extracts
+for timing (the routed stage's report, both ECO stages and the finish
+stage), through one procedure in ``flow/setup.tcl``, and all stages read the
+platform's cell Liberty. The port nets are left out of the timed extraction
+only; ``6_final.spef`` keeps the whole extraction for the other checks. The
+layout was rebuilt with it, so the figures below are of the release layout
+(commit f060ac5, sign-off run ``release``, ``make timer_correlation`` in the
+release clone; the first call failed on a missing default of the layout
+folder, fixed in commit d4da454, and was run again on the same build):
+
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+mode   corner  flow setup   sign-off     diff      flow hold   sign-off    diff
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+func   slow    +0.971       +0.928       +42 ps    +0.267      +0.257      +10 ps
+func   fast    +3.734       +3.745       -11 ps    +0.082      +0.078      +3 ps
+shift  slow    +5.287       +5.489       -202 ps   +0.264      +0.255      +9 ps
+shift  fast    +16.201      +16.218      -17 ps    +0.082      +0.078      +3 ps
+bist   slow    +0.971       +0.928       +42 ps    +0.267      +0.257      +10 ps
+bist   fast    +3.737       +3.868       -131 ps   +0.082      +0.078      +3 ps
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+
+The figures that the flow closes on, setup at slow and hold at fast, are
+within 42 ps of sign-off. The flow now reads setup at slow 42 ps above
+sign-off, on a path from a state SRAM to the BIST's word register, so it is
+no longer on the safe side there. The shift mode's setup at slow stays
+202 ps pessimistic on the DQ lines' 40 ns bound, and the BIST mode's at fast
+131 ps, both far from their limits. The layout tool's own finish report
+reads +0.958 ns of setup and +0.082 ns of hold in the functional mode.
+
 Not done
 --------
 
-The change was run on the finish stage alone. The ECO and repair stages
-extract with ``-for_timing`` and still see the port nets' capacitance, so
-their hold repair on the input paths keeps its pessimism until the same
-change reaches them. No layout was rebuilt with it, and the flow's scripts
-are unchanged.
+The estimates before routing still follow the platform's wire RC, not the
+extraction, and were not correlated.
