@@ -260,15 +260,45 @@ module burst_sequencer (
     assign release_cancel = hold_forced | (hold_decided & ~hold_q);
     assign hold_clear = release_pending & reached(release_time);
 
-    // The group's registers change only on its own events, or while it
-    // counts, is idle for a cycle, or waits for its release; between them
-    // its clock stops. A disabled group still walks its pointers with each
-    // burst, so it runs for a few cycles a burst.
+    // The group's pointers change only on its own read, arm and window
+    // events. A disabled group still walks them with each burst, three
+    // cycles a burst, so they have a gate of their own.
+    logic pointer_clock;
+
+    clock_gate u_pointer_gate (
+      .clk(unit_clock),
+      .enable(read_event[g] | arm_event[g] | window_event[g]),
+      .test_enable(scan_en),
+      .gated_clk(pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pointer <= 3'd0;
+        arm_pointer <= 3'd0;
+        window_pointer <= 3'd0;
+      end else begin
+        if (read_event[g]) begin
+          read_pointer <= next_index(read_pointer);
+        end
+        if (arm_event[g]) begin
+          arm_pointer <= next_index(arm_pointer);
+        end
+        if (window_event[g]) begin
+          window_pointer <= next_index(window_pointer);
+        end
+      end
+    end
+
+    // The rest of the group's registers change only on an arm or a window
+    // event of a burst that the group takes part in, or while it counts, is
+    // idle for a cycle, or waits for its release; between them its clock
+    // stops, and a disabled group's stays stopped.
     logic group_clock;
     logic group_enable;
 
-    assign group_enable = read_event[g] | arm_event[g] | window_event[g] | toggle_seen | counting | idle |
-                          decide_framed[g] | release_cancel | release_pending;
+    assign group_enable = (arm_event[g] & entry_enable[arm_pointer][g]) | (window_event[g] & window_enabled) |
+                          toggle_seen | counting | idle | decide_framed[g] | release_cancel | release_pending;
 
     clock_gate u_group_gate (
       .clk(unit_clock),
@@ -279,9 +309,6 @@ module burst_sequencer (
 
     always_ff @(posedge group_clock or negedge rst_n) begin
       if (!rst_n) begin
-        read_pointer <= 3'd0;
-        arm_pointer <= 3'd0;
-        window_pointer <= 3'd0;
         toggle_last <= 1'b0;
         idle <= 1'b0;
         armed_count <= 2'd0;
@@ -298,15 +325,6 @@ module burst_sequencer (
       end else begin
         toggle_last <= opened[g];
         idle <= decide_framed[g] & ~later_queued[g];
-        if (read_event[g]) begin
-          read_pointer <= next_index(read_pointer);
-        end
-        if (arm_event[g]) begin
-          arm_pointer <= next_index(arm_pointer);
-        end
-        if (window_event[g]) begin
-          window_pointer <= next_index(window_pointer);
-        end
         armed_count <= armed_next;
         arm_q <= armed_next != 2'd0;
 
@@ -387,16 +405,47 @@ module burst_sequencer (
     end
   end
 
-  // the window entry's drops and seed
-  always_ff @(posedge unit_clock or negedge rst_n) begin
+  // The window entry's drops and seed, the enables seen by the unit clock
+  // and the counters' carries are copies that change seldom, so they are
+  // clocked only when the copy differs from what they hold. Under traffic the
+  // unit gate is open on every cycle, in one group's traffic as in four.
+  logic [7:0] drops_next;
+  logic [3:0] seeded_next;
+  logic copy_enable;
+  logic copy_clock;
+  logic tag_carry;
+  logic retire_carry;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      drops_next[2*g+:2] = entry_drops[window_index[g]];
+      seeded_next[g] = entry_seeded[window_index[g]][g];
+    end
+  end
+
+  assign copy_enable = (drops_next != drops) | (seeded_next != seeded) | (group_en != group_en_q) |
+                       (tag_carry != &tag_count[21:0]) | (retire_carry != &retire_tag[21:0]);
+
+  clock_gate u_copy_gate (
+    .clk(unit_clock),
+    .enable(copy_enable),
+    .test_enable(scan_en),
+    .gated_clk(copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
     if (!rst_n) begin
       drops <= 8'd0;
       seeded <= 4'd0;
+      group_en_q <= 4'd0;
+      tag_carry <= 1'b0;
+      retire_carry <= 1'b0;
     end else begin
-      for (int g = 0; g < 4; g++) begin
-        drops[2*g+:2] <= entry_drops[window_index[g]];
-        seeded[g] <= entry_seeded[window_index[g]][g];
-      end
+      drops <= drops_next;
+      seeded <= seeded_next;
+      group_en_q <= group_en;
+      tag_carry <= &tag_count[21:0];
+      retire_carry <= &retire_tag[21:0];
     end
   end
 
@@ -426,10 +475,8 @@ module burst_sequencer (
     if (!rst_n) begin
       now <= 7'd0;
       gap <= 4'd12;
-      group_en_q <= 4'd0;
     end else begin
       now <= now + 7'd1;
-      group_en_q <= group_en;
 
       if (accept) begin
         gap <= 4'd1;
@@ -595,8 +642,6 @@ module burst_sequencer (
   // retire to the log, the tag counts up after the pulse
   logic retire_clock;
   logic retired_clock;
-  logic retire_carry;
-  logic tag_carry;
 
   clock_gate u_retire_gate (
     .clk(clk),
@@ -648,17 +693,9 @@ module burst_sequencer (
     end
   end
 
-  // The 44-bit counters carry between halves through a register. Two counts
-  // are always at least two cycles apart, so the carry is ready in time.
-  always_ff @(posedge unit_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_carry <= 1'b0;
-      retire_carry <= 1'b0;
-    end else begin
-      tag_carry <= &tag_count[21:0];
-      retire_carry <= &retire_tag[21:0];
-    end
-  end
+  // The 44-bit counters carry between halves through a register (with the
+  // copies above). Two counts are always at least two cycles apart, so the
+  // carry is ready in time.
 
   clock_gate u_dropped_gate (
     .clk(clk),
