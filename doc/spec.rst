@@ -124,7 +124,11 @@ each queue entry's progress fields, the queue pointers and the event pulses
 have gates of their own that open only on the events that change them. With
 back-to-back traffic the unit gate stays open, so without these a group
 that receives nothing would still clock its share of the sequencer every
-cycle. The strobe domains are gated at their root by the burst gate. In scan shift ``scan_en`` holds every clock gate
+cycle. A disabled group's pointers still step over each burst, behind a gate
+of their own, while the rest of its registers open only for bursts that the
+group takes part in. The unit gate's copies that change seldom (the window
+entry's drops and seed, the enables seen last and the counters' carries) are
+clocked only when the copy differs from the value held. The strobe domains are gated at their root by the burst gate. In scan shift ``scan_en`` holds every clock gate
 open through its test enable. The flops behind clock gates must be at least
 90% of all flops.
 
@@ -505,7 +509,10 @@ while the SRAM windows are refused.
 muxes and bypasses the reset synchronizer. ``scan_en`` holds every clock gate
 open. Two scan chains of about equal length cover every flop, with lockup
 latches where a chain changes clock or edge, and no chain ends on a
-synchronizer's first stage. The chains are stitched in the layout.
+synchronizer's first stage. Each chain ends on a flop that holds still in the
+functional mode (the BIST's registers or the ring's settings), so that the
+scan outputs do not toggle with traffic. The chains are stitched in the
+layout.
 
 Crossings
 ---------

@@ -105,21 +105,38 @@ if {$total == 0} {
   error "no scan flops"
 }
 
-# a chain never ends on the first stage of a synchronizer
+# Each chain ends on a flop that holds still in the functional mode, the one
+# of SCAN_CHAIN_END nearest to its scan output pad, since the last flop
+# drives that pad in every mode. A chain never ends on the first stage of a
+# synchronizer.
 set length [expr {($total + $chains - 1) / $chains}]
 set ordered {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set last [expr {[llength $part] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $part $index 4] getName]]} {
-      break
+  set pad_box [[[pad_net scan_out\[$chain\] c2p] getInst] getBBox]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $part]} {incr index} {
+    set name [[lindex $part $index 4] getName]
+    if {[string match $::env(SCAN_SYNC_FIRST) $name]} continue
+    set quiet 0
+    foreach pattern $::env(SCAN_CHAIN_END) {
+      if {[string match $pattern $name]} {
+        set quiet 1
+      }
+    }
+    if {!$quiet} continue
+    set box [[lindex $part $index 4] getBBox]
+    set distance [expr {abs([$box xCenter] - [$pad_box xCenter]) + abs([$box yCenter] - [$pad_box yCenter])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
     }
   }
-  if {$index < 0} {
-    error "chain $chain holds only synchronizer stages"
+  if {$best < 0} {
+    error "chain $chain holds no flop of SCAN_CHAIN_END ($::env(SCAN_CHAIN_END)) to end on"
   }
-  set part [concat [lreplace $part $index $index] [list [lindex $part $index]]]
+  set part [concat [lreplace $part $best $best] [list [lindex $part $best]]]
   lappend ordered $part
 }
 
