@@ -83,6 +83,7 @@ while {[llength $queue] > 0} {
       } else {
         lappend late_list $late_in
         lappend early_list $early_in
+        set tree_register([string map {\\ {}} [$inst getName]]) [list $late_in $early_in]
       }
       set late_before 0.0
       set early_before 0.0
@@ -146,6 +147,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "tree buffers: $clock_cells"
+# Skew between registers that a path joins: for the worst setup path into
+# each register at slow and the worst hold path at fast, the capturing
+# register's clock arrival less the launching one's, over the registers of
+# the table (clock gates, SRAMs and the registers clocked early on purpose
+# left out).
+foreach {delay corner index what} {max slow 0 setup min fast 1 hold} {
+  set skews {}
+  set near {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
+    set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {$launch eq $capture || ![info exists tree_register($launch)] || ![info exists tree_register($capture)]} continue
+    set skew [expr {[lindex $tree_register($capture) $index] - [lindex $tree_register($launch) $index]}]
+    lappend skews [list [expr {abs($skew)}] $skew [get_property $path slack] $launch $capture]
+  }
+  if {[llength $skews] == 0} {
+    error "no $what path joins two registers of the tree"
+  }
+  set skews [lsort -real -index 0 $skews]
+  set pairs [llength $skews]
+  set within 0
+  set tight 0.0
+  foreach item $skews {
+    if {[lindex $item 0] <= 0.25} {
+      incr within
+    }
+    if {[lindex $item 2] < 2.0} {
+      set tight [expr {max($tight, [lindex $item 0])}]
+    }
+  }
+  puts $report [format "skew between joined registers, %s paths at %s: %d pairs, median %.3f, 95%% %.3f, largest %.3f ns, %.1f%% within 0.25 ns, largest on paths with under 2 ns of slack %.3f ns" \
+    $what $corner $pairs [lindex $skews [expr {$pairs / 2}] 0] [lindex $skews [expr {$pairs * 95 / 100}] 0] \
+    [lindex $skews end 0] [expr {100.0 * $within / $pairs}] $tight]
+  foreach item [lrange [lreverse $skews] 0 4] {
+    lassign $item size skew slack launch capture
+    puts $report [format "  %+.3f ns, slack %.3f ns: %s to %s" $skew $slack $launch $capture]
+  }
+}
 puts $report "registers clocked apart for pin timing, slow and fast arrival (ns):"
 foreach line $offset_registers {
   puts $report "  $line"
