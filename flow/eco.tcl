@@ -5,35 +5,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # last router markers
 # The router stops with a few Metal1 spacing markers among the lanes' select
-# flops. A further call starts from the routed wires and clears most of them;
-# the nets at any marker left after it lose their wires and are routed anew.
+# flops and muxes. A further call starts from the routed wires and clears most
+# of them; the rest go by the rounds of clear_markers.
 set drc_report $build/reports/5_1_eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
-
-set marker_file [open $drc_report]
-set marker_text [read $marker_file]
-close $marker_file
-set marker_nets {}
-foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
-  lappend marker_nets [string map {\\ {}} $name]
-}
-set marker_nets [lsort -unique $marker_nets]
-puts "eco: [llength $marker_nets] nets at the markers left: $marker_nets"
-
-if {[llength $marker_nets] > 0} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
-}
+clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 
 # setup misses on delay cells
 # Hold repair runs on global-route estimates and can pad a path far past its
@@ -87,6 +63,7 @@ if {[dict size $changed] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 }
 
 global_connect

@@ -46,6 +46,7 @@ global_route -end_incremental
 set drc_report $build/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 global_connect
 source $flow_dir/checks.tcl
 

@@ -58,3 +58,5 @@ export HOLD_SLACK_MARGIN ?= 0.1
 # repairs on the routed layout: load margin in percent, shift-mode hold margin in ns
 export ECO_CAP_MARGIN ?= 10
 export ECO_SHIFT_HOLD_MARGIN ?= 0.05
+# rounds of moving the cells at the router's last markers and routing again
+export ECO_MARKER_ROUNDS ?= 3

@@ -153,4 +153,109 @@ proc extract_for_timing {name args} {
   }
 }
 
+# Router markers left after a detailed route, as {nets cells box} each: the
+# nets it names, and the cells it names or that stand on those nets within
+# 2 um of its box.
+proc router_markers {drc_report} {
+  set block [ord::get_db_block]
+  set markers {}
+  if {![file exists $drc_report]} {
+    return $markers
+  }
+  set marker_file [open $drc_report]
+  set marker_text [read $marker_file]
+  close $marker_file
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker_text] {
+    set nets {}
+    set cells {}
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets [string map {\\ {}} $name]
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        lappend cells [string map {\\ {}} $name]
+      }
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMax] >= ($x0 - 2.0) * 1000 && [$box xMin] <= ($x1 + 2.0) * 1000 &&
+            [$box yMax] >= ($y0 - 2.0) * 1000 && [$box yMin] <= ($y1 + 2.0) * 1000} {
+          lappend cells [string map {\\ {}} [[$iterm getInst] getName]]
+        }
+      }
+    }
+    lappend markers [list [lsort -unique $nets] [lsort -unique $cells] [list $x0 $y0 $x1 $y1]]
+  }
+  return $markers
+}
+
+# Clear the router's last markers. A marker between two abutting cells comes
+# back each time its net is routed again, so each round keeps a site free on
+# both sides of the cells at each marker, legalizes, and routes anew every
+# net of a cell that moved and every net at a marker. Once the router ends
+# clean it also mends the antenna rules, which it leaves while markers stand.
+proc clear_markers {drc_report rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set markers [router_markers $drc_report]
+    if {[llength $markers] == 0} {
+      puts "markers: none left"
+      return 0
+    }
+    set nets {}
+    set cells {}
+    foreach marker $markers {
+      lassign $marker marker_nets marker_cells box
+      lappend nets {*}$marker_nets
+      lappend cells {*}$marker_cells
+    }
+    set nets [lsort -unique $nets]
+    set cells [lsort -unique $cells]
+    puts "markers: round $round, [llength $markers] markers, nets $nets, cells $cells"
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+    set padded {}
+    foreach name $cells {
+      lappend padded [get_cells $name]
+    }
+    if {[llength $padded] > 0} {
+      set_placement_padding -instances $padded -left 1 -right 1
+    }
+    global_route -start_incremental
+    detailed_placement
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "markers: $moved cells moved, [llength [lsort -unique $nets]] nets routed anew"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    if {[llength $padded] > 0} {
+      set_placement_padding -instances $padded -left 0 -right 0
+    }
+  }
+  set left [llength [router_markers $drc_report]]
+  puts "markers: $left left after $rounds rounds"
+  return $left
+}
+
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
