@@ -106,18 +106,16 @@ if {$total == 0} {
 }
 
 # Each chain ends on a flop that holds still in the functional mode, the one
-# of SCAN_CHAIN_END nearest to its scan output pad, since the last flop
-# drives that pad in every mode. A chain never ends on the first stage of a
-# synchronizer.
-set length [expr {($total + $chains - 1) / $chains}]
-set ordered {}
+# of SCAN_CHAIN_END nearest to its scan output pad, wherever it stands in the
+# order, since the last flop drives that pad in every mode. A chain never
+# ends on the first stage of a synchronizer.
+set ends {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set pad_box [[[pad_net scan_out\[$chain\] c2p] getInst] getBBox]
   set best -1
   set best_distance 0
-  for {set index 0} {$index < [llength $part]} {incr index} {
-    set name [[lindex $part $index 4] getName]
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set name [[lindex $flops $index 4] getName]
     if {[string match $::env(SCAN_SYNC_FIRST) $name]} continue
     set quiet 0
     foreach pattern $::env(SCAN_CHAIN_END) {
@@ -126,7 +124,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     if {!$quiet} continue
-    set box [[lindex $part $index 4] getBBox]
+    set box [[lindex $flops $index 4] getBBox]
     set distance [expr {abs([$box xCenter] - [$pad_box xCenter]) + abs([$box yCenter] - [$pad_box yCenter])}]
     if {$best < 0 || $distance < $best_distance} {
       set best $index
@@ -134,10 +132,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   if {$best < 0} {
-    error "chain $chain holds no flop of SCAN_CHAIN_END ($::env(SCAN_CHAIN_END)) to end on"
+    error "no flop of SCAN_CHAIN_END ($::env(SCAN_CHAIN_END)) is left for chain $chain to end on"
   }
-  set part [concat [lreplace $part $best $best] [list [lindex $part $best]]]
-  lappend ordered $part
+  lappend ends [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+}
+set length [expr {([llength $flops] + $chains - 1) / $chains}]
+set ordered {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  lappend ordered [concat $part [list [lindex $ends $chain]]]
 }
 
 set tie_high [$db findMaster sg13g2_tiehi]

@@ -46,8 +46,10 @@ export PLACE_DENSITY ?= 0.60
 # scan
 export SCAN_SYNC_FIRST ?= *stage1*
 # flops that hold still in the functional mode, for the chains' last flops
-export SCAN_CHAIN_END ?= u_core.u_bist.* u_core.u_ring.read_latency* u_core.u_ring.group_adjust* \
-  u_core.u_ring.hold_release* u_core.u_ring.vote_threshold* u_core.u_ring.tap_offset* u_core.u_ring.min_window*
+# (the ring's settings: sign-off holds the BIST's registers constant in scan
+# shift, where bist_mode is low, and then leaves a scan output on one untimed)
+export SCAN_CHAIN_END ?= u_core.u_ring.read_latency* u_core.u_ring.group_adjust* u_core.u_ring.hold_release* \
+  u_core.u_ring.vote_threshold* u_core.u_ring.tap_offset* u_core.u_ring.min_window*
 
 # clock tree and routing
 export CTS_MAX_SKEW ?= 0.3

@@ -217,12 +217,6 @@ scheme = "other"
 from = ["dq*"]
 reason = "read data is trained, not timed: the tap that samples the eye is found on the chip"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.group[*].u_fifo.slot[*].data"]
-to = ["scan_out"]
-reason = "the scan output is read only in shift, where every flop is on clk"
-
 # The kit's extra rules run on one core and take over an hour on this 7.4 mm2
 # die, so sign-off runs the main rules and density, as at a release.
 [decks]
