@@ -47,6 +47,42 @@ set drc_report $build/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
+
+# The limits again, on the wires as now routed: the hold buffers and the
+# router's rounds can lengthen a net past its limit, as they left one input
+# pad driving 1.3 mm of wire to its first buffer (1.24 ns of slew against
+# 1.2). Cells that this round adds or changes are routed as above.
+extract_for_timing 5_2_eco
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_CAP_MARGIN)
+detailed_placement
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco_repair: limits on the routed wires, $touched cells new, resized or moved"
+global_route -end_incremental
+if {$touched > 0} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 global_connect
 source $flow_dir/checks.tcl
 
