@@ -185,8 +185,9 @@ Findings during closure
 -----------------------
 
 These were found after RTL freeze by the closure runs and by reading the
-landed design against the requirements, not by a review of the plan. None
-changed the RTL.
+landed design against the requirements, not by a review of the plan. One
+changed the RTL: the sequencer's clock enables, after the power reports
+showed where one group's margin went.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,25 @@ changed the RTL.
        random start states.
      - ``make bench`` (``FIGURE vote_to_tap_cycles``), ``make bench_random``
        in CI.
+   * - One group took 38.9% of full-load cell power at typical and 39.2% at
+       slow against a limit of 40%, because the sequencer's unit gate clocked
+       29 registers on every cycle of traffic and each disabled group's
+       sequencer registers were clocked while its pointers stepped.
+     - minor
+     - RTL: a disabled group's pointers have a gate of their own, and the
+       unit gate's seldom-changing copies are clocked only when they change.
+     - ``make power_reports``, record Power reports; the bench's runs.
+   * - The chain that ended on a checker register made ``scan_out[0]`` toggle
+       with traffic (0.66 mW in its pad), and a chain that ended on a BIST
+       register left ``scan_out[1]`` untimed in shift, since sign-off holds
+       the BIST constant there.
+     - minor
+     - Both chains end on the ring's settings, chosen from all flops.
+     - sign-off's constrained and power checks.
+   * - Three Metal1 spacing markers between abutting lane muxes stood through
+       every routing round, and with markers left the router skipped its
+       antenna repair (239 nets over the ratio in sign-off).
+     - minor
+     - The ECO stages move the cells at each marker by a site and route
+       again, by rounds.
+     - sign-off's routing and antenna checks.

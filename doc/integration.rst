@@ -73,17 +73,17 @@ the netlist and parasitics has neither limitation and should be preferred.
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
 in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
-``release`` of release 1.0, commit f060ac5, its own path reports):
+``release11`` of release 1.1, commit 5fc96f9, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
 =====  ======  ==========  ==========  ==========  ==========
-func   slow    +0.9281     +0.9281     +0.2566     +0.2566
-func   fast    +3.7448     +3.7448     +0.0784     +0.0784
-shift  slow    +5.4890     +5.4890     +0.2550     +0.2550
-shift  fast    +16.2183    +16.2183    +0.0784     +0.0784
-bist   slow    +0.9281     +0.9281     +0.2566     +0.2566
-bist   fast    +3.8679     +3.8679     +0.0784     +0.0784
+func   slow    +0.9902     +0.9902     +0.2836     +0.2836
+func   fast    +4.0557     +4.0557     +0.0938     +0.0938
+shift  slow    +5.4255     +5.4255     +0.2995     +0.2995
+shift  fast    +22.7419    +22.7419    +0.0938     +0.0938
+bist   slow    +0.9902     +0.9902     +0.2836     +0.2836
+bist   fast    +4.0557     +4.0557     +0.0938     +0.0938
 =====  ======  ==========  ==========  ==========  ==========
 
 The same check times each Liberty view as one instance under the same
@@ -120,10 +120,10 @@ ring, with Metal5 straps over each SRAM.
 
 The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
-is spent inside it. On release 1.0 sign-off measured 0.32% (3.80 mV) at the
-full-load power of the command stream, 25.56 mW, of which 2.39 mW are the
-SRAMs and 0.88 mW the pads. At 1.25 times that power the worst drop is 0.40%
-(4.75 mV) on ``VDD`` and 0.28% (3.35 mV) on ``VSS`` (``make ir_map``,
+is spent inside it. On release 1.1 sign-off measured 0.29% (3.51 mV) at the
+full-load power of the command stream, 24.22 mW, of which 2.39 mW are the
+SRAMs and 0.13 mW the pads. At 1.25 times that power the worst drop is 0.37%
+(4.39 mV) on ``VDD`` and 0.25% (3.05 mV) on ``VSS`` (``make ir_map``,
 ``doc/ir_map.png``). A package or board that adds drop between the supply pads and the
 source must hold its share outside this budget.
 
@@ -244,8 +244,8 @@ open.
 =====  ================  =================  =====  ========  ===============
 chain  input             output             flops  lockups   last flop
 =====  ================  =================  =====  ========  ===============
-0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``group[2].u_checker.beat_data[20]``
-1      ``scan_in[1]``    ``scan_out[1]``    3,662  8         ``group[3].u_fifo.slot[1].data[47]``
+0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``u_ring.min_window[5]``
+1      ``scan_in[1]``    ``scan_out[1]``    3,662  9         ``u_ring.min_window[4]``
 =====  ================  =================  =====  ========  ===============
 
 The chains cover all 7,325 flops and neither inverts. Each follows one clock
@@ -255,7 +255,9 @@ after 3,665 shifts, so a full load takes 3,665 shift cycles, 183 us at
 20 MHz. A lockup latch (``sg13g2_dllrq_1``,
 open while its launching clock is low) stands wherever a chain passes from
 one functional clock domain or edge to another. Outside scan shift each scan
-output shows the last flop of its chain, a known level. The counts are from
+output shows the last flop of its chain, a known level: both chains end on
+bits of the ring's ``MIN_WINDOW`` setting, which change only when the ring
+writes it, so the scan outputs stay still under traffic. The counts are from
 ``scripts/scan_chains.py`` on the final netlist, and the project's scan-shift
 simulation shifts a pattern through both chains of the placed netlist. No
 test patterns for capture have been generated.
@@ -290,7 +292,7 @@ where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
 Known limitations
 -----------------
 
-Sign-off's verdict on release 1.0 is SIGNOFF OPEN, so the die is not signed
+Sign-off's verdict on release 1.1 is SIGNOFF OPEN, so the die is not signed
 off. The one open item stands in ``signoff/pending``:
 
 =============================  ===============================================  =========================================

@@ -19,6 +19,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `queue gates`_         ECO, GDS    +0.085     0.000       +0.065     317 edges        0      1,010,098 cells  87ae19b
 `repairs`_             ECO, GDS    +0.084     0.000       +0.085     317 edges        0      1,948,049 (49%)  2d22e4e
 `clock tree`_          ECO, GDS    +0.958     0.000       +0.082     218 edges        0      1,891,950 (47%)  f060ac5
+`idle clocks`_         ECO, GDS    +0.990     0.000       +0.096     147 edges        0      1,893,700 (47%)  5fc96f9
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -30,13 +31,15 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _queue gates: sequencer_gating.rst
 .. _repairs: sequencer_gating.rst
 .. _clock tree: clock_tree.rst
+.. _idle clocks: power_reports.rst
 
 The rows give the layout tool's own figures after the last ECO or repair
 stage, in the functional mode. Sign-off's figures for the same layouts are in
 their records. An area in cells is the cells' area without fill, as sign-off
 reports it; a percentage is the layout tool's design area over the core.
 Overflow counts the edges after the incremental global route that follows
-repair. From the ``clock tree`` row on, the flow times with sign-off's
+repair; the ``idle clocks`` row counts the routing stage's congestion report,
+since the incremental routes after it stored no markers of their own. From the ``clock tree`` row on, the flow times with sign-off's
 Liberty and its kind of extraction, so its figures lie within 42 ps of
 sign-off's (Timer correlation between the flow and sign-off).
 
@@ -53,9 +56,12 @@ more are equivalent) and `bench gaps`_ (the toggle in the cycle of the fourth
 entry settled as a framing error, and cases for the stimuli that no run
 drove).
 
-The `release`_ record gives the build of release 1.0 from a fresh clone,
-its sign-off run with and without the release bars, and the project's
-checks on it.
+The `release`_ record gives the builds of releases 1.0 and 1.1 from fresh
+clones, their sign-off runs with and without the release bars, and the
+project's checks on them. The ``idle clocks`` row is the layout of release
+1.1: the sequencer's new clock enables, chains that end on the ring's
+settings, and the ECO stages' marker rounds and second repair of the
+limits.
 
 The `power reports`_ give the three workloads' power at the typical and slow
 corners by class and by unit, the shared part of one group's power, and the

@@ -144,6 +144,104 @@ nothing. The spread is a miss against the 0.25 ns aim. It costs no check:
 setup and hold pass in every mode, and sign-off's clocks check holds the
 port registers within its bounds.
 
+Where the spread comes from
+---------------------------
+
+The tree builder balances the tree on its own estimate of the placed wires,
+and the spread grows when the wires are routed. On release 1.0, each
+register's arrival at the tree stage (``estimate_parasitics -placement`` on
+``4_cts.odb``) against its arrival on sign-off's slow parasitics correlates
+at only 0.31, with a mean shift of -91 ps and a standard deviation of
+135 ps. Most of the late end is one branch: group 0's checker registers
+behind its running gate (``beat_data``, ``expected``), whose 24 ``beat_data``
+registers stand between x = 724 and 1596 um, take a buffer after the gate
+that drives 2,220 um of wire and one more that drives 994 um, and arrive
+0.41 to 0.44 ns later on routed wires than the estimate said (4.43 against
+4.00 ns). The root's long nets come out faster than estimated (the pad to
+the first gate in 2.20 against 2.30 ns), and the nets below the gates
+slower.
+
+Tried on release 1.0's placement, each judged after detailed routing with
+the flow's extraction (spread over the same registers, least to largest,
+and 5th to 95th percentile):
+
+========================================================  ===============  ============
+tree                                                      spread (ns)      5 to 95 (ns)
+========================================================  ===============  ============
+as built (reference run)                                  0.764            0.408
+non-default rule on 755 clock nets in place of 53         0.764            0.408
+every clock net held to Metal4 and Metal5                 0.776            0.381
+the routed tree evened out by the tool's repair round     undone           undone
+========================================================  ===============  ============
+
+The builder gave the same tree with the wider rule (``-apply_ndr full``),
+and the routed arrivals came out the same to the picosecond, so the rule
+changed no wire that the extraction sees. The layers moved the middle of the
+spread by 27 ps and its ends not at all, and the
+tool's repair round on the routed tree lost setup slack and was undone by
+the tool itself. A skew bound of 0.4 ns in place of 0.3 ns built the same
+tree (``CTS-0925``: no skew on purpose).
+
+Skew between joined registers
+-----------------------------
+
+The spread above is over all 5,402 registers of the tree, most of which no
+path joins. ``make clock_tree`` now also takes, for the worst setup path
+into each register at slow and the worst hold path at fast, the capturing
+register's clock arrival less the launching one's (clock gates, SRAMs and
+the registers clocked early on purpose left out). On release 1.0 with
+sign-off's parasitics:
+
+=================  ======  =======  ============  =======  ===========  ====================
+paths              pairs   median   95th pct.     largest  within       largest, paths with
+                                                           0.25 ns      under 2 ns of slack
+=================  ======  =======  ============  =======  ===========  ====================
+setup, slow        11,801  0.013    0.214         0.526    96.0%        0.418
+hold, fast         11,045  0.003    0.080         0.296    99.8%        0.296
+=================  ======  =======  ============  =======  ===========  ====================
+
+The largest setup skews are between the tracker's threshold and window
+registers, with 8.8 ns of slack, and from group 0's late ``beat_data``
+registers into the center bytes, with 5.9 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 5fc96f9, sign-off run ``release11``) builds the same
+flow on the new sequencer RTL, so placement and tree are new. On sign-off's
+parasitics (``make clock_tree`` with ``CLOCK_TREE_SPEF`` on the run's
+``parasitics`` files):
+
+==================================  ============  ============
+figure, slow corner                 release 1.0   release 1.1
+==================================  ============  ============
+mean latency from the clock port    3.937 ns      4.057 ns
+least to largest                    3.575-4.457   3.772-4.324
+spread                              0.882 ns      0.552 ns
+spread at fast                      0.440 ns      0.207 ns
+tree buffers                        1,729         1,708
+hold cells (tree, route, shift)     461, 378, 71  351, 146, 88
+==================================  ============  ============
+
+=================  ========================  ========================  ================  ================
+paths              median, 95th pct. (ns)    largest (ns)              within 0.25 ns    largest, under 2 ns of slack
+=================  ========================  ========================  ================  ================
+setup, slow, 1.0   0.013, 0.214              0.526                     96.0%             0.418
+setup, slow, 1.1   0.015, 0.254              0.359                     94.6%             0.325
+hold, fast, 1.0    0.003, 0.080              0.296                     99.8%             0.296
+hold, fast, 1.1    0.003, 0.084              0.145                     100.0%            0.145
+=================  ========================  ========================  ================  ================
+
+The spread fell by 0.33 ns and the largest skew between joined registers by
+0.17 ns, and the latency rose by 0.12 ns. The flow's settings did not
+change, so this is the new placement's tree, not a cure: the largest
+remaining skews are from the sequencer's ``frame_open`` pulse into group 0's
+checker (-0.359 ns with 6.1 ns of slack) and from the reset synchronizer
+into the tag counter (+0.347 ns, 6.0 ns of slack). The aim of about 0.25 ns
+is still missed by the spread over all registers (0.552 ns) and by the
+largest setup skew between joined registers (0.359 ns), and met for hold at
+fast and for 94.6% of the joined pairs at slow.
+
 Sign-off
 --------
 

@@ -188,7 +188,9 @@ count. The mutants.csv rows of the two caught mutants:
 
 The survivors 15, 90 and 99 stay in sign-off's count, as its proof does not
 decide them. The two lost resets (2 and 92) and the checker's ``starts`` (5)
-remain.
+remain. The sequencer's RTL change of release 1.1 moved the draw's line
+numbers: there log SRAM 1's ``read_done`` is mutant 100, and the survivors of
+run ``release11`` are 2, 15, 90, 92 and 100, 28 of 30 and 17 of 20 caught.
 
 Sign-off's gate-level check alone (``--only gatesim -j 3``, run
 ``gatesim_new``) passed 24 of 24 on the synthesized and final netlists of the

@@ -262,6 +262,69 @@ register, which toggles with every burst, so ``scan_out[0]``'s pad drives its
 load in the functional mode too (0.66 mW in sign-off's own power report).
 The pads are outside the standard-cell ratios.
 
+Release 1.1
+-----------
+
+The release 1.0 figures left the aim of two points of margin open, at the
+sequencer's clock enables. Release 1.1 (commit 5fc96f9, sign-off run
+``release11``, ``make power_reports SIGNOFF_DIR=build/signoff/leveler`` in a
+fresh clone) changes them in the RTL (commit c4b22ac), naming this record as
+its cause:
+
+- Each group's three queue pointers in the sequencer have a gate of their
+  own, open on the group's read, arm and window events. A disabled group
+  still walks them over each burst, three cycles a burst. The group's other
+  33 registers open only on the arm and window events of bursts that the
+  group takes part in, or while it counts, is idle, or waits for a release,
+  so a disabled group's stay shut.
+- The unit gate's registers that copy something that seldom changes (the
+  window entry's drops and seed, the enables seen last and the two counters'
+  carries, 18 registers) moved behind a gate that opens only when the copy
+  differs from the value held. The unit gate keeps the time base and the
+  spacing counter, 11 registers, on every cycle of traffic.
+
+The bench's 13 runs, the three random-start resets runs of CI and sign-off's
+bench, coverage, gate-level and mutants checks pass on the new RTL. A proof
+that the new sequencer equals the old one was tried with the equivalence
+checker, the old RTL as reference against a synthesis of the new, and ended
+without an answer twice (no relation between the registers found within 635
+and 773 s), since the registers' clocks differ; the behaviour rests on the
+bench.
+
+The chains now end on the ring's settings, so the scan outputs no longer
+toggle with traffic (pads at full load 0.83 to 0.08 mW).
+
+Same windows and method, release 1.0 (run ``release``) against release 1.1:
+
+=========  ======  ==========  ==========  ==========  ==========
+workload   corner  cells 1.0   cells 1.1   clock 1.0   clock 1.1
+=========  ======  ==========  ==========  ==========  ==========
+full_load  typ     22.777      22.204      6.048       5.701
+idle       typ     1.365       1.193       1.118       0.946
+one_group  typ     8.858       8.193       3.111       2.691
+full_load  slow    18.800      18.323      4.947       4.648
+idle       slow    1.166       1.025       0.933       0.793
+one_group  slow    7.361       6.813       2.560       2.207
+=========  ======  ==========  ==========  ==========  ==========
+
+=====================  ======  ===========  ===========  =====
+ratio                  corner  release 1.0  release 1.1  limit
+=====================  ======  ===========  ===========  =====
+idle / full_load       typ     6.0%         5.4%         15%
+one_group / full_load  typ     38.9%        36.9%        40%
+idle / full_load       slow    6.2%         5.6%         15%
+one_group / full_load  slow    39.2%        37.2%        40%
+=====================  ======  ===========  ===========  =====
+
+The margin is now 3.1 points at typical and 2.8 at slow, over the aim of
+two at both corners. In one_group at typical the sequencer fell from 1.889
+to 1.451 mW, the unit gate's branch from 0.363 to 0.215 mW with 11 registers
+in place of 29, and the tree above the units from 0.831 to 0.699 mW, on a
+new tree of 1,708 buffers. The three idle groups' own units stay at
+0.609 mW: their group clocks still open once a burst for the generator's
+step, which the specification asks for. The shared part is 31.3% of one
+group's cell power, against 35.4%.
+
 IR drop
 -------
 
@@ -274,24 +337,28 @@ net marked. ``scripts/ir_map.py`` reads sign-off's per-pin voltages from the
 ``ir`` folder of a sign-off run and scales each drop by 1.25, since a static
 drop is proportional to the current and sign-off solves the grid at the
 power of the full-load workload (the pads' own current left out of the
-grid). The picture is from run ``release`` (25.557 mW); run ``base`` had
-27.295 mW.
+grid). The picture is from run ``release11`` (24.216 mW); run ``release``
+had 25.557 mW and run ``base`` 27.295 mW.
 
-=====  ======  =============  ==================  ===================  =====
-net    run     sign-off run   at 1.25 times       worst point (um)     limit
-=====  ======  =============  ==================  ===================  =====
-VDD    base    3.51 mV        4.39 mV (0.37%)     (1548.0, 986.6)      2%
-VSS    base    2.64 mV        3.31 mV (0.28%)     (1547.0, 1239.8)     2%
-VDD    release 3.80 mV        4.75 mV (0.40%)     (1552.8, 850.5)      2%
-VSS    release 2.68 mV        3.35 mV (0.28%)     (1539.1, 1081.1)     2%
-=====  ======  =============  ==================  ===================  =====
+=====  =========  =============  ==================  ===================  =====
+net    run        sign-off run   at 1.25 times       worst point (um)     limit
+=====  =========  =============  ==================  ===================  =====
+VDD    base       3.51 mV        4.39 mV (0.37%)     (1548.0, 986.6)      2%
+VSS    base       2.64 mV        3.31 mV (0.28%)     (1547.0, 1239.8)     2%
+VDD    release    3.80 mV        4.75 mV (0.40%)     (1552.8, 850.5)      2%
+VSS    release    2.68 mV        3.35 mV (0.28%)     (1539.1, 1081.1)     2%
+VDD    release11  3.51 mV        4.39 mV (0.37%)     (1642.6, 918.5)      2%
+VSS    release11  2.44 mV        3.05 mV (0.25%)     (1645.4, 1028.2)     2%
+=====  =========  =============  ==================  ===================  =====
 
-The worst points of both runs lie in the 38 um channel between group 3's two state SRAMs
-(x = 1548 um), on cell rows about 0.9 mm from the nearest ``VDD`` pad and
+The worst points of runs ``base`` and ``release`` lie in the 38 um channel
+between group 3's two state SRAMs (x = 1548 um), on cell rows about 0.9 mm from the nearest ``VDD`` pad and
 1.3 mm from the nearest ``VSS`` pad. The blank columns in the picture are the
 SRAMs, whose few supply pins the map shows as single points. The worst drop on
-``VDD`` rose by 0.36 mV with 1.7 mW less power in all; where the current
-moved was not analysed.
+``VDD`` rose by 0.36 mV from ``base`` to ``release`` with 1.7 mW less power
+in all; where the current moved was not analysed. In run ``release11`` the
+worst points lie about 95 um further right, near x = 1643 um, at 0.37% and
+0.25%; why they moved was not analysed either.
 
 What was run and what was not
 -----------------------------

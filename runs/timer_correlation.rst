@@ -216,6 +216,26 @@ no longer on the safe side there. The shift mode's setup at slow stays
 131 ps, both far from their limits. The layout tool's own finish report
 reads +0.958 ns of setup and +0.082 ns of hold in the functional mode.
 
+On release 1.1 (commit 5fc96f9, sign-off run ``release11``, ``make
+timer_correlation`` in the release clone), with the flow unchanged in this
+respect:
+
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+mode   corner  flow setup   sign-off     diff      flow hold   sign-off    diff
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+func   slow    +0.992       +0.990       +2 ps     +0.304      +0.284      +21 ps
+func   fast    +4.033       +4.056       -22 ps    +0.096      +0.094      +2 ps
+shift  slow    +5.235       +5.426       -191 ps   +0.305      +0.299      +5 ps
+shift  fast    +22.738      +22.742      -3 ps     +0.096      +0.094      +2 ps
+bist   slow    +0.992       +0.990       +2 ps     +0.304      +0.284      +21 ps
+bist   fast    +4.033       +4.056       -22 ps    +0.096      +0.094      +2 ps
+=====  ======  ===========  ===========  ========  ==========  ==========  ========
+
+Setup at slow and hold at fast lie within 2 ps of sign-off, and every figure
+but the shift mode's setup at slow (the DQ bound, as before) within 22 ps.
+The worst setup path now ends at the ring's answer register, and the flow
+reads it 2 ps above sign-off.
+
 Not done
 --------
 
