@@ -3,6 +3,35 @@ source $flow_dir/setup.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# each cell's master and place, and the wires taken off every net of a cell
+# that is new, resized or moved since such a snapshot
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+proc unroute_changed {before} {
+  set touched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  return $touched
+}
+
+
 # Repairs on the routed wires, timed in scan shift, where every flop runs on
 # clk: the ring's frame flops then feed their request flops on the core side
 # straight, with no logic between, and the routed tree clocks the capture
@@ -14,10 +43,7 @@ set block [ord::get_db_block]
 puts "eco_repair: before, hold [format %.3f [sta::worst_slack -min]] ns in shift"
 
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_snapshot]
 
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_CAP_MARGIN)
@@ -25,22 +51,7 @@ repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -skip_pin_swap -s
 detailed_placement
 
 # every net of a cell that is new, resized or moved loses its wires
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "eco_repair: $touched cells new, resized or moved"
+puts "eco_repair: [unroute_changed $before] cells new, resized or moved"
 global_route -end_incremental
 
 set drc_report $build/reports/5_2_eco_drc.rpt
@@ -54,28 +65,11 @@ clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 # 1.2). Cells that this round adds or changes are routed as above.
 extract_for_timing 5_2_eco
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_snapshot]
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_CAP_MARGIN)
 detailed_placement
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+set touched [unroute_changed $before]
 puts "eco_repair: limits on the routed wires, $touched cells new, resized or moved"
 global_route -end_incremental
 if {$touched > 0} {
