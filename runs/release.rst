@@ -1,5 +1,141 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5fc96f9. It was built in a fresh clone of that commit
+with an empty build folder, on one machine of 15 cores, by these commands in
+turn:
+
+=====================================================  ======  ========
+command                                                result  time (s)
+=====================================================  ======  ========
+``make signoff SIGNOFF_FLAGS=--record``                pass    3,242
+``make views VIEWS_SIGNOFF=build/signoff/leveler``     pass    49
+``make views_check VIEWS_SIGNOFF=...``                 pass    51
+``make power_reports SIGNOFF_DIR=...``                 pass    66
+``make ir_map SIGNOFF_DIR=...``                        pass    2
+``make clock_tree``                                    pass    3
+``make timer_correlation VIEWS_SIGNOFF=...``           pass    124
+``make layout_image``                                  pass    5
+``signoff run signoff/leveler.toml --release -j 8``    FAIL    1,698
+=====================================================  ======  ========
+
+``make signoff`` ran synthesis, every layout stage, the stream, the seal ring
+and the fill, then the sign-off command (run ``release11``, with
+``--record``) and the project's own checks. Its DEF equals, to the byte, the
+one that the same commit built in the working copy. The commit differs from
+release 1.0 in the sequencer's clock enables (commit c4b22ac, record Power
+reports), the scan chains' last flops, the ECO stages' marker rounds and
+their second repair of the limits on the routed wires (commits 4a60bce to
+5fc96f9).
+
+Two sign-off runs on earlier builds of this work, one full and one stopped
+once its electrical check had failed, found what the last commits fixed,
+each at its cause: 239 nets over the antenna ratio and three
+Metal1 spacing markers (the router left the markers between abutting lane
+muxes and then skipped its antenna repair), ``scan_out[1]`` untimed in
+shift (its chain ended on a BIST register, which sign-off holds constant
+there), a crossing entry that matched nothing, and 1.274 ns of slew at
+input pad ``cmd_pos[4]`` against 1.2 ns.
+
+Sign-off
+~~~~~~~~
+
+::
+
+  PASS  lock, design, size, structure, crossings, equiv, placement, grid,
+        bench, antenna, parasitics, electrical, clocks, corners, sdc,
+        exceptions, slack, constrained, macros, coverage, power, ir, rtl,
+        gatesim, mutants, lvs, drc, goals
+  OPEN  routing      5 of 6 items passed, 868 s
+          fail top_layer: 60 nets above Metal5 ... [open: tool: the check
+          counts ports as wiring ...; seen again with sign-off 1.6d]
+  SIGNOFF OPEN leveler (not signed off): 28 passed; open: routing; not
+  applicable: frozen, rebuilt, levels, faults, record
+
+  figures: setup_slack_ns=0.990229 hold_slack_ns=0.093812 power_mw=24.2155
+  synth_cells=39315 die_area_um2=7.43526e+06 cell_area_um2=961895
+  wire_length_um=4.8941e+06
+
+Worst slack by mode and corner, in ns:
+
+=====  ======  ==========  ==========  ==========  ==========
+mode   corner  setup 1.0   setup 1.1   hold 1.0    hold 1.1
+=====  ======  ==========  ==========  ==========  ==========
+func   slow    +0.928      +0.990      +0.257      +0.284
+func   typ     +3.034      +3.744      +0.157      +0.177
+func   fast    +3.745      +4.056      +0.078      +0.094
+shift  slow    +5.489      +5.425      +0.255      +0.300
+shift  typ     +14.468     +18.277     +0.157      +0.177
+shift  fast    +16.218     +22.742     +0.078      +0.094
+bist   slow    +0.928      +0.990      +0.257      +0.284
+bist   typ     +3.217      +3.744      +0.157      +0.177
+bist   fast    +3.868      +4.056      +0.078      +0.094
+=====  ======  ==========  ==========  ==========  ==========
+
+Power at full load is 24.22 mW (25.56 in release 1.0), of which the clock
+network takes 5.97 mW (6.32) and the pads 0.13 mW (0.88); IR drop 0.29%
+(3.51 mV). Coverage is 98.1% of lines and 97.8% of branches, and the mutants
+28 of 30 and 17 of 20 (survivors 2, 15, 90, 92 and 100; the last is the
+former 99, log SRAM 1's ``read_done``, renumbered by the new RTL lines). The
+bench took 32.9 s of simulation in sign-off's figure (23.6 s in release
+1.0); the runs are the same, and the figure follows the machine's load.
+
+The ``--release`` run on the same build applies the release bars, under
+which an open item fails:
+
+::
+
+  FAIL  routing      5 of 6 items passed, 700 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL leveler (not signed off): 29 passed; failed: routing; not
+  applicable: frozen, rebuilt, levels, faults
+
+The release bars count the design's own bench alone for coverage and
+mutants, which gives the same 98.1%, 97.8%, 28 of 30 and 17 of 20, and
+leave out the kit's extra DRC rules. The top-layer item is still the one
+open row of ``signoff/pending``, so the release cannot pass while it stands,
+and the design is not signed off.
+
+Project checks
+~~~~~~~~~~~~~~
+
+From the same ``make signoff``:
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+gating share          99.0% of flops behind clock gates
+delay lines (routed)  shortest span at fast 11.190 ns (``dq1[2]``, rise),
+                      largest step at slow 470 ps (``dq0[5]``, fall), strobe
+                      pulse before a preamble 2.11 ns at slow against 0.27 ns
+four-state reset      RTL and netlist, 0 unknown or wrong outputs
+scan shift            chains of 3,663 and 3,662 flops with 1 and 9 lockup
+                      latches, 0 wrong bits
+power ratio           idle 5.4%, one group 36.9% (typical, the flow's
+                      parasitics)
+power reports         idle 5.4% and 5.6%, one group 36.9% and 37.2% at
+                      typical and slow (sign-off's parasitics)
+IR map                0.37% on ``VDD`` and 0.25% on ``VSS`` at 1.25 times
+                      full load
+views read-back       every mode's worst setup and hold at slow and fast
+                      equal to sign-off's
+clock tree            spread 0.552 ns at slow, largest skew between joined
+                      registers 0.359 ns (record Clock tree and hold repair)
+====================  ======================================================
+
+Not run
+~~~~~~~
+
+The kit's extra DRC rules, the stricter antenna deck that sign-off's help on
+closing describes, capture patterns for scan, and a gate-level run of the
+extra bench's ``overlap`` case, which sign-off's gate-level check does not
+take.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit f060ac5. It was built in a fresh clone of that commit
 with an empty build folder, on one machine of 15 cores, by these commands in
@@ -30,7 +166,7 @@ uncommitted changes, because ``--record`` had rewritten
 ``runs/signoff.csv`` in the clone before ``make views`` ran.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -66,7 +202,7 @@ is the one open row of ``signoff/pending``, a fault of the check, so the
 release cannot pass while it stands, and the design is not signed off.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 From the same ``make signoff``:
 
@@ -94,7 +230,7 @@ the power ratio runs on the flow's full extraction, whose port nets carry the
 bond pads' metal; both are the project's checks, not sign-off's.
 
 Not run
--------
+~~~~~~~
 
 The kit's extra DRC rules, the stricter antenna deck that sign-off's help on
 closing describes,
