@@ -322,10 +322,11 @@ Other limitations:
   training absorb the skew, and the 40 ns bound only keeps each delay line's
   wiring short.
 * The layout's own timing leaves the port nets out of its extraction, as
-  sign-off does, and reads within 42 ps of sign-off for setup at slow and
-  hold at fast in the functional mode, but 0.2 ns less setup on the DQ
-  lines' bound in the shift mode (Timer correlation between the flow and
-  sign-off). Only sign-off's figures count.
-* The registers' clock arrivals spread over 0.88 ns at the slow corner
+  sign-off does, and on release 1.1 reads within 2 ps of sign-off for setup
+  at slow and hold at fast in the functional mode, but 0.19 ns less setup on
+  the DQ lines' bound in the shift mode (Timer correlation between the flow
+  and sign-off). Only sign-off's figures count.
+* The registers' clock arrivals spread over 0.55 ns at the slow corner, and
+  the largest skew between two registers that a path joins is 0.36 ns
   (Clock tree and hold repair), so an ECO that adds a path between two
   branches must be timed flat.

@@ -7,7 +7,9 @@ the slow corner, with 4,552 hold delay cells. Release 1.0 (commit f060ac5,
 sign-off run ``release``) clocks them 3.48 ns after it, with 910 hold cells,
 and its worst setup at slow rose from +0.421 to +0.928 ns. The spread of the
 registers' clock arrivals grew from 0.46 to 0.88 ns at slow, above the
-0.25 ns aimed at.
+0.25 ns aimed at. Release 1.1 (commit 5fc96f9, run ``release11``), on new
+RTL and the same flow, clocks them 3.60 ns after the pad's output with 585
+hold cells and a spread of 0.55 ns (section Release 1.1).
 
 Tree by level
 -------------
