@@ -41,6 +41,8 @@ ECO_REPAIR_INPUTS := $(BUILD)/5_1_eco.def constraints/shift.sdc flow/setup.tcl f
 ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MARKER_ROUNDS
 FINISH_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
 FINISH_SETTINGS := FLOW_FREE_PORTS
+GDS_INPUTS := scripts/gds.py scripts/fill.py
+GDS_SETTINGS :=
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -51,7 +53,7 @@ $(STAMPS)/%.hash: FORCE
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 synth: $(NETLIST)
-$(NETLIST): $(STAMPS)/synth.hash $(SYNTH_INPUTS)
+$(NETLIST): $(STAMPS)/synth.hash
 	$(call run_synthesis,$(BUILD)/synth,$(RTL),$(SDC))
 
 fit: $(BUILD)/fit/fit.tcl
@@ -102,13 +104,13 @@ GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/s
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
 
 gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/gds.py scripts/fill.py
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash $(BUILD)/6_final.def
 	mkdir -p $(BUILD)/gds
 	@# the seal ring's width runs along y
-	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $<); \
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(BUILD)/6_final.def); \
 	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$2 -rd height=$$1 -rd output=$(abspath $(BUILD)/gds/sealring.gds) > $(BUILD)/logs/6_sealring.log 2>&1
-	$(KLAYOUT_PYTHON) scripts/gds.py --def $< --top leveler --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	$(KLAYOUT_PYTHON) scripts/gds.py --def $(BUILD)/6_final.def --top leveler --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	  $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS)) --seal $(BUILD)/gds/sealring.gds \
 	  --out $(BUILD)/gds/6_1_merged.gds > $(BUILD)/logs/6_gds.log 2>&1 || { tail -5 $(BUILD)/logs/6_gds.log; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/fill.py --gds $(BUILD)/gds/6_1_merged.gds --top leveler --out $@ \
