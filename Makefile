@@ -29,8 +29,9 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(BUILD)/fit/fit.tcl flow/setup.tcl flow/f
   flow/pads.tcl flow/macros.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl flow/checks.tcl
 FLOORPLAN_SETTINGS := FLOW_FREE_PORTS BAND_DEPTH BAND_LANE_DEPTH PADS_LEFT PADS_BOTTOM PADS_TOP PADS_RIGHT MACRO_HALO ROW_HEIGHT KEEP_MASTERS KEEP_NET_MASTERS IO_LENGTH \
   IO_BONDPAD_SIZE IO_SEALRING_OFFSET
-PLACE_INPUTS := $(BUILD)/2_floorplan.def $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl
-PLACE_SETTINGS := PLACE_DENSITY SCAN_SYNC_FIRST SCAN_CHAIN_END SIGNAL_LAYERS FLOW_FREE_PORTS
+PLACE_INPUTS := $(BUILD)/2_floorplan.def $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl
+PLACE_SETTINGS := PLACE_DENSITY SCAN_SYNC_FIRST SCAN_CHAIN_END SIGNAL_LAYERS FLOW_FREE_PORTS \
+  SPARE_UNITS SPARE_CLUSTER SPARE_GRID SPARE_KEEPOUT MACRO_HALO ROW_HEIGHT
 CTS_INPUTS := $(BUILD)/3_place.def $(SDC) flow/setup.tcl flow/cts.tcl flow/checks.tcl
 CTS_SETTINGS := CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_ADVANCE HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS
 ROUTE_INPUTS := $(BUILD)/4_cts.def $(SDC) flow/setup.tcl flow/route.tcl flow/checks.tcl
@@ -153,9 +154,12 @@ check_floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --fit $(BUILD)/fit/fit.json \
 	  --settings flow/settings.mk $(CHECK_LEF)
 
-# the check must reject a placed design with a state SRAM turned to face away from its logic
+# the check must reject a placed design with a state SRAM turned to face away from its logic, and
+# one with a spare flop clocked off the scan chains
 test_check_floorplan: $(BUILD)/3_place.def
 	$(PYTHON) tests/cases/turned_macro.py --def $(BUILD)/3_place.def --out $(BUILD)/tests/turned_macro.def \
+	  --fit $(BUILD)/fit/fit.json --settings flow/settings.mk $(CHECK_LEF)
+	$(PYTHON) tests/cases/clocked_spare.py --def $(BUILD)/3_place.def --out $(BUILD)/tests/clocked_spare.def \
 	  --fit $(BUILD)/fit/fit.json --settings flow/settings.mk $(CHECK_LEF)
 
 clean:

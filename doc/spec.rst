@@ -634,6 +634,62 @@ Metal4 supply pins. Signals use Metal1 to Metal5. The static IR drop must stay
 within 2% per rail at 1.25 times full-load power, so within 1.6% at full-load
 power.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells allow a logic fix after tapeout to be made in Metal1 to Metal5
+and their vias alone. They stand in 20 clusters of 33 cells each:
+
+===================  ===========  ==============================================
+cell                 per cluster  typical use in a fix
+===================  ===========  ==============================================
+``sg13g2_inv_1``     4            polarity of a new term
+``sg13g2_nand2_1``   6            new enable or qualifying term
+``sg13g2_nor2_1``    4            new enable or qualifying term
+``sg13g2_a21oi_1``   2            a term added to an existing next-state function
+``sg13g2_o21ai_1``   2            a term removed from a next-state function
+``sg13g2_mux2_1``    2            a register's hold path, a readback bit
+``sg13g2_buf_2``     2            a longer connection
+``sg13g2_sdfrbpq_1`` 3            a new register, of the kind every register uses
+``sg13g2_tielo``     8            ties the spares' inputs, eight inputs each
+===================  ===========  ==============================================
+
+The count follows the late fixes that this design can expect. A sequencer or
+tracker decision changed in every group needs about six two-input gates, an
+AOI or OAI and a mux per group, and a status bit added to the ring needs a
+register, a mux into the readback and a few gates. One extra register per
+group takes one of the three flops of that group's cluster. Each cluster holds
+18 logic gates and 3 flops, enough for one such change in one place.
+
+One cluster stands at the centre of the registers of each unit that such
+fixes touch: the sequencer's four group slices, each group's tracker and
+checker, both fail-log slices, the ring, the status port and the BIST. The
+flow moves each centre to the nearest place that lies on a row, at least
+20 um from any fence, blockage or macro halo and at least 90 um from another
+cluster, so no cluster stands in a capture band, a lane column or a channel
+beside an SRAM. A 360 um grid adds a cluster at each free point with no unit
+cluster within 216 um, which gives three more. The 660 spare cells take
+8,673 um2, 0.90% of the standard-cell area, and raise the utilization of the
+L from 52.1% to 52.3% after placement.
+
+Every input is tied low and every output is left open. The gates and tie cells
+are held under dont_touch, so repair neither sizes nor removes them. The
+flops are not, because the tree builder stops on a flop under dont_touch. A
+spare flop has its clock, data, scan and reset inputs tied low, so it is held
+in reset with its output at 0. It then draws no clock power, shows no X in a
+four-state simulation, needs no hold repair, and cannot upset a clock tree
+that is already balanced. A flop with a tied clock cannot shift, so the spare
+flops stand off the scan chains, and the floorplan check accepts a flop off
+the chains only if its clock is tied. A fix that uses a spare flop connects
+its clock to the nearest leaf net of its clock, its reset to the unit's reset
+and, to keep it testable, its scan input and output between two neighbours on
+a chain.
+
+The spares are inserted by the flow after global placement and scan stitching,
+ahead of repair and legalization. ``make spares_report`` lists each cluster's
+place and free cells in the final layout, and the distance from each unit's
+register centre to the nearest free cell of each kind.
+
 Sizes
 -----
 

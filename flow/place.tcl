@@ -59,6 +59,8 @@ set buffer_y [expr {[$pad_box yCenter] / double($dbu)}]
 insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$pad findITerm p2c] getNet] getName] \
   -location [list $buffer_x $buffer_y] -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+source $flow_dir/spares.tcl
+
 # an endpoint without a constraint stops the flow
 estimate_parasitics -placement
 check_setup -unconstrained_endpoints > $build/reports/3_unconstrained.rpt

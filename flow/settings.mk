@@ -62,3 +62,16 @@ export ECO_CAP_MARGIN ?= 10
 export ECO_SHIFT_HOLD_MARGIN ?= 0.05
 # rounds of moving the cells at the router's last markers and routing again
 export ECO_MARKER_ROUNDS ?= 3
+
+# spare cells: a cluster at the registers' centre of each unit listed, more on
+# a grid between them, none within SPARE_KEEPOUT um of a fence, blockage or
+# macro halo
+export SPARE_UNITS ?= u_core.u_sequencer.group[0]. u_core.u_sequencer.group[1]. u_core.u_sequencer.group[2]. \
+  u_core.u_sequencer.group[3]. u_core.group[0].u_tracker. u_core.group[1].u_tracker. u_core.group[2].u_tracker. \
+  u_core.group[3].u_tracker. u_core.group[0].u_checker. u_core.group[1].u_checker. u_core.group[2].u_checker. \
+  u_core.group[3].u_checker. u_core.u_fail_log.u_log0. u_core.u_fail_log.u_log1. u_core.u_ring. u_core.u_status. \
+  u_core.u_bist.
+export SPARE_CLUSTER ?= sg13g2_inv_1 4 sg13g2_nand2_1 6 sg13g2_nor2_1 4 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 \
+  sg13g2_mux2_1 2 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 3
+export SPARE_GRID ?= 360
+export SPARE_KEEPOUT ?= 20

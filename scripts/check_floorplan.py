@@ -303,9 +303,14 @@ def main():
             fail(f"chain {chain} does not end at scan_out[{chain}]")
         if end and re.fullmatch(settings["SCAN_SYNC_FIRST"].replace("*", ".*"), end):
             fail(f"chain {chain} ends on a synchronizer's first stage ({end})")
+    # spare flops, whose clock is tied, stay off the chains
+    tied = {name for name, connections in nets.items() if any(pin in ("L_LO", "L_HI") for _, pin in connections)}
+    spares = {instance for name in tied for instance, pin in nets[name] if pin == "CLK" and instance in flops}
+    if spares:
+        print(f"check_floorplan: {len(spares)} spare flops with a tied clock stand off the chains")
     covered = set().union(*chains) if chains else set()
-    if covered != flops:
-        fail(f"{len(flops - covered)} flops are on no chain")
+    if covered != flops - spares:
+        fail(f"{len(flops - spares - covered)} flops are on no chain")
     if len(chains) == 2:
         lengths = [len(chain) for chain in chains]
         print(f"check_floorplan: scan chains of {lengths[0]} and {lengths[1]} flops")

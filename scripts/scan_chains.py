@@ -76,7 +76,13 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
-    flops = sum(1 for master, _, _ in netlist.cells if FLOP.fullmatch(master))
+
+    # spare flops, whose clock is tied, stay off the chains
+    tied = {pins[pin] for master, _, pins in netlist.cells for pin in ("L_LO", "L_HI") if pin in pins}
+    spares = sum(1 for master, _, pins in netlist.cells if FLOP.fullmatch(master) and pins.get("CLK") in tied)
+    flops = sum(1 for master, _, _ in netlist.cells if FLOP.fullmatch(master)) - spares
+    if spares:
+        print(f"scan: {spares} spare flops with a tied clock stand off the chains")
     plusargs = [f"+flops={flops}"]
     traced = 0
     status = 0

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+KINDS = {
+    "sg13g2_inv_1": "inv",
+    "sg13g2_nand2_1": "nand2",
+    "sg13g2_nor2_1": "nor2",
+    "sg13g2_a21oi_1": "aoi21",
+    "sg13g2_o21ai_1": "oai21",
+    "sg13g2_mux2_1": "mux2",
+    "sg13g2_buf_2": "buf",
+    "sg13g2_sdfrbpq_1": "flop",
+    "sg13g2_tielo": "tie",
+}
+OUTPUTS = {"inv": "Y", "nand2": "Y", "nor2": "Y", "aoi21": "Y", "oai21": "Y", "mux2": "X", "buf": "X",
+           "flop": "Q", "tie": "L_LO"}
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+                       r"(?:\s+\+\s+HALO\s+[\d\s]+)?\s*;")
+SPARE = re.compile(r"spare_(\d+)_")
+ROW_HEIGHT = 3.78
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("END COMPONENTS", start)
+    components = {}
+    body = text[start:end].split(";")
+    for entry in body[1:]:
+        entry = " ".join(entry.split())
+        if not entry:
+            continue
+        match = COMPONENT.match(entry + " ;")
+        if not match:
+            sys.exit(f"spares_report: unparsed component: {entry[:120]}")
+        name, master, x, y, orient = match.groups()
+        components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+
+    # pins that a net holds
+    connected = set()
+    start = text.index("\nNETS ")
+    end = text.index("END NETS", start)
+    for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", text[start:end]):
+        connected.add((pin.group(1).replace("\\", ""), pin.group(2)))
+    return components, connected
+
+
+def centre(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--units", required=True, help="unit name prefixes, separated by spaces")
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    components, connected = read_def(args.def_file)
+
+    # clusters and their free cells
+    clusters = defaultdict(list)
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        kind = KINDS.get(component[0])
+        if kind is None:
+            sys.exit(f"spares_report: spare {name} has an unknown master {component[0]}")
+        used = kind != "tie" and (name, OUTPUTS[kind]) in connected
+        clusters[int(match.group(1))].append((name, kind, used, centre(component, sizes)))
+    if not clusters:
+        sys.exit("spares_report: no spare cell in the DEF")
+
+    area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1]
+               for cells in clusters.values() for name, *_ in cells)
+    # standard cells: one row high, fill aside
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                    if abs(sizes[c[0]][1] - ROW_HEIGHT) < 1e-6 and not re.match(r"sg13g2_(fill|decap)", c[0]))
+    kinds = [kind for kind in KINDS.values()]
+
+    print(f"spares: {len(clusters)} clusters, {sum(len(c) for c in clusters.values())} cells, "
+          f"{area:.0f} um2 ({100 * area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells)")
+    print()
+    print(f"{'cluster':8} {'x um':>7} {'y um':>7} {'span um':>8}  " + " ".join(f"{k:>5}" for k in kinds))
+    places = {}
+    for number in sorted(clusters):
+        cells = clusters[number]
+        xs = [c[3][0] for c in cells]
+        ys = [c[3][1] for c in cells]
+        x = sum(xs) / len(xs)
+        y = sum(ys) / len(ys)
+        span = max(max(xs) - min(xs), max(ys) - min(ys))
+        places[number] = (x, y)
+        counts = []
+        for kind in kinds:
+            total = sum(1 for c in cells if c[1] == kind)
+            free = sum(1 for c in cells if c[1] == kind and not c[2])
+            counts.append(f"{free}/{total}" if free != total else f"{total}")
+        print(f"spare_{number:02d} {x:7.1f} {y:7.1f} {span:8.1f}  " + " ".join(f"{c:>5}" for c in counts))
+    used = [c[0] for cells in clusters.values() for c in cells if c[2]]
+    print(f"\nused spares: {len(used)}" + (f" ({', '.join(sorted(used))})" if used else ""))
+
+    # reach from each unit's registers
+    print()
+    print(f"{'unit':34} {'registers':>9} {'x um':>7} {'y um':>7}  distance to the nearest free cell of each kind, um")
+    print(f"{'':34} {'':>9} {'':>7} {'':>7}  " + " ".join(f"{k:>5}" for k in kinds))
+    for prefix in args.units.split():
+        points = [centre(c, sizes) for name, c in components.items()
+                  if name.startswith(prefix) and c[0].startswith("sg13g2_sdfrbpq") and not SPARE.match(name)]
+        if not points:
+            sys.exit(f"spares_report: no register under {prefix}")
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        reach = []
+        for kind in kinds:
+            distances = [math.hypot(c[3][0] - x, c[3][1] - y) for cells in clusters.values()
+                         for c in cells if c[1] == kind and not c[2]]
+            reach.append(f"{min(distances):5.0f}" if distances else "    -")
+        print(f"{prefix.rstrip('.'):34} {len(points):9d} {x:7.1f} {y:7.1f}  " + " ".join(reach))
+
+
+if __name__ == "__main__":
+    main()
