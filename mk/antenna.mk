@@ -25,7 +25,7 @@ ANTENNA_SED := -e 's/area(d) > 0.16 ? 1 : 0/0/' \
   -e 's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT)'|"
 
-.PHONY: antenna_strict
+.PHONY: antenna_strict test_antenna_strict
 
 antenna_strict: $(ANTENNA_DIR)/antenna.lyrdb scripts/antenna_report.py
 	@test -s $(ANTENNA_DEF) || { echo "antenna: no DEF $(ANTENNA_DEF)"; echo "ANTENNA FAIL"; exit 1; }
@@ -58,3 +58,18 @@ $(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/input.id $(ANTENNA_DECK)
 	  echo "run time $$(( $$(date +%s) - start )) s" >> $(ANTENNA_DIR)/antenna.log
 	mv $@.new $@
 
+# The committed case (tests/cases/antenna/long_wire.py writes it) must fail on
+# its two gates without a diode on Metal2 and pass the one with a diode
+# there. The summary must also fail a report that is not one.
+ANTENNA_CASE := tests/cases/antenna/long_wire
+
+test_antenna_strict:
+	@$(call expect_failure,antenna_strict,$(MAKE) --no-print-directory antenna_strict ANTENNA_GDS=$(ANTENNA_CASE).gds \
+	  ANTENNA_DEF=$(ANTENNA_CASE).def ANTENNA_LEF=$(ANTENNA_CASE).lef ANTENNA_TOP=long_wire,^ANTENNA FAIL: 12 markers on 2 gates)
+	@grep -Eq 'u_no_diode +antenna_gate +A +no_diode$$' $(CHECKS_DIR)/tests/antenna_strict.log \
+	  && grep -Eq 'u_high_diode +antenna_gate +A +high_diode$$' $(CHECKS_DIR)/tests/antenna_strict.log \
+	  && ! grep -q 'low_diode$$' $(CHECKS_DIR)/tests/antenna_strict.log \
+	  || { echo "antenna_strict: the markers missed their gates"; exit 1; }
+	@$(call expect_failure,antenna_report,$(PYTHON) scripts/antenna_report.py --report $(ANTENNA_CASE).def \
+	  --def $(ANTENNA_CASE).def --lef $(ANTENNA_CASE).lef,^antenna: cannot read the report)
+	@echo "test_antenna_strict: both bad inputs fail"
