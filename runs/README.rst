@@ -63,6 +63,9 @@ project's checks on them. The ``idle clocks`` row is the layout of release
 settings, and the ECO stages' marker rounds and second repair of the
 limits.
 
+The `stricter antenna check`_ ran the kit's antenna deck, made stricter for
+nets into the pads, on release 1.1's GDS and found no marker.
+
 The `power reports`_ give the three workloads' power at the typical and slow
 corners by class and by unit, the shared part of one group's power, and the
 static IR drop map at 1.25 times full-load power. The `timer correlation`_
@@ -76,3 +79,4 @@ layout.
 .. _power reports: power_reports.rst
 .. _release: release.rst
 .. _timer correlation: timer_correlation.rst
+.. _stricter antenna check: antenna_strict.rst
