@@ -62,9 +62,8 @@ for category in root.iter("category"):
     found = re.search(r"[=:]\s*([0-9.]+)\.?\s*$", category.findtext("description") or "")
     if name and found:
         limits[name] = float(found.group(1).rstrip("."))
-missing = [rule for rule in RULES if rule not in limits and rule not in ("Ant.g", "Ant.h", "Ant.i")]
-missing += [rule for rule in ("Ant.g", "Ant.h", "Ant.i")
-            if rule not in {category.findtext("name") for category in root.iter("category")}]
+names = {category.findtext("name") for category in root.iter("category")}
+missing = [rule for rule in RULES if rule not in names]
 if missing:
     fail(f"the report lacks the rules {', '.join(missing)}")
 
@@ -91,22 +90,20 @@ def parse_trans(text):
 
 # every placement of a report cell in the top cell
 parents = collections.defaultdict(list)
-cell_ids = {}
 for cell in root.iter("cell"):
     name = cell.findtext("name")
     if name is None:
         continue
-    variant = cell.findtext("variant") or ""
-    cell_ids[name if not variant else f"{name}:{variant}"] = cell
+    variant = cell.findtext("variant")
     for reference in cell.iter("reference"):
-        parents[name if not variant else f"{name}:{variant}"].append(
+        parents[f"{name}:{variant}" if variant else name].append(
             (reference.findtext("parent"), parse_trans(reference.findtext("trans") or "")))
 
 
 def to_top(cell, x, y, depth=0):
-    if cell == top or depth > 50:
-        return [(x, y)] if cell == top else []
-    if not parents.get(cell):
+    if cell == top:
+        return [(x, y)]
+    if not parents.get(cell) or depth > 50:
         fail(f"marker cell {cell} has no placement in {top}")
     points = []
     for parent, trans in parents[cell]:
@@ -114,7 +111,7 @@ def to_top(cell, x, y, depth=0):
     return points
 
 
-Marker = collections.namedtuple("Marker", "rule x y width height ratio values")
+Marker = collections.namedtuple("Marker", "rule x y ratio values")
 markers = []
 for item in root.find("items").iter("item"):
     rule = (item.findtext("category") or "").strip().strip("'")
@@ -123,7 +120,7 @@ for item in root.find("items").iter("item"):
     shape = None
     for value in item.iter("value"):
         text = (value.text or "").strip()
-        tagged = re.fullmatch(r"\[#(\w+)\]\s*\w+:\s*(\S+)", text)
+        tagged = re.fullmatch(r"\[#(\w+)\]\s*float:\s*(\S+)", text)
         if tagged:
             values[tagged.group(1)] = float(tagged.group(2))
         elif re.match(r"(polygon|box|edge|edge-pair|path):", text):
@@ -141,7 +138,7 @@ for item in root.find("items").iter("item"):
     else:
         ratio = None
     for x, y in to_top(cell, *centre):
-        markers.append(Marker(rule, x, y, max(xs) - min(xs), max(ys) - min(ys), ratio, tuple(sorted(values.items()))))
+        markers.append(Marker(rule, x, y, ratio, tuple(sorted(values.items()))))
 
 # run time from the deck's log
 run_time = "not recorded"
@@ -324,7 +321,7 @@ def plain(name):
 print(f"antenna: report {args.report}, deck run time {run_time}")
 by_rule = collections.Counter(marker.rule for marker in markers)
 failing = collections.Counter(marker.rule for marker in markers if not stands(marker))
-print(f"{'rule':<18} {'limit':>8} {'markers':>8} {'over ' + format(args.limit, 'g'):>9} {'worst ratio':>12}")
+print(f"{'rule':<18} {'limit':>8} {'markers':>8} {'failing':>9} {'worst ratio':>12}")
 for rule in RULES:
     if by_rule[rule]:
         ratios = [marker.ratio for marker in markers if marker.rule == rule and marker.ratio is not None]
