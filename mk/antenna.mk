@@ -1,6 +1,7 @@
 # stricter antenna check on a final GDS, with its markers mapped to nets:
 #   make antenna_strict ANTENNA_GDS=GDS [ANTENNA_DEF=DEF] [ANTENNA_DIR=FOLDER]
-# It takes over half an hour on the whole die, so CI leaves it out.
+# It takes over half an hour on the whole die, so CI leaves it out, and
+# test_antenna_strict below with it.
 
 ANTENNA_GDS     ?= build/flow/6_final.gds
 ANTENNA_DEF     ?= $(patsubst %.gds,%.def,$(ANTENNA_GDS))

@@ -35,7 +35,7 @@ The deck ran on three threads for 2,570 s (42.8 minutes) and took at most
 ::
 
   antenna: report build/antenna/release11/antenna.lyrdb, deck run time 42.8 min
-  rule                  limit  markers  over 220  worst ratio
+  rule                  limit  markers   failing  worst ratio
   ANTENNA PASS: 0 markers on 0 gates of 0 nets, none beyond a ratio of 220
 
 =============================================  =====  =======
