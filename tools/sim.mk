@@ -6,6 +6,9 @@ SIM_SEED ?= 1
 SIM_RTL_FLAGS := +define+FUNCTIONAL
 SIM_NETLIST_FLAGS := +define+FUNCTIONAL -nospecify
 
+# the SRAM lockstep, in four states on the kit's functional view, in one thread
+SIM_LOCKSTEP_FLAGS := +define+FUNCTIONAL --threads 1
+
 # run_sim: top module, flags and sources, log; ends non-zero on $$error or a failed assertion
 define run_sim
 $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) $(2) > $(3) 2>&1
