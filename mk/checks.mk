@@ -1,4 +1,4 @@
-# project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio,
+# project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio sram_lockstep,
 # and test_<check> for each, which passes only when the check rejects its bad case
 
 include tools/sim.mk
@@ -112,6 +112,40 @@ test_scan_shift: $(CHECKS_DIR)/3_place.v $(CHECKS_DIR)/scan.args
 	$(PYTHON) tests/cases/scan_shift/cut_chain.py $(CHECKS_DIR)/3_place.v --out $(CHECKS_DIR)/tests/cut_chain.v
 	@$(call expect_failure,scan_shift,$(call run_sim,scan_shift_tb,$(SIM_NETLIST_FLAGS) $$(cat $(CHECKS_DIR)/scan.args) \
 	  tests/scan_shift_tb.sv $(CHECKS_DIR)/tests/cut_chain.v $(CHECKS_MODELS),$(CHECKS_DIR)/tests/scan_shift.log),^SCAN chain 0: .* [1-9][0-9]* of [0-9]+ bits wrong)
+
+# the project's SRAM models against the kit's, in lockstep on the same traffic
+SRAM_DIR    := $(CHECKS_DIR)/sram_lockstep
+SRAM_SEED   ?= 1
+SRAM_CYCLES ?= 100000
+SRAM_KIT    := $(CHECKS_KIT)/sg13g2_sram/verilog
+SRAM_WRAPPERS := $(SRAM_KIT)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_KIT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+
+.PHONY: sram_lockstep test_sram_lockstep
+
+# The kit's wrappers are renamed in a copy, because tb/sram_macros.v takes
+# their module names.
+$(SRAM_DIR)/kit.v: $(SRAM_WRAPPERS)
+	mkdir -p $(@D)
+	sed 's/^module RM_IHPSG13_1P_/module kit_RM_IHPSG13_1P_/' $^ > $@.new
+	test $$(grep -c '^module kit_RM_IHPSG13_1P_' $@.new) -eq 2 || { echo "sram_lockstep: kit wrappers not renamed"; exit 1; }
+	mv $@.new $@
+
+# sram_run: the project's models, log
+define sram_run
+$(call run_sim,sram_lockstep_tb,$(SIM_LOCKSTEP_FLAGS) tests/sram_lockstep_tb.sv $(1) \
+  $(SRAM_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/kit.v +seed=$(SRAM_SEED) +cycles=$(SRAM_CYCLES),$(2))
+endef
+
+sram_lockstep: $(SRAM_DIR)/kit.v
+	@status=0; $(call sram_run,tb/sram_macros.v,$(SRAM_DIR)/lockstep.log) || status=1; \
+	grep -E '^(lockstep|SRAM|[0-9]+x64)|cycle [0-9]+ ' $(SRAM_DIR)/lockstep.log || tail -5 $(SRAM_DIR)/lockstep.log; \
+	grep -qx 'SRAM PASS' $(SRAM_DIR)/lockstep.log || status=1; exit $$status
+
+# the project's model with a write-through that returns the old word
+test_sram_lockstep: $(SRAM_DIR)/kit.v
+	mkdir -p $(CHECKS_DIR)/tests
+	patch -s -o - tb/sram_macros.v tests/cases/sram_lockstep/write_through_old.patch > $(CHECKS_DIR)/tests/sram_macros.v
+	@$(call expect_failure,sram_lockstep,$(call sram_run,$(CHECKS_DIR)/tests/sram_macros.v,$(CHECKS_DIR)/tests/sram_lockstep.log),^SRAM FAIL 64x64 1024x64$$)
 
 # standard-cell power of the full_load, idle and one_group runs on the final
 # netlist, each over a window of steady traffic or idle time
