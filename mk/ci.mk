@@ -41,6 +41,8 @@ ci:
 	done; [ $$seeds -eq $(words $(CI_SEEDS)) ]) \
 	$(call ci_step,model_test,$(CI_MAKE) model-test) \
 	$(call ci_step,delay_model,$(CI_MAKE) delay_model test_delay_model BENCH_DIR=$(CI_DIR)/bench) \
+	$(call ci_step,sram_lockstep,$(CI_MAKE) sram_lockstep CHECKS_DIR=$(CI_DIR)/checks) \
+	$(call ci_step,test_sram_lockstep,$(CI_MAKE) test_sram_lockstep CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,cases,$(CI_MAKE) cases CHECK=1) \
 	$(call ci_step,flow,$(CI_MAKE) place BUILD=$(CI_FLOW)) \
 	$(call ci_step,equivalence,$(CI_PLACED_FIRST) $(CI_MAKE) equivalence EQUIV_FLOW=$(CI_FLOW) EQUIV_DIR=$(CI_DIR)/equiv) \

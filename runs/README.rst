@@ -52,7 +52,8 @@ Verification runs that decided something have records of their own:
 survivors), `resets from a random start`_ (every reset in each cycle of a
 ring and a FIFO transfer, random start states, and the vote-to-tap interval),
 `mutant survivors`_ (tests for two survivors, and the arguments that three
-more are equivalent) and `bench gaps`_ (the toggle in the cycle of the fourth
+more are equivalent), `SRAM models`_ (the project's SRAM models against the
+kit's in lockstep) and `bench gaps`_ (the toggle in the cycle of the fourth
 entry settled as a framing error, and cases for the stimuli that no run
 drove).
 
@@ -75,6 +76,7 @@ layout.
 .. _bench time: bench_time.rst
 .. _resets from a random start: resets_random.rst
 .. _mutant survivors: mutants.rst
+.. _SRAM models: sram_lockstep.rst
 .. _bench gaps: bench_gaps.rst
 .. _power reports: power_reports.rst
 .. _release: release.rst
