@@ -10,7 +10,7 @@ module leveler_tb;
   localparam int CMD_MAX = 4096;
   localparam int BURST_MAX = 4096;
   localparam int RING_MAX = 1024;
-  localparam int RESET_MAX = 128;
+  localparam int RESET_MAX = 256;
   localparam int LOG_MAX = 2048;
   localparam int STATE_MAX = 2048;
 
