@@ -714,6 +714,7 @@ def full_vote_taps(builder, group, lane, pos, offset=4):
 
 RESET_CYCLES = 40
 RING_TRANSFER_CYCLES = 24
+RING100_TRANSFER_CYCLES = 58
 FIFO_TRANSFER_CYCLES = 21
 LOST_ANSWER_CARE = 0x7FFF << 32
 
@@ -756,6 +757,15 @@ def run_resets():
     return stim
 
 
+def run_ring_transfer_resets(ring_period, transfer_cycles):
+    """The ring transfer part of the resets run alone, at another ring clock."""
+    builder = Builder("fast", 10, ring_period=ring_period)
+    ring_transfer_resets(builder, transfer_cycles)
+    stim = builder.finish(builder.cursor)
+    stim.lost_answers = builder.lost_answers
+    return stim
+
+
 def reset_in_traffic(builder, end, which):
     """Reset at the minimum length six bursts before the end of the traffic; returns the release edge."""
     reset = end - 6 * BURST_CYCLES
@@ -779,13 +789,13 @@ def first_access(builder, release, pos):
     builder.commands.insert(later[0] if later else len(builder.commands), (release, pos))
 
 
-def ring_transfer_resets(builder):
+def ring_transfer_resets(builder, transfer_cycles=RING_TRANSFER_CYCLES):
     """Each reset at each cycle of a ring transfer, from the edge that sees ring_en low to the idle handshake.
 
     The frame that a reset meets loses its answer: only its address is compared, as a refusal and
     an answer both carry it. The next frame, a read of STATUS, is compared in full.
     """
-    for offset in range(RING_TRANSFER_CYCLES):
+    for offset in range(transfer_cycles):
         for which in (RESET_RING, RESET_CORE, RESET_CORE | RESET_RING):
             builder.read(ADDR_ID)
             builder.lost_answers.add(len(builder.frames) - 1)
@@ -847,6 +857,7 @@ RUNS = {
     "log": run_log,
     "ring_state": run_ring_state,
     "resets": run_resets,
+    "resets_ring100": lambda: run_ring_transfer_resets(100, RING100_TRANSFER_CYCLES),
     "bist": run_bist,
 }
 
