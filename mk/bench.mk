@@ -42,11 +42,13 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT)
 
 # bench_runs: binary, runs, log folder, extra run arguments; each run with its
-# plusargs, as sign-off runs it
+# plusargs, as sign-off runs it, and a run that sign-off does not know with
+# its test alone
 define bench_runs
 status=0; mkdir -p $(3); \
 for run in $(2); do \
   args=$$($(BENCH_LIST) | grep -E "^\+test=$$run( |$$)"); \
+  [ -n "$$args" ] || args=+test=$$run; \
   start=$$(date +%s.%N); \
   $(1) $$args $(4) +period_ns=10 > $(3)/$$run.log 2>&1; \
   end=$$(date +%s.%N); \
@@ -59,6 +61,12 @@ endef
 
 bench: $(BENCH_BIN)
 	@$(call bench_runs,$(BENCH_BIN),$(if $(RUN),$(RUN),$(BENCH_RUNS)),$(BENCH_DIR))
+
+# the ring transfer resets at the interface's 100 ns ring clock; a case of its
+# own outside sign-off's runs and make ci
+.PHONY: resets_ring100
+resets_ring100: $(BENCH_BIN)
+	@$(call bench_runs,$(BENCH_BIN),resets_ring100,$(BENCH_DIR))
 
 # Random start state: the same bench built with every flop, memory and bench
 # variable drawn from SEED at time 0, where the sign-off bench starts them all

@@ -5,8 +5,10 @@ The resets run places every reset at its minimum length of 400 ns (40 core
 cycles) in each cycle of a ring transfer and of a burst's FIFO transfer, with
 an access in the first cycle after each reset, and the bench can now start
 every flop, memory and bench variable at a random value. Every run passes from
-three random starts. The vote-to-tap interval is measured on every tap step
-and is at most 4 cycles against the limit of 7.
+three random starts. The ring transfer part also passes at the interface's
+100 ns ring clock, where one transfer takes 50 core cycles. The vote-to-tap
+interval is measured on every tap step and is at most 4 cycles against the
+limit of 7.
 
 Stimulus
 --------
@@ -48,6 +50,43 @@ fail masks) of entry 0 after the clear. That entry belongs to the first burst
 after the previous clear, whose lanes still train from tap 0, and the model
 predicts its several failing lanes exactly. The run grows from 273 to 661 us
 and has 117 resets.
+
+Ring clock of 100 ns
+--------------------
+
+The ring transfer part was run once more at the interface's 100 ns ring
+clock, as a case of its own (``resets_ring100``) that the same generator
+builds from the same part with the ring period and the number of offsets as
+parameters. The same kind of probe, a bind on the ring's handshake signals in
+a bench build outside the repository, shows that a transfer now takes
+50 core cycles, five ring periods. In the first undisturbed transfer the
+request rises with the edge that sees ``ring_en`` low (13,404.7 ns), the
+core raises the acknowledge at 13,460.0 ns and drops it at 13,730.0 ns, and
+the ring side sees it fall at 13,904.7 ns. All 226 transfers that no reset
+met took exactly 500 ns. The 58 offsets cover the 50 cycles and 8 after, as
+the 24 offsets cover the 16 cycles at 20 ns.
+
+================================  ==================  ===================
+figure                            ``resets``          ``resets_ring100``
+================================  ==================  ===================
+ring period                       20 ns               100 ns
+transfer, request to idle         16 cycles           50 cycles
+offsets a reset kind              24                  58
+resets                            72 in this part     174
+frames of this part               144                 354
+simulated time                    661 us, whole run   2,508 us
+bench run                         pass, 2.8 s         pass, 5.2 s
+random start, seeds 1 to 3        pass                pass, 3.5 to 4.8 s
+================================  ==================  ===================
+
+The records are 700 cycles apart at 100 ns, so the part alone simulates
+almost four times as long as the whole ``resets`` run. It runs with ``make
+resets_ring100`` and stays out of sign-off's runs and ``make ci``. The run
+time is that of the run alone, after the bench was built (74 s with three
+threads). Its 174 resets are more than the testbench's reset table held,
+which now takes 256. With that change ``make bench`` passes every run, and
+sign-off's design and bench checks (``--only lock,design,bench -j 3``) pass
+14 of 14 and 20 of 20 items.
 
 Random start
 ------------
@@ -186,9 +225,9 @@ port, so these survivors stay, as the bench time record says.
 Not checked
 -----------
 
-- The ring transfer resets run at the bench's 20 ns ring clock only. At the
-  interface's 100 ns the handshake takes about three times as many core
-  cycles, and the run does not cover them.
+- The ring transfer resets at 100 ns run in ``make resets_ring100`` only,
+  not in sign-off's bench check or ``make ci``. The other parts of the
+  resets run (resets in traffic and in a FIFO transfer) run at 20 ns only.
 - Every reset part runs at the fast corner, with one strobe phase for each
   FIFO offset.
 - The random start was run on the RTL only, not on the netlists.
