@@ -640,19 +640,19 @@ Spare cells
 Spare cells allow a logic fix after tapeout to be made in Metal1 to Metal5
 and their vias alone. They stand in 20 clusters of 33 cells each:
 
-===================  ===========  ==============================================
-cell                 per cluster  typical use in a fix
-===================  ===========  ==============================================
-``sg13g2_inv_1``     4            polarity of a new term
-``sg13g2_nand2_1``   6            new enable or qualifying term
-``sg13g2_nor2_1``    4            new enable or qualifying term
-``sg13g2_a21oi_1``   2            a term added to an existing next-state function
-``sg13g2_o21ai_1``   2            a term removed from a next-state function
-``sg13g2_mux2_1``    2            a register's hold path, a readback bit
-``sg13g2_buf_2``     2            a longer connection
-``sg13g2_sdfrbpq_1`` 3            a new register, of the kind every register uses
-``sg13g2_tielo``     8            ties the spares' inputs, eight inputs each
-===================  ===========  ==============================================
+====================  ===========  ==============================================
+cell                  per cluster  typical use in a fix
+====================  ===========  ==============================================
+``sg13g2_inv_1``      4            polarity of a new term
+``sg13g2_nand2_1``    6            new enable or qualifying term
+``sg13g2_nor2_1``     4            new enable or qualifying term
+``sg13g2_a21oi_1``    2            a term added to an existing next-state function
+``sg13g2_o21ai_1``    2            a term removed from a next-state function
+``sg13g2_mux2_1``     2            a register's hold path, a readback bit
+``sg13g2_buf_2``      2            a longer connection
+``sg13g2_sdfrbpq_1``  3            a new register, of the kind every register uses
+``sg13g2_tielo``      8            ties the spares' inputs, eight inputs each
+====================  ===========  ==============================================
 
 The count follows the late fixes that this design can expect. A sequencer or
 tracker decision changed in every group needs about six two-input gates, an
