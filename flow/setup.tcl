@@ -210,7 +210,25 @@ proc clear_markers {drc_report rounds} {
     foreach marker $markers {
       lassign $marker marker_nets marker_cells box
       lappend nets {*}$marker_nets
-      lappend cells {*}$marker_cells
+      lassign [lmap value $box {expr {round($value * 1000)}}] x0 y0 x1 y1
+      foreach name $marker_cells {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+          lappend cells $name
+          continue
+        }
+
+        # A marker at a macro's pins comes back on the next pair of nets
+        # there, so every net whose pin lies within 3 um is routed anew.
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+          set pin [$iterm getBBox]
+          if {[$pin xMax] >= $x0 - 3000 && [$pin xMin] <= $x1 + 3000 && [$pin yMax] >= $y0 - 3000 && [$pin yMin] <= $y1 + 3000} {
+            lappend nets [$net getName]
+          }
+        }
+      }
     }
     set nets [lsort -unique $nets]
     set cells [lsort -unique $cells]
@@ -258,4 +276,8 @@ proc clear_markers {drc_report rounds} {
   return $left
 }
 
-set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The delay lines' cell is kept for the lines. The bench's delay model finds
+# its lines by probing which of these cells reaches which, and a repair cell of
+# the same kind on a logic path showed up there as a line that forks.
+set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlygate4sd2_1}
