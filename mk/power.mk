@@ -72,3 +72,35 @@ test_ir_map:
 	: > $(CHECKS_DIR)/tests/ir/VSS.voltage.csv
 	@$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py --ir $(CHECKS_DIR)/tests/ir \
 	  --out $(CHECKS_DIR)/tests/ir/ir_map.png,^ir_map: .*VSS.voltage.csv is empty)
+
+# current density of every VDD and VSS wire and via, from sign-off's
+# per-segment currents at 1.25 times its full-load power, against the
+# technology LEF's DC limits; supply pads are reported beside them
+GRID_EM_REPORT ?= $(CHECKS_DIR)/grid_em.rpt
+GRID_EM_TECH   := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+GRID_EM_LEF    := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(POWER_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+                  $(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                  $(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+grid_em_run     = $(PYTHON) scripts/grid_em.py --ir $(1) --def $(2) --tech-lef $(GRID_EM_TECH) --lef $(GRID_EM_LEF)
+grid_em_fail    = { echo "grid_em: $(1)"; echo "GRID_EM FAIL"; exit 1; }
+
+.PHONY: grid_em test_grid_em
+
+grid_em:
+	@test -n "$(SIGNOFF_DIR)" || $(call grid_em_fail,name sign-off's folder with SIGNOFF_DIR)
+	@test -d $(SIGNOFF_DIR)/ir || $(call grid_em_fail,$(SIGNOFF_DIR)/ir is missing)
+	@mkdir -p $(dir $(GRID_EM_REPORT))
+	@$(call grid_em_run,$(SIGNOFF_DIR)/ir,$(POWER_FLOW)/6_final.def) > $(GRID_EM_REPORT); status=$$?; \
+	  cat $(GRID_EM_REPORT); exit $$status
+
+# the first VDD strap on TopMetal2 narrowed to 10 nm in a copy of the layout
+GRID_EM_NARROWED := ^grid_em: over the limit: VDD TopMetal2 \([0-9.]+, ([0-9.]+)\)-\([0-9.]+, \1\) 0\.010 um wide
+
+test_grid_em:
+	@test -s $(SIGNOFF_DIR)/ir/VDD.current.csv || $(call grid_em_fail,name a sign-off folder with SIGNOFF_DIR)
+	rm -rf $(CHECKS_DIR)/tests/grid_em; mkdir -p $(CHECKS_DIR)/tests/grid_em
+	awk '/^SPECIALNETS/ { special = 1 } /^END SPECIALNETS/ { special = 0 } special && /^ *- / { net = $$2 } \
+	  special && net == "VDD" && !narrowed && sub(/ TopMetal2 [0-9]+ \+ SHAPE STRIPE/, " TopMetal2 10 + SHAPE STRIPE") \
+	  { narrowed = 1 } { print }' $(POWER_FLOW)/6_final.def > $(CHECKS_DIR)/tests/grid_em/6_final.def
+	@$(call expect_failure,grid_em,$(call grid_em_run,$(SIGNOFF_DIR)/ir,$(CHECKS_DIR)/tests/grid_em/6_final.def),$(GRID_EM_NARROWED))
