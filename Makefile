@@ -125,7 +125,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/leveler
-	$(MAKE) checks delay_line_routed power_ratio
+	$(MAKE) checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler
 
 # the tree of clk by level, at slow and fast, on the final layout
 clock_tree: $(BUILD)/reports/clock_tree.rpt

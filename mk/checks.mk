@@ -1,4 +1,4 @@
-# project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio sram_lockstep,
+# project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio sram_lockstep grid_em,
 # and test_<check> for each, which passes only when the check rejects its bad case
 
 include tools/sim.mk
