@@ -18,11 +18,15 @@ def fail(message):
     sys.exit(1)
 
 
-def read_text(path, what):
+def require(path, what):
     if not os.path.isfile(path):
         fail(f"{what} {path} is missing")
     if os.path.getsize(path) == 0:
         fail(f"{what} {path} is empty")
+
+
+def read_text(path, what):
+    require(path, what)
     with open(path, errors="replace") as lines:
         return lines.read()
 
@@ -354,10 +358,7 @@ COLUMNS = ["node0 layer", "node0 x location", "node0 y location", "node1 layer",
 
 
 def read_currents(path):
-    if not os.path.isfile(path):
-        fail(f"{path} is missing")
-    if os.path.getsize(path) == 0:
-        fail(f"{path} is empty")
+    require(path, "current file")
     with open(path, newline="") as lines:
         rows = csv.reader(lines)
         header = [name.strip().lower() for name in next(rows, [])]
