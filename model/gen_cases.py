@@ -421,6 +421,7 @@ def run_commands():
 
     builder.cursor = max(builder.cursor, cycle + SETTLE)
     cycle, changes = in_flight_changes(builder, 5)
+    cycle, forced = forced_holds(builder, 5, cycle)
 
     # position 0 carries no burst above, and its words are read back in every group
     builder.cursor = max(builder.cursor, cycle + SETTLE)
@@ -430,6 +431,7 @@ def run_commands():
     stim = builder.finish(cycle)
     check_line_ends(stim, *line_end)
     check_in_flight_changes(stim, changes)
+    check_forced_holds(stim, forced)
     check_update_holds(stim, update_frames)
     return stim
 
@@ -485,6 +487,55 @@ def check_in_flight_changes(stim, commands):
                 and all(b.framing and b.toggle is not None for b in bursts[1:4]) and all(b is None for b in bursts[4:])):
             raise ValueError("group 1 is not disabled while its burst counts, with three bursts in flight after it")
 
+
+# bursts of each case: spaced two slots apart, and back to back up to a gap of one slot
+FORCED_SPACED = (2, 2)
+FORCED_BACK_TO_BACK = (1, 1, 1, 2)
+FORCED_CUT = 1
+
+
+def forced_holds(builder, pos, cycle):
+    """FORCE_HOLD lands in each group while a burst counts its entries.
+
+    The write is applied a few cycles after that burst's Tpre, once its gate
+    has opened, so the hold cuts the count and the burst is a framing error.
+    With the next burst two slots later, the hold ends at that burst's
+    release and only the cut burst is lost. With back-to-back traffic the cut
+    burst is decided after the next burst's release, so its own hold cuts
+    that burst in turn, and every burst up to the gap is lost. The other
+    groups frame throughout. RL 36 and the adjustments of the case before
+    still stand, so each group has a Tpre of its own.
+    """
+    latency, adjust = CHANGED_TIMING
+    cases = []
+    for group in range(4):
+        for slots in (FORCED_SPACED, FORCED_BACK_TO_BACK):
+            lead = BURST_CYCLES * slots[0] + latency + adjust[group]
+            start = max(cycle + 2 * BURST_CYCLES, builder.cursor - lead)
+            commands = []
+            at = start
+            for step in slots + (0,):
+                commands.append(builder.command(at, pos))
+                at += BURST_CYCLES * step
+            cycle = at
+            builder.write(ADDR_CTRL, TRAIN_ON | 0xF | 1 << (12 + group), start + lead)
+            cases.append((group, slots, commands))
+    return cycle, cases
+
+
+def check_forced_holds(stim, cases):
+    for scenario in model.SCENARIOS:
+        records = {record.index: record for record in model.ScenarioRun(stim, scenario).run().accepted}
+        for group, slots, commands in cases:
+            last = next(number for number in range(FORCED_CUT, len(slots)) if slots[number] > 1)
+            lost = set(commands[FORCED_CUT:last + 1])
+            for index in commands:
+                for other, burst in records[index].bursts.items():
+                    expected = "framing" if other == group and index in lost else "framed"
+                    seen = "framing" if burst.framing else "no strobe" if burst.no_strobe else "framed"
+                    if seen != expected:
+                        raise ValueError(f"FORCE_HOLD of group {group}, slots {slots}: command {index} group "
+                                         f"{other} is {seen}, expected {expected}")
 
 
 def line_ends(builder, pos):

@@ -1016,8 +1016,6 @@ class ScenarioRun:
                 if old >> group & 1 and not data >> group & 1:
                     self.set_hold(cycle, group)
                 if data >> (12 + group) & 1:
-                    if any(b.decided is None for b in self.groups[group].bursts):
-                        self.flag(f"group {group} forced to hold with bursts in flight at cycle {cycle}")
                     self.set_hold(cycle, group)
             if data >> 8 & 1:
                 self.log_count = (0, 0)

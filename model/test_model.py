@@ -336,6 +336,31 @@ def test_cancelled_release_locks_up(monkeypatch):
     assert len(prediction.log) == 8
 
 
+def forced_while_counting(steps):
+    frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
+    commands, drives = clean_traffic(len(steps) + 1, 7000)
+    cycle = 7000
+    for number, step in enumerate(steps):
+        cycle += 12 * step
+        commands[number + 1] = (cycle, 0)
+    frames.append(Frame(commands[1][0] + 12, True, ADDR_CTRL, 0x31 | 1 << 12))
+    frames.append(Frame(cycle + 300, False, ADDR_STATUS))
+    return stimulus(commands, drives, frames, cycle + 400)
+
+
+def test_force_hold_cuts_the_counting_burst_and_the_next_one_frames():
+    prediction = model.predict(forced_while_counting((2, 2, 2)))
+    assert prediction.ambiguities == []
+    assert flags(prediction) == [(1, 0, 1)]
+    assert answer(prediction, len(prediction.answers) - 1) & 0xF0000 == 0x10000
+
+
+def test_force_hold_in_back_to_back_traffic_loses_every_burst_to_the_gap():
+    prediction = model.predict(forced_while_counting((1, 1, 1, 2, 1)))
+    assert prediction.ambiguities == []
+    assert flags(prediction) == [(1, 0, 1), (2, 0, 1), (3, 0, 1)]
+
+
 def test_another_toggle_decides_a_counting_burst_at_once():
     run = run_with_rules()
     run.ctrl = 0x31

@@ -754,6 +754,7 @@ module leveler_tb;
       // at RL 12 and 47 with adjustments 0 and 3
       // RL and adjustments raised with commands in flight
       // a group disabled while its burst counts, with its bursts in flight
+      // FORCE_HOLD in every group while a burst counts, with bursts spaced and back to back
       "commands": ;
 
       // ring write to a state word at every pipeline offset, in every group,
