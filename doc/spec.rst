@@ -740,9 +740,9 @@ throughput (``burst_cycles`` at most 12)           full-load run, ``FIGURE burst
 standard-cell power: idle at most 15% of full      own script, three workloads on the
 load, one group at most 40%                        final netlist
 at least 90% of flops behind clock gates           own script on the final netlist
-no SRAM enabled when idle, at most four accesses   bench assertions
-per state SRAM per burst, vote-to-tap within
-seven cycles
+no SRAM enabled and no group clock edge when       bench assertions
+idle, at most four accesses per state SRAM per
+burst, vote-to-tap within seven cycles
 delay line span and step, both edges               own script, extracted timing
 utilization of the L, pad sides, keep-out, macro   own script in CI
 orientation, routing layers, chains

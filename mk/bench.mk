@@ -13,7 +13,8 @@ BENCH_LIST  := python3 -c 'import json, tomllib; \
 BENCH_RUNS  := $(shell $(BENCH_LIST) | sed 's/^+test=\([^ ]*\).*/\1/')
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb
 BENCH_RTL   := $(wildcard rtl/*.sv)
-BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/dut_checks.sv tb/sram_binds.sv
+BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/group_clock_check.sv tb/dut_checks.sv \
+               tb/sram_binds.sv
 BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v tb/sram_macros.v $(BENCH_BINDS) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # kit models; the delay cell and the SRAMs are left out, since tb/ models

@@ -51,8 +51,8 @@ Verification runs that decided something have records of their own:
 `bench time`_ (the bench from 76 s to 19 s of simulation, and the mutant
 survivors), `resets from a random start`_ (every reset in each cycle of a
 ring and a FIFO transfer, random start states, and the vote-to-tap interval),
-`mutant survivors`_ (tests for two survivors, and the arguments that three
-more are equivalent), `SRAM models`_ (the project's SRAM models against the
+`mutant survivors`_ (tests for three survivors, one of them in the project's
+own bench only, and the arguments that two more are equivalent), `SRAM models`_ (the project's SRAM models against the
 kit's in lockstep) and `bench gaps`_ (the toggle in the cycle of the fourth
 entry settled as a framing error, and cases for the stimuli that no run
 drove).

@@ -5,9 +5,11 @@ Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw of run
 ``mutants_before`` (commit 124b75f) left four survivors in each part, eight
 in all, as the record `Bench time`_ lists them. Five of them are answered
-here: two by new runs that fail on them, three by arguments that no stimulus
-within the interface sets them apart from the RTL. The two lost resets and
-the checker's ``starts`` are not part of this record.
+here: three by runs that fail on them, and two by arguments that no stimulus
+within the interface sets them apart from the RTL. One of the three, the group
+clock, was first answered by such an argument and is now caught by a check
+that only the project's own bench runs. The two lost resets and the checker's
+``starts`` are not part of this record.
 
 .. _Bench time: bench_time.rst
 
@@ -15,7 +17,8 @@ the checker's ``starts`` are not part of this record.
 draw     number  mutant                                       answer
 =======  ======  ===========================================  ==================================
 all      9       BIST ``check_read`` stuck at 0               caught by ``bist_fault``
-all      15      group 1 clock enable stuck at 1              equivalent, see `Group clock`_
+all      15      group 1 clock enable stuck at 1              caught by ``one_group`` (own
+                                                              bench), see `Group clock`_
 control  90      tracker ``read_position`` loaded on every    equivalent under the ring's
                  access (group 0)                             clock, see `Read position`_
 control  99      log SRAM 1 ``read_done`` on every read       equivalent, see `Log read done`_
@@ -26,7 +29,8 @@ control  103     sequencer ``counting`` stuck at 0 in         caught by ``overla
 A new test was seen to fail on its mutant by applying the change by hand to a
 copy of the RTL outside the repository and running the bench built from it.
 For the three arguments the same copies ran every bench run, and all passed,
-which agrees with the argument but does not prove it.
+which agrees with the argument but does not prove it. The group clock's copy
+now fails the bench's group clock check.
 
 BIST with a stuck cell
 ----------------------
@@ -123,6 +127,76 @@ before, because ``read_kind`` is not NONE there. Both designs then hold the
 value the ring gave one cycle earlier. The mutant only spends power, and
 sign-off's proof did not decide it within its minute on the whole chip.
 
+The argument above still holds for the outputs, but the power is specified as
+well: a group's gate opens only while the group has a burst in flight, a PRBS
+step to make or a ring access. The bench now checks this, so the mutant is
+caught without the argument.
+
+Group clock check
+~~~~~~~~~~~~~~~~~
+
+``tb/group_clock_check.sv`` watches the root of each group clock and fails
+the run on an edge in a cycle where its group is idle. The edges that the
+specification allows are these:
+
+=========================================  ================================================
+cause                                      edges allowed
+=========================================  ================================================
+core reset and the state SRAM clear        from the reset to edge 65 after its release
+command, group enabled at its acceptance   from the command's edge to ``Tpre + 60``
+command, group disabled, ``A(g)`` is 0     ``Tpre`` to ``Tpre + 11``
+command, group disabled, ``A(g)`` unknown  ``Tpre`` to ``Tpre + 18``
+ring frame onto the group's state words    from its first ``ring_clk`` edge to 60 cycles
+                                           after its last
+BIST mode                                  every edge, and the run is not checked
+=========================================  ================================================
+
+An enabled group's bound is the one that the bench's idle flag already takes
+for a burst's decision, update and log write. A disabled group takes part in
+no burst and only steps its PRBS. That step comes no earlier than ``Tpre``,
+because a seed written until then still applies to the burst. It is decided
+with no strobe in the cycle after the window ends (``Tpre + 9`` while ``A(g)``
+is 0, ``Tpre + A + 1`` and so at most ``Tpre + 16`` otherwise) and is loaded at
+the edge after that. ``A(g)`` is taken as 0 until the group has been enabled
+for a command or the case writes ``ARRIVAL``.
+
+The RTL clocks a disabled group once a command, at ``Tpre + 11``, which is
+the last edge allowed. With the bound one edge earlier, every command of
+``one_group`` fails in groups 1 to 3. In back-to-back traffic the disabled
+groups' windows join, so in ``one_group`` the check bites before and after the
+traffic: groups 1 to 3 have 4,871 idle cycles, edges 66 to 3,873 and 7,474 to
+the end cycle.
+
+The check names the group clock by its RTL hierarchy, so it stands with the
+other checks inside the design in ``tb/dut_checks.sv``, which ``make bench``
+and ``make bench_random`` compile. Sign-off's bench, its gate-level runs and
+the power runs build the bench without that file and do not run the check.
+In every run that it checks, a group whose clock gave no edge, or that had no
+idle cycle by the end cycle, fails the run, so a check that is not connected
+cannot pass. Each run prints a line per group, for example in ``one_group``:
+
+::
+
+  group 1 clock: 495 edges, 0 of them in 4871 idle cycles
+
+The mutant was applied by hand to a copy of the RTL outside the repository, as
+group 1's enable tied to 1 in ``leveler_core``. The bench built from the copy
+fails 11 of its 13 runs, all but ``bist`` and ``bist_fault``, and every
+mismatch is from this check. In ``one_group``:
+
+::
+
+  2060.0 ns mismatch: group 1 clock edge 66 while the group is idle
+  76140.0 ns mismatch: group 1 clock edge 7474 while the group is idle
+  group 1 clock: 8676 edges, 4871 of them in 4871 idle cycles
+
+On the unchanged RTL all 13 runs and ``resets_ring100`` pass, and so do
+``one_group`` and ``resets`` from random starts 1 to 3.
+
+Sign-off's mutants check still counts mutant 15 as a survivor, because its
+bench leaves out the checks inside the design. At a release the catch of the
+project's own bench does not count either.
+
 Read position
 -------------
 
@@ -187,10 +261,23 @@ count. The mutants.csv rows of the two caught mutants:
       in 'counting & toggle_event[g]', in the logic of u_core.u_sequencer.group[3].superseded"
 
 The survivors 15, 90 and 99 stay in sign-off's count, as its proof does not
-decide them. The two lost resets (2 and 92) and the checker's ``starts`` (5)
-remain. The sequencer's RTL change of release 1.1 moved the draw's line
-numbers: there log SRAM 1's ``read_done`` is mutant 100, and the survivors of
-run ``release11`` are 2, 15, 90, 92 and 100, 28 of 30 and 17 of 20 caught.
+decide them, and 15 stays there after the bench's group clock check as well.
+The two lost resets (2 and 92) and the checker's ``starts`` (5) remain. The
+sequencer's RTL change of release 1.1 moved the draw's line numbers: there log
+SRAM 1's ``read_done`` is mutant 100, and the survivors of run ``release11``
+are 2, 15, 90, 92 and 100, 28 of 30 and 17 of 20 caught.
+
+With the group clock check in the bench, ``--only design,bench,mutants -j 4``
+passes all three checks in 8.1 minutes (bench 229 s, mutants 483 s) with the
+same draw and the same survivors as ``release11``: 28 of 30 and 17 of 20
+caught, 93.3% and 85.0% by the design's own bench alone. Mutant 15 is drawn as
+the first five terms of group 1's enable stuck at 1, which leaves the enable
+at 1 as the copy above does:
+
+::
+
+  15,all,survived,,"rtl/leveler_core.sv:273: 'bist_mode | checker_busy | tracker_busy | tap_read[g]
+      | frame_open[g]' stuck at 1, in the logic of u_core.group[1].group_enable"
 
 Sign-off's gate-level check alone (``--only gatesim -j 3``, run
 ``gatesim_new``) passed 24 of 24 on the synthesized and final netlists of the

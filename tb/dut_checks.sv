@@ -16,6 +16,14 @@ module dut_checks;
       .next_word (leveler_tb.dut.u_core.group[g].u_tracker.next_word)
     );
 
+    // the group clock's root by its RTL name, so never on a netlist
+    group_clock_check #(
+      .GROUP(g)
+    ) u_group_clock (
+      .clk       (leveler_tb.clk),
+      .gated_clk (leveler_tb.dut.u_core.group[g].group_clock)
+    );
+
     sram_state_props u_state_low (
       .clk     (leveler_tb.dut.u_core.group[g].u_tracker.u_sram_low.clk),
       .men     (leveler_tb.dut.u_core.group[g].u_tracker.u_sram_low.men),

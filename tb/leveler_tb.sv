@@ -17,11 +17,13 @@ module leveler_tb;
   localparam real COMMAND_DELAY_NS = 2.5;
 
   localparam logic [14:0] ADDR_ID = 15'h0000;
+  localparam logic [14:0] ADDR_CTRL = 15'h0001;
   localparam logic [14:0] ADDR_TIMING = 15'h0002;
   localparam logic [14:0] ADDR_STATUS = 15'h0010;
   localparam logic [14:0] ADDR_LOG_COUNT = 15'h0011;
   localparam logic [14:0] ADDR_LOG_DROPPED = 15'h0012;
   localparam logic [14:0] ADDR_LOG = 15'h1000;
+  localparam logic [14:0] ADDR_STATE = 15'h4000;
 
   // run selection
   string test_name;
@@ -93,6 +95,10 @@ module leveler_tb;
 
   int burst_pos [4][BURST_MAX];
 
+  // per command: Tpre of each group and the groups enabled at its acceptance
+  int         command_tpre [CMD_MAX][4];
+  logic [3:0] command_enable [CMD_MAX];
+
   int unsigned errors = 0;
   bit  loaded = 1'b0;
   bit  ring_done = 1'b0;
@@ -106,6 +112,9 @@ module leveler_tb;
   int   ring_busy_until = 0;
   bit   ring_active = 1'b0;
   bit   ready_seen = 1'b0;
+
+  // last cycle of the latest ring access to each group's state words
+  int   state_access_until [4] = '{-1000, -1000, -1000, -1000};
 
   // vote to tap, where the checks inside the design are bound
   int   vote_to_tap_steps = 0;
@@ -290,20 +299,27 @@ module leveler_tb;
       int command_cycle;
       int rl;
       int adj [4];
+      logic [3:0] enable;
 
       int latest;
+      int enable_latest;
 
       command_cycle = cmd_line[c][39:8];
       rl = 12;
       adj = '{0, 0, 0, 0};
+      enable = 4'd0;
       latest = -1;
+      enable_latest = -1;
 
-      // the latest core reset or TIMING write before the command sets RL and ADJ
+      // the latest core reset or TIMING write before the command sets RL and
+      // ADJ, and the latest reset or CTRL write the enables
       for (int r = 0; r < reset_count; r++)
         if (reset_line[r][0] && int'(reset_line[r][55:24]) < command_cycle && int'(reset_line[r][55:24]) > latest) begin
           latest = reset_line[r][55:24];
+          enable_latest = latest;
           rl = 12;
           adj = '{0, 0, 0, 0};
+          enable = 4'd0;
         end
       for (int f = 0; f < frame_count; f++) begin
         logic [47:0] request;
@@ -316,11 +332,19 @@ module leveler_tb;
           for (int g = 0; g < 4; g++)
             adj[g] = request[8 + 2 * g +: 2];
         end
+        if (request[47] && request[46:32] == ADDR_CTRL && applied < command_cycle && applied > enable_latest) begin
+          enable_latest = applied;
+          enable = request[3:0];
+        end
       end
+
+      command_enable[c] = enable;
+      for (int g = 0; g < 4; g++)
+        command_tpre[c][g] = command_cycle + rl + adj[g];
 
       for (int g = 0; g < 4; g++)
         for (int n = 0; n < burst_count[g]; n++)
-          if (!used[g][n] && burst_line[g][n][143:112] == command_cycle + rl + adj[g]) begin
+          if (!used[g][n] && burst_line[g][n][143:112] == command_tpre[c][g]) begin
             used[g][n] = 1'b1;
             burst_pos[g][n] = cmd_line[c][5:0];
             break;
@@ -407,6 +431,13 @@ module leveler_tb;
     return cycle_time(ring_line[f][175:144]) + 1.0 + ((f * 3.7) - $floor(f * 3.7 / 8.0) * 8.0);
   endfunction
 
+  // A frame onto a group's state words counts as that group's ring access
+  // from its first ring_clk edge to 60 cycles after its last.
+  task automatic state_access(input logic [47:0] request, input int last_cycle);
+    if (request[46:32] >= ADDR_STATE && request[46:32] < ADDR_STATE + 4 * 512)
+      state_access_until[(request[46:32] - ADDR_STATE) / 512] = last_cycle;
+  endtask
+
   task automatic check_answer(input int f, input logic [47:0] got);
     logic [47:0] expected;
     logic [47:0] care;
@@ -471,9 +502,11 @@ module leveler_tb;
                        ring_line[f][175:144]));
 
       ring_active = 1'b1;
+      state_access(ring_line[f][143:96], 1 << 30);
       u_ring.run(low_edge, start, stop, 1'b1, ring_line[f][143:96], answer);
       ring_active = 1'b0;
       ring_busy_until = ring_line[f][175:144] + 60;
+      state_access(ring_line[f][143:96], cycle + 60);
       clock_end = stop;
       if (f > 0)
         check_answer(f - 1, answer);
@@ -530,9 +563,11 @@ module leveler_tb;
       logic [47:0] request;
       request = requests.pop_front();
       ring_active = 1'b1;
+      state_access(request, 1 << 30);
       u_ring.run(low_edge, u_ring.frame_start(low_edge), u_ring.frame_end(low_edge), 1'b1, request, answer);
       ring_active = 1'b0;
       ring_busy_until = cycle + 60;
+      state_access(request, cycle + 60);
       low_edge = u_ring.frame_end(low_edge) + (49 + 1) * ring_period_ns + 0.7;
 
       if (next_frame == 0 && frame_count > 0) begin
