@@ -1,5 +1,6 @@
 # project checks outside sign-off: make gating_share delay_line reset_x scan_shift power_ratio sram_lockstep grid_em,
-# and test_<check> for each, which passes only when the check rejects its bad case
+# and test_<check> for each, which passes only when the check rejects its bad case; test_group_clock does
+# the same for the group clock check of make bench
 
 include tools/sim.mk
 
@@ -146,6 +147,20 @@ test_sram_lockstep: $(SRAM_DIR)/kit.v
 	mkdir -p $(CHECKS_DIR)/tests
 	patch -s -o - tb/sram_macros.v tests/cases/sram_lockstep/write_through_old.patch > $(CHECKS_DIR)/tests/sram_macros.v
 	@$(call expect_failure,sram_lockstep,$(call sram_run,$(CHECKS_DIR)/tests/sram_macros.v,$(CHECKS_DIR)/tests/sram_lockstep.log),^SRAM FAIL 64x64 1024x64$$)
+
+# the bench built from a copy of the RTL whose group 1 clock never closes
+GROUP_CLOCK_DIR := $(CHECKS_DIR)/tests/group_clock
+
+.PHONY: test_group_clock
+
+test_group_clock: $(BENCH_KIT)
+	mkdir -p $(GROUP_CLOCK_DIR)
+	patch -s -o - rtl/leveler_core.sv tests/cases/group_clock/enable_stuck.patch > $(GROUP_CLOCK_DIR)/leveler_core.sv
+	verilator $(BENCH_FLAGS) --Mdir $(GROUP_CLOCK_DIR)/obj $(filter-out rtl/leveler_core.sv,$(BENCH_RTL)) \
+	  $(GROUP_CLOCK_DIR)/leveler_core.sv $(BENCH_TB) $(BENCH_KIT) > $(GROUP_CLOCK_DIR)/build.log 2>&1 \
+	  || { tail -5 $(GROUP_CLOCK_DIR)/build.log; exit 1; }
+	@$(call expect_failure,group_clock,$(GROUP_CLOCK_DIR)/obj/Vleveler_tb +test=one_group +period_ns=10,\
+	  group 1 clock edge [0-9]+ while the group is idle)
 
 # standard-cell power of the full_load, idle and one_group runs on the final
 # netlist, each over a window of steady traffic or idle time

@@ -182,7 +182,9 @@ cannot pass. Each run prints a line per group, for example in ``one_group``:
 The mutant was applied by hand to a copy of the RTL outside the repository, as
 group 1's enable tied to 1 in ``leveler_core``. The bench built from the copy
 fails 11 of its 13 runs, all but ``bist`` and ``bist_fault``, and every
-mismatch is from this check. In ``one_group``:
+mismatch is from this check. ``make test_group_clock`` repeats the
+``one_group`` run on that copy, from the patch in ``tests/cases/group_clock``,
+and ``make ci`` runs it. In ``one_group``:
 
 ::
 
