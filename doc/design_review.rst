@@ -212,8 +212,11 @@ showed where one group's margin went.
    * - ``FORCE_HOLD`` takes the same sequencer path as a disable and probably
        loses bursts in the same way.
      - minor
-     - None; listed as untested in the run records.
-     - no run
+     - None in the frozen RTL; the model predicts the cut burst and every
+       burst in flight behind it up to the first gap, each with a framing
+       error.
+     - ``commands``: a force in every group while a burst counts, with
+       bursts two slots apart and back to back.
    * - The ``clk`` tree took 4.4 ns from the pad at slow, 11.8 buffers of it
        ahead of the first clock gate, because the gates stood by their enable
        logic up to 1 mm from their registers.
@@ -262,3 +265,54 @@ showed where one group's margin went.
      - The ECO stages move the cells at each marker by a site and route
        again, by rounds.
      - sign-off's routing and antenna checks.
+   * - The die had no spare cells, so no logic change after tapeout could be
+       made in metal alone.
+     - minor
+     - 20 clusters of 33 spare cells by the units where late fixes land,
+       inputs tied low, the flops held in reset off the scan chains.
+     - ``make spares_report``, record Spare cells; the floorplan check.
+   * - Sign-off's IR check judges the drop but not the current density of
+       the grid.
+     - minor
+     - Every supply wire and via is judged against the kit's DC limits at
+       1.25 times full-load power.
+     - ``make grid_em`` in ``make signoff``, record Supply grid current
+       density.
+   * - The pads' LEF has no antenna figures, so the core nets into the 74
+       pads were not judged for antennas.
+     - minor
+     - The kit's antenna deck in a stricter form, run on the final stream.
+     - ``make antenna_strict``, record Strict antenna check.
+   * - Mutant 15 (a group clock enable stuck at 1) was argued to cost power
+       only, and no test caught it.
+     - minor
+     - The bench checks that no edge reaches a group's gated clocks while
+       the group is idle or disabled.
+     - ``one_group``, record Mutant survivors.
+   * - Every sign-off simulation uses the project's SRAM models, which had
+       been compared with the kit's models by reading only.
+     - minor
+     - Both models of each size run side by side on random traffic, every
+       output compared every cycle.
+     - ``make sram_lockstep`` in CI, record SRAM model lockstep.
+   * - The ring transfer resets were swept only at the bench's 20 ns ring
+       clock, where the handshake takes 16 core cycles, not 50.
+     - minor
+     - The sweep is generated for the 100 ns ring clock as well.
+     - ``make resets_ring100``, record Random resets.
+   * - A hold repair cell of the delay lines' kind on a logic path made the
+       bench's delay model see a forked line in gate simulation.
+     - minor
+     - Repair never uses that cell.
+     - sign-off's gatesim check.
+   * - A Metal2 short at a rotated SRAM's pin edge came back on the next pair
+       of nets through three rounds of marker repair.
+     - minor
+     - A marker on a macro reroutes every net whose pin lies within 3 um.
+     - sign-off's routing check.
+   * - The routed-wire hold repair aimed at 0.05 ns, and sign-off's fast
+       extraction read 41 ps less than the flow on an SRAM data input, which
+       failed hold by 14 ps.
+     - minor
+     - The routed-wire repair aims at the tree's margin of 0.1 ns.
+     - sign-off's slack check.

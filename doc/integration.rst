@@ -277,6 +277,25 @@ mode:
    ``BIST_RESULT`` bits 9:0 name the SRAMs that failed, state SRAMs 0 to 7 and
    log SRAMs 8 and 9.
 
+Spare cells
+-----------
+
+The die holds 660 spare cells in 20 clusters, for a logic fix made later in
+Metal1 to Metal5 and their vias alone. Each cluster contains four inverters,
+six NAND2, four NOR2, two AOI21, two OAI21, two 2-input muxes, two buffers,
+three scan flops with asynchronous reset and eight low tie cells, and its
+instances are named ``spare_NN_KIND_M`` (``spare_07_nand2_1_3``). The clusters
+stand beside the sequencer's group slices, the trackers, the checkers, the
+fail log, the ring and the status port, and the run record Spare cells lists
+their places.
+
+Every spare input is tied low and every output is open, so the netlist,
+the LEF abstract and the stream all contain them as unconnected logic. A
+spare flop has its clock, reset, data and scan inputs tied low. It is held in
+reset, draws leakage only and stands on no scan chain, so the chain lengths
+in Test do not count it. An equivalence check of the hand-off netlist against
+the RTL must leave the spare instances unmatched; they drive no net.
+
 Reserved area
 -------------
 
