@@ -73,17 +73,17 @@ the netlist and parasitics has neither limitation and should be preferred.
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
 in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
-``release11`` of release 1.1, commit 5fc96f9, its own path reports):
+``release12`` of release 1.2, commit 8b5478a, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
 =====  ======  ==========  ==========  ==========  ==========
-func   slow    +0.9902     +0.9902     +0.2836     +0.2836
-func   fast    +4.0557     +4.0557     +0.0938     +0.0938
-shift  slow    +5.4255     +5.4255     +0.2995     +0.2995
-shift  fast    +22.7419    +22.7419    +0.0938     +0.0938
-bist   slow    +0.9902     +0.9902     +0.2836     +0.2836
-bist   fast    +4.0557     +4.0557     +0.0938     +0.0938
+func   slow    +1.0981     +1.0981     +0.3851     +0.3851
+func   fast    +3.6452     +3.6452     +0.0623     +0.0623
+shift  slow    +5.3565     +5.3565     +0.3852     +0.3852
+shift  fast    +22.8064    +22.8064    +0.0623     +0.0623
+bist   slow    +1.0981     +1.0981     +0.3851     +0.3851
+bist   fast    +3.8422     +3.8422     +0.0623     +0.0623
 =====  ======  ==========  ==========  ==========  ==========
 
 The same check times each Liberty view as one instance under the same
@@ -120,12 +120,38 @@ ring, with Metal5 straps over each SRAM.
 
 The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
-is spent inside it. On release 1.1 sign-off measured 0.29% (3.51 mV) at the
-full-load power of the command stream, 24.22 mW, of which 2.39 mW are the
-SRAMs and 0.13 mW the pads. At 1.25 times that power the worst drop is 0.37%
-(4.39 mV) on ``VDD`` and 0.25% (3.05 mV) on ``VSS`` (``make ir_map``,
-``doc/ir_map.png``). A package or board that adds drop between the supply pads and the
-source must hold its share outside this budget.
+is spent inside it. On release 1.2 sign-off (run ``release12``) measured
+0.31% (3.70 mV) at the full-load power of the command stream, 23.96 mW, of
+which 2.39 mW are the SRAMs and 0.13 mW the pads. At 1.25 times that power
+the worst drop is 0.39% (4.63 mV) on ``VDD`` and 0.27% (3.22 mV) on ``VSS``
+(``make ir_map``, ``doc/ir_map.png``). A package or board that adds drop
+between the supply pads and the source must hold its share outside this
+budget.
+
+At the same 1.25 times full-load power every supply wire and via carries at
+most 0.221 of the DC current density limit that the kit gives for 105 C
+(SG13G2 Process Specification, Maximum Current Densities), ``make grid_em``
+on run ``release12``:
+
+=============================  ===========  ========
+layer                          worst ratio  margin
+=============================  ===========  ========
+Metal1 (rails and pin links)   0.221        4.5x
+Metal2                         0.008        125x
+Metal3 to Metal5               0.041        24x
+Via1 to Via4                   0.031        32x
+TopVia1                        0.022        45x
+TopMetal1                      0.021        48x
+TopVia2                        0.017        58x
+TopMetal2                      0.017        57x
+=============================  ===========  ========
+
+The worst segments are the short Metal1 links between a rail and a cell's
+supply pin. Each core supply pad carries 1.0 to 8.5 mA at that power
+(``u_pad_vdd_t0`` 8.47 mA, ``u_pad_vss_b0`` 8.36 mA). The kit states no
+current rating for its supply pad cells, so the pad currents are reported
+and not judged. A package that feeds the die through fewer pads must keep
+within the pad ring's own limits, which this check does not model.
 
 Timing at the pins
 ------------------
@@ -149,7 +175,8 @@ The strobes and the ring clock are clocks in ``func`` and ``bist`` only.
 
 In ``func`` and ``bist`` (the latter with ``bist_mode`` held high), with
 the worst slack of each port's paths at slow and fast as sign-off's
-extraction gives it in ``func``:
+extraction gives it in ``func`` on release 1.1 (run ``release11``), which was
+not measured again on release 1.2:
 
 ==================  ===  ============  ===========  =========  ======  ====================  ===================
 port                dir  clock         max (ns)     min (ns)   load    setup slow / fast     hold slow / fast
@@ -311,7 +338,7 @@ where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
 Known limitations
 -----------------
 
-Sign-off's verdict on release 1.1 is SIGNOFF OPEN, so the die is not signed
+Sign-off's verdict on release 1.2 is SIGNOFF OPEN, so the die is not signed
 off. The one open item stands in ``signoff/pending``:
 
 =============================  ===============================================  =========================================
@@ -341,11 +368,11 @@ Other limitations:
   training absorb the skew, and the 40 ns bound only keeps each delay line's
   wiring short.
 * The layout's own timing leaves the port nets out of its extraction, as
-  sign-off does, and on release 1.1 reads within 2 ps of sign-off for setup
-  at slow and hold at fast in the functional mode, but 0.19 ns less setup on
-  the DQ lines' bound in the shift mode (Timer correlation between the flow
+  sign-off does, and on release 1.2 reads within 50 ps of sign-off for setup
+  at slow and 25 ps for hold at fast in the functional mode (49 ps for hold
+  in the shift mode, which reads 0.111 ns against 0.062 ns) (Timer correlation between the flow
   and sign-off). Only sign-off's figures count.
-* The registers' clock arrivals spread over 0.55 ns at the slow corner, and
-  the largest skew between two registers that a path joins is 0.36 ns
-  (Clock tree and hold repair), so an ECO that adds a path between two
+* The registers' clock arrivals spread over 0.62 ns at the slow corner, and
+  the largest skew between two registers that a path joins is 0.26 ns
+  (release 1.2, ``make clock_tree``; record Clock tree and hold repair), so an ECO that adds a path between two
   branches must be timed flat.

@@ -20,6 +20,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `repairs`_             ECO, GDS    +0.084     0.000       +0.085     317 edges        0      1,948,049 (49%)  2d22e4e
 `clock tree`_          ECO, GDS    +0.958     0.000       +0.082     218 edges        0      1,891,950 (47%)  f060ac5
 `idle clocks`_         ECO, GDS    +0.990     0.000       +0.096     147 edges        0      1,893,700 (47%)  5fc96f9
+`spare cells`_         ECO, GDS    +1.056     0.000       +0.087     122 edges        0      1,904,090 (47%)  8b5478a
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -32,6 +33,9 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _repairs: sequencer_gating.rst
 .. _clock tree: clock_tree.rst
 .. _idle clocks: power_reports.rst
+.. _spare cells: spares.rst
+.. _grid current: grid_em.rst
+.. _strict antennas: antenna_strict.rst
 
 The rows give the layout tool's own figures after the last ECO or repair
 stage, in the functional mode. Sign-off's figures for the same layouts are in
@@ -57,12 +61,16 @@ kit's in lockstep) and `bench gaps`_ (the toggle in the cycle of the fourth
 entry settled as a framing error, and cases for the stimuli that no run
 drove).
 
-The `release`_ record gives the builds of releases 1.0 and 1.1 from fresh
-clones, their sign-off runs with and without the release bars, and the
+The `release`_ record gives the builds of releases 1.0, 1.1 and 1.2 from
+fresh clones, their sign-off runs with and without the release bars, and the
 project's checks on them. The ``idle clocks`` row is the layout of release
 1.1: the sequencer's new clock enables, chains that end on the ring's
 settings, and the ECO stages' marker rounds and second repair of the
-limits.
+limits. The ``spare cells`` row is the layout of release 1.2: the spare
+cells, the delay lines' cell kept out of repair and the routed-wire hold
+repair at 0.1 ns. The supply grid's current density on it is in
+`grid current`_, and the stricter antenna deck's result in
+`strict antennas`_.
 
 The `stricter antenna check`_ ran the kit's antenna deck, made stricter for
 nets into the pads, on release 1.1's GDS and found no marker.

@@ -68,8 +68,9 @@ LEF's figure is the stricter one there.
 Run
 ---
 
-The layout is the spare-cell layout at commit 2c5e658. Sign-off ran its
-power and ir checks alone on that layout (FLOW stands for its flow folder):
+The layout is the first spare-cell layout that closed its markers, which
+commit 1618005 builds (the layout of sign-off run ``full12d``). Sign-off ran
+its power and ir checks alone on that layout (FLOW stands for its flow folder):
 
 ::
 
@@ -182,3 +183,19 @@ comes from single rectangles and is never wider than the metal there, but
 a segment that runs between two shapes takes the narrower node's width,
 which need not be the narrowest point between them. The kit's figures are
 average DC limits at 105 C, so peak and RMS current are not judged.
+
+Release 1.2
+-----------
+
+On release 1.2 (commit 8b5478a), ``make signoff`` ran the check on sign-off
+run ``release12``, whose layout differs from the one above by the hold
+repair at 0.1 ns:
+
+::
+
+  grid_em: VDD: 24.820 mA over 5 pads, which is the net's power at 1.2 V within 1%
+  grid_em: VSS: 24.821 mA over 5 pads, which is the net's power at 1.2 V within 1%
+  GRID_EM PASS worst ratio 0.2214 on Metal1 of VSS, 684693 wires and vias
+
+Every layer's margin is the same as above to the first decimal, and the pads
+carry 0.964 to 8.468 mA.

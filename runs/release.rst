@@ -1,6 +1,157 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8b5478a. It was built in a fresh clone of that commit
+with an empty build folder, on one machine of 15 cores, by these commands in
+turn:
+
+=====================================================  ======  ========
+command                                                result  time (s)
+=====================================================  ======  ========
+``make signoff SIGNOFF_FLAGS=--record``                pass    3,806
+``make views VIEWS_SIGNOFF=build/signoff/leveler``     pass    47
+``make views_check VIEWS_SIGNOFF=...``                 pass    49
+``make power_reports SIGNOFF_DIR=...``                 pass    84
+``make ir_map SIGNOFF_DIR=...``                        pass    2
+``make clock_tree``                                    pass    3
+``make timer_correlation VIEWS_SIGNOFF=...``           pass    131
+``make layout_image``                                  pass    5
+``make spares_report``                                 pass    4
+``signoff run signoff/leveler.toml --release -j 8``    FAIL    2,215
+``make antenna_strict``                                pass    3,450
+=====================================================  ======  ========
+
+``make signoff`` ran synthesis, every layout stage with the spare cells, the
+stream, the seal ring and the fill, then the sign-off command (run
+``release12``, with ``--record``) and the project's own checks, now with
+``make grid_em``. Its DEF equals, to the byte, the one that the same commit
+built in the working copy. The RTL is that of release 1.1. The commit
+differs from release 1.1 in the spare cells (record Spare cells), the
+delay lines' cell kept out of repair, the rerouting of every net at a macro
+pin beside a router marker, the routed-wire hold repair at 0.1 ns, and the
+new checks and runs of this release: ``make grid_em``, ``make
+antenna_strict``, ``make sram_lockstep``, ``make resets_ring100``, the
+``FORCE_HOLD`` cases of the ``commands`` run and the bench's group clock
+check.
+
+Two sign-off runs on earlier builds of this work found what the last layout
+commits fixed, each at its cause. On the first spare-cell layout gate
+simulation failed in 12 of 24 runs, because a hold repair cell of the delay
+lines' kind stood on a logic path between two line cells, and the bench's
+delay model took it for a forked line. Run ``full12d`` then passed every
+check but one hold path at the fast corner, an SRAM data input in the fail
+log at -0.014 ns, which the flow read at +0.027 ns. The routed-wire hold
+repair now aims at the tree's margin of 0.1 ns.
+
+Sign-off
+~~~~~~~~
+
+::
+
+  PASS  design, size, structure, antenna, placement, crossings, grid,
+        bench, parasitics, electrical, slack, corners, equiv, clocks, sdc,
+        exceptions, constrained, coverage, macros, power, gatesim, ir,
+        rtl, mutants, lvs, drc, goals
+  OPEN  routing      5 of 6 items passed, 598 s
+          fail top_layer: 60 nets above Metal5 ... [open: tool: the check
+          counts ports as wiring ...; seen again with sign-off 1.6d]
+  SIGNOFF OPEN leveler (not signed off): 27 passed; open: routing; not
+  applicable: lock, frozen, rebuilt, levels, faults, record
+
+  figures: setup_slack_ns=1.0981 hold_slack_ns=0.062285 power_mw=23.956
+  synth_cells=39315 die_area_um2=7.4353e+06 cell_area_um2=9.7228e+05
+  wire_length_um=4.8627e+06
+
+The lock check had nothing to compare in this run, because the clone had no
+locked limits beside it. The ``--release`` run below, on the same build,
+judged it with the limits in place and passed it.
+
+Worst slack by mode and corner, in ns:
+
+=====  ======  ==========  ==========  ==========  ==========
+mode   corner  setup 1.1   setup 1.2   hold 1.1    hold 1.2
+=====  ======  ==========  ==========  ==========  ==========
+func   slow    +0.990      +1.098      +0.284      +0.385
+func   typ     +3.744      +2.816      +0.177      +0.175
+func   fast    +4.056      +3.645      +0.094      +0.062
+shift  slow    +5.425      +5.356      +0.300      +0.385
+shift  typ     +18.277     +18.251     +0.177      +0.175
+shift  fast    +22.742     +22.806     +0.094      +0.062
+bist   slow    +0.990      +1.098      +0.284      +0.385
+bist   typ     +3.744      +3.092      +0.177      +0.175
+bist   fast    +4.056      +3.842      +0.094      +0.062
+=====  ======  ==========  ==========  ==========  ==========
+
+The stricter antenna deck (record Stricter antenna check) found 0 markers on
+the release GDS. It ran beside the ``--release`` run, whose time both
+lengthened.
+
+Power at full load is 23.96 mW (24.22 in release 1.1), of which the clock
+network takes 5.79 mW (5.97) and the pads 0.13 mW (0.13); IR drop 0.31%
+(3.70 mV). Coverage is 98.1% of lines and 97.8% of branches, and the mutants
+28 of 30 and 17 of 20, with the same survivors 2, 15, 90, 92 and 100.
+Sign-off's bench has no group clock check, which the project's own bench
+runs, so mutant 15 stays a survivor here (record Mutant survivors).
+
+The ``--release`` run on the same build applies the release bars, under
+which an open item fails:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  FAIL  routing      5 of 6 items passed, 898 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL leveler (not signed off): 29 passed; failed: routing; not
+  applicable: frozen, rebuilt, levels, faults
+
+Under the release bars coverage and mutants count the design's own bench
+alone and give the same figures. The top-layer item is still the one open
+row of ``signoff/pending``, so the release cannot pass while it stands, and
+the design is not signed off.
+
+Project checks
+~~~~~~~~~~~~~~
+
+From the same ``make signoff`` and the commands after it:
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+gating share          99.0% of flops behind clock gates in the netlist,
+                      98.2% placed (the spare flops are not gated)
+delay lines (routed)  shortest span at fast 11.140 ns (``dq1[2]``, rise),
+                      largest step at slow 472 ps (``dq3[1]``, fall), strobe
+                      pulse before a preamble 2.21 ns at slow against 0.27 ns
+four-state reset      RTL and netlist, 0 unknown or wrong outputs
+scan shift            chains of 3,663 and 3,662 flops with 1 and 9 lockup
+                      latches, 0 wrong bits; 60 spare flops off the chains
+power ratio           idle 5.0%, one group 36.5% (typical, the flow's
+                      parasitics)
+power reports         idle 5.0% and 5.2%, one group 36.5% and 36.8% at
+                      typical and slow (sign-off's parasitics)
+grid current density  worst 0.221 of the limit, on a Metal1 link to a cell's
+                      supply pin (record Supply grid current density)
+IR map                0.39% on ``VDD`` and 0.27% on ``VSS`` at 1.25 times
+                      full load
+views read-back       every mode's worst setup and hold at slow and fast
+                      equal to sign-off's
+timer correlation     the flow within 50 ps of sign-off's setup and 25 ps of
+                      its functional hold
+clock tree            spread 0.616 ns at slow, largest skew between joined
+                      registers 0.258 ns
+spare cells           20 clusters, 660 cells, none used (record Spare cells)
+====================  ======================================================
+
+Not run
+~~~~~~~
+
+The kit's extra DRC rules, capture patterns for scan, and a gate-level run
+of the extra bench's ``overlap`` case, which sign-off's gate-level check
+does not take.
+
 Release 1.1
 -----------
 

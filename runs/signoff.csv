@@ -2,17 +2,17 @@ name,figure,value
 leveler,bench_burst_cycles,12
 leveler,bench_traffic_from_ns,496400
 leveler,bench_traffic_to_ns,504080
-leveler,cell_area_um2,961895
+leveler,cell_area_um2,972284
 leveler,core_area_um2,4.01315e+06
 leveler,die_area_um2,7.43526e+06
 leveler,excepted_endpoints,6916
 leveler,exceptions,28
-leveler,hold_slack_ns,0.093812
+leveler,hold_slack_ns,0.062285
 leveler,max_delays_ns,75
 leveler,multicycles,3
 leveler,period_ns,10
-leveler,power_mw,24.2155
-leveler,setup_slack_ns,0.990229
+leveler,power_mw,23.9561
+leveler,setup_slack_ns,1.09814
 leveler,synth_cells,39315
 leveler,timed_endpoints,53451
-leveler,wire_length_um,4.8941e+06
+leveler,wire_length_um,4.86272e+06
