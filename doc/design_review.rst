@@ -282,7 +282,7 @@ showed where one group's margin went.
        pads were not judged for antennas.
      - minor
      - The kit's antenna deck in a stricter form, run on the final stream.
-     - ``make antenna_strict``, record Strict antenna check.
+     - ``make antenna_strict``, record Stricter antenna check.
    * - Mutant 15 (a group clock enable stuck at 1) was argued to cost power
        only, and no test caught it.
      - minor
@@ -294,12 +294,12 @@ showed where one group's margin went.
      - minor
      - Both models of each size run side by side on random traffic, every
        output compared every cycle.
-     - ``make sram_lockstep`` in CI, record SRAM model lockstep.
+     - ``make sram_lockstep`` in CI, record SRAM models against the kit's.
    * - The ring transfer resets were swept only at the bench's 20 ns ring
        clock, where the handshake takes 16 core cycles, not 50.
      - minor
      - The sweep is generated for the 100 ns ring clock as well.
-     - ``make resets_ring100``, record Random resets.
+     - ``make resets_ring100``, record Resets from a random start state.
    * - A hold repair cell of the delay lines' kind on a logic path made the
        bench's delay model see a forked line in gate simulation.
      - minor

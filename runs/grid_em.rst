@@ -1,5 +1,5 @@
-Supply grid current density for release 1.2
-===========================================
+Supply grid current density
+===========================
 
 Sign-off's ir check judges the static drop of ``VDD`` and ``VSS`` but not the
 current density of the grid. ``make grid_em`` judges every wire and via of
