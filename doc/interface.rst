@@ -238,10 +238,11 @@ log full                                               ``LOG_COUNT`` stays at 10
                                                        ``LOG_CLEAR``.
 ring frame during core reset or SRAM clear             refused, answer bit 47 is 0
 ring write of ``GROUP_EN`` with bursts in flight       Those bursts keep the enables of their acceptance. A
-                                                       burst whose count the hold cuts off is decided ten cycles
-                                                       after its toggle, after the next burst's release, so its
-                                                       hold cuts that burst as well, and every burst in flight
-                                                       that follows back to back is lost with a framing error.
+                                                       burst accepted before a disable is checked and logged in
+                                                       that group as if it were still enabled, and one accepted
+                                                       after it is not checked there. An enable checks only the
+                                                       bursts accepted after the write. The write sets no flag
+                                                       and no sticky alert, and the other groups are unchanged.
 gate opening in the core cycle of the counted burst's  The counted burst is logged with a framing error, and the
 fourth entry                                           opening goes to the next armed burst without that entry.
                                                        Only a strobe with a spurious edge, or a burst too close

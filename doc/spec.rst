@@ -317,19 +317,30 @@ For each burst of an enabled group the sequencer:
    burst was armed;
 4. decides whether the burst framed.
 
-``hold`` is set by reset, by disabling the group, by a ring force-clear, by any
-framing error or missing strobe, and when a burst's decision leaves no later
-burst of the group queued. It is released only at the point in step 3 of the
-first burst that is armed after it was set. A framing error or missing strobe
-decided while the group is already held keeps a release that is already
-scheduled, so that back-to-back traffic recovers after one lost burst. A
-force-clear or disabling the group cancels it. While ``hold`` is high the
+``hold`` is set by reset, by a ring force-clear, by any framing error or
+missing strobe, and when a burst's decision leaves no later burst of the group
+queued. It is released only at the point in step 3 of the first burst that is
+armed after it was set. A framing error or missing strobe decided while the
+group is already held keeps a release that is already scheduled, so that
+back-to-back traffic recovers after one lost burst. A force-clear cancels it.
+While ``hold`` is high the
 detector can neither toggle nor load the select registers. That point lies in the delayed
 strobe's gap between the previous burst's last falling edge and the next
 preamble, which with ``HOLD_RELEASE`` = 0 holds at both corners: the gap runs
 from ``Tpre - 17`` ns to ``Tpre + 7`` ns at the fast corner and from ``Tpre``
 to ``Tpre + 24`` ns at the slow corner. ``HOLD_RELEASE`` moves the point by
 whole cycles for a chip whose strobe delay lies outside that range.
+
+A change of ``GROUP_EN`` during traffic never flags a burst. Each burst keeps
+the enables that ``GROUP_EN`` held in the cycle its command was accepted. A
+burst accepted before a group is disabled is armed, checked and logged in that
+group as if the group were still enabled, and the group's ``hold`` follows it
+as above, so the group is held again once the decision of its last enabled
+burst leaves no later burst queued. A burst accepted after the write is not
+checked in that group. When a group is enabled, the bursts accepted before the
+write are not checked in it, and the first burst accepted after the write
+releases ``hold`` at its point in step 3. The write itself sets no sticky
+alert and leaves the other groups' traffic and log as they are.
 
 The gate-opened toggle and the write pointer are synchronized into ``clk``. For
 each group the sequencer keeps an arrival offset ``A(g)``, the cycle in which
