@@ -121,6 +121,13 @@ class Builder:
                         self.bist_mode, self.end_cycle, self.ring_period, self.entry_words)
 
 
+def model_runs(stim):
+    """The model's run of every scenario, made once for the checks of a finished stimulus."""
+    if "scenario_runs" not in vars(stim):
+        stim.scenario_runs = [model.ScenarioRun(stim, scenario).run() for scenario in model.SCENARIOS]
+    return stim.scenario_runs
+
+
 def single_error(rng, groups):
     group = rng.choice(groups)
     return {group: 1 << rng.randrange(64)}
@@ -422,6 +429,7 @@ def run_commands():
     builder.cursor = max(builder.cursor, cycle + SETTLE)
     cycle, changes = in_flight_changes(builder, 5)
     cycle, forced = forced_holds(builder, 5, cycle)
+    cycle, rotation = enable_rotation(builder, 5, cycle)
 
     # position 0 carries no burst above, and its words are read back in every group
     builder.cursor = max(builder.cursor, cycle + SETTLE)
@@ -432,6 +440,7 @@ def run_commands():
     check_line_ends(stim, *line_end)
     check_in_flight_changes(stim, changes)
     check_forced_holds(stim, forced)
+    check_enable_rotation(stim, rotation)
     check_update_holds(stim, update_frames)
     return stim
 
@@ -446,11 +455,11 @@ def in_flight_changes(builder, pos):
     The TIMING write lands between two commands while the four before it are
     still queued, and RL rises from 12 to 36, so the bursts keep the timing of
     their acceptance and the next ones start 24 cycles later than before. The
-    write that disables group 1 lands while its burst B counts its entries, so
-    B is cut off with a framing error. B is decided ten cycles after its toggle,
-    after the next burst has been released and has opened its gate, so B's
-    hold cuts that burst in turn, and so on for the three group 1 bursts that
-    were accepted before the write.
+    write that disables group 1 lands after its burst B is armed and before
+    B's fourth entry, and three more group 1 bursts were accepted after B and
+    before the write. All four keep the enables of their acceptance, so they
+    frame and are checked in group 1, and the commands accepted after the
+    write have no burst there.
     """
     latency, adjust = CHANGED_TIMING
     builder.write(ADDR_TIMING, 12)
@@ -463,29 +472,139 @@ def in_flight_changes(builder, pos):
     for number in range(15, 19):
         commands.append(builder.command(start + BURST_CYCLES * number, pos))
     builder.write(ADDR_CTRL, TRAIN_ON | 0xF & ~(1 << DISABLED_GROUP), cut + latency + adjust[DISABLED_GROUP])
+    disable = len(builder.frames) - 1
     enabled = tuple(g for g in range(4) if g != DISABLED_GROUP)
     for number in range(19, 24):
         commands.append(builder.command(start + BURST_CYCLES * number, pos, groups=enabled))
     cycle = start + BURST_CYCLES * 24
     builder.write(ADDR_CTRL, TRAIN_ON | 0xF, max(builder.cursor, cycle + SETTLE))
-    return cycle, commands
+    return cycle, (commands, disable)
 
 
-def check_in_flight_changes(stim, commands):
+def check_in_flight_changes(stim, changes):
     latency, adjust = CHANGED_TIMING
-    for scenario in model.SCENARIOS:
-        records = {record.index: record for record in model.ScenarioRun(stim, scenario).run().accepted}
+    commands, disable = changes
+    for scenario, run in zip(model.SCENARIOS, model_runs(stim)):
+        records = {record.index: record for record in run.accepted}
         tpre = [records[index].tpre for index in commands]
         cycles = [records[index].cycle for index in commands]
         if any(tpre[n][g] != cycles[n] + 12 for n in range(4) for g in range(4)) or \
                 any(tpre[n][g] != cycles[n] + latency + adjust[g] for n in range(4, 24) for g in range(4)):
             raise ValueError("the TIMING write does not fall between the fourth and fifth command")
         group = DISABLED_GROUP
+        applied = stim.frames[disable].cycle + scenario.ring_delay
         bursts = [records[index].bursts.get(group) for index in commands[15:]]
-        cut = bursts[0]
-        if not (cut.framing and cut.toggle is not None and len(cut.entries) < 4
-                and all(b.framing and b.toggle is not None for b in bursts[1:4]) and all(b is None for b in bursts[4:])):
-            raise ValueError("group 1 is not disabled while its burst counts, with three bursts in flight after it")
+        first = bursts[0]
+        if not (None not in bursts[:4] and first.armed < applied <= first.decided
+                and all(b.framed for b in bursts[:4]) and all(b is None for b in bursts[4:])):
+            raise ValueError("group 1 is not disabled while its burst is armed, or its four bursts in flight do not "
+                             "frame, or a later command has a burst there")
+
+
+# commands of each write ahead of the one nearest it, and the RL that keeps them few
+ROTATION_LEAD = 2
+ROTATION_LATENCY = 12
+
+
+def enable_rotation(builder, pos, cycle):
+    """GROUP_EN changes with bursts in flight, each group disabled and enabled at every offset of a burst.
+
+    Three groups stay enabled and the disabled one rotates, so each CTRL write
+    after the first enables one group and disables the next, and a last write
+    enables all four. Each write meets back-to-back traffic of its own, from
+    two commands ahead of the last one at or before the write's frame cycle to
+    the first that is accepted after its latest apply cycle, and the board
+    drives every group for every command, a disabled one as well. Each round of
+    four writes moves the commands one cycle earlier against the write, so over
+    twelve rounds every group is disabled and enabled once at each cycle of a
+    command slot. That puts each change at every cycle offset from a burst's
+    acceptance to its log write, in every group and for either ring delay.
+    Every burst frames or is not checked in its group, so no write flags a
+    burst. The last command accepted before each write's earliest apply cycle
+    and the first after its latest carry one bit error in each of the two
+    groups that the write changes, so only the group that is enabled at
+    acceptance logs it. RL is 12 here with the adjustments of the cases before,
+    since a shorter flight needs fewer commands per write, and RL 36 is
+    restored at the end.
+    """
+    latency, adjust = CHANGED_TIMING
+    adjustments = sum(a << (8 + 2 * g) for g, a in enumerate(adjust))
+    builder.write(ADDR_TIMING, ROTATION_LATENCY | adjustments, max(builder.cursor, cycle + SETTLE))
+    commands = []
+    changes = []
+    probes = []
+    for number in range(4 * BURST_CYCLES + 1):
+        disabled = number % 4 if number < 4 * BURST_CYCLES else None
+        enabled = (number - 1) % 4 if number else None
+        groups = [g for g in (disabled, enabled) if g is not None]
+        frame = builder.cursor
+        slots = [frame - number // 4 % BURST_CYCLES - ROTATION_LEAD * BURST_CYCLES]
+        while slots[-1] <= frame + model.RING_APPLY_DELAY[1]:
+            slots.append(slots[-1] + BURST_CYCLES)
+        before = max(slot for slot in slots if slot < frame + model.RING_APPLY_DELAY[0])
+        after = slots[-1]
+
+        for slot in slots:
+            errors = {g: 1 << builder.random.randrange(64) for g in groups} if slot in (before, after) else None
+            index = builder.command(slot, pos, errors=errors)
+            commands.append(index)
+            if slot == before:
+                probes.append((index, disabled, enabled))
+            if slot == after:
+                probes.append((index, enabled, disabled))
+        mask = 0xF & ~(1 << disabled) if disabled is not None else 0xF
+        builder.write(ADDR_CTRL, TRAIN_ON | mask, frame)
+        changes.append((len(builder.frames) - 1, disabled, enabled))
+    end = slots[-1] + BURST_CYCLES
+    builder.write(ADDR_TIMING, latency | adjustments, max(builder.cursor, end + SETTLE))
+    return end, (commands, changes, probes)
+
+
+def check_enable_rotation(stim, case):
+    commands, changes, probes = case
+    for scenario, run in zip(model.SCENARIOS, model_runs(stim)):
+        records = {record.index: record for record in run.accepted}
+        if any(index not in records for index in commands):
+            raise ValueError("GROUP_EN rotation: a command is dropped or ignored")
+        rotation = [records[index] for index in commands]
+        applied = [(stim.frames[frame].cycle + scenario.ring_delay, disabled, enabled)
+                   for frame, disabled, enabled in changes]
+
+        # each burst has the enables of its acceptance and frames
+        for record in rotation:
+            mask = 0xF
+            for cycle, disabled, _ in applied:
+                if cycle <= record.cycle:
+                    mask = 0xF & ~(1 << disabled) if disabled is not None else 0xF
+            groups = {g for g in range(4) if mask >> g & 1}
+            if set(record.bursts) != groups:
+                raise ValueError(f"GROUP_EN rotation: command {record.index} has bursts in groups "
+                                 f"{sorted(record.bursts)}, enabled {sorted(groups)}")
+            for group, burst in record.bursts.items():
+                if not burst.framed:
+                    seen = "framing" if burst.framing else "no strobe"
+                    raise ValueError(f"GROUP_EN rotation: command {record.index} group {group} is {seen}")
+
+        # every offset from acceptance to log write, for either change, in every group
+        span = min(record.log_cycle - record.cycle for record in rotation)
+        offsets = {(kind, group): set() for kind in ("disable", "enable") for group in range(4)}
+        for cycle, disabled, enabled in applied:
+            seen = {cycle - record.cycle for record in rotation if record.cycle <= cycle <= record.log_cycle}
+            if disabled is not None:
+                offsets[("disable", disabled)] |= seen
+            if enabled is not None:
+                offsets[("enable", enabled)] |= seen
+        for (kind, group), seen in offsets.items():
+            missing = sorted(set(range(span + 1)) - seen)
+            if missing:
+                raise ValueError(f"GROUP_EN rotation: no {kind} of group {group} at offsets {missing} of {span}, "
+                                 f"ring delay {scenario.ring_delay}")
+
+        for index, checked, unchecked in probes:
+            groups = set(records[index].bursts)
+            if checked is not None and checked not in groups or unchecked in groups:
+                raise ValueError(f"GROUP_EN rotation: command {index} with bit errors is checked in groups "
+                                 f"{sorted(groups)}")
 
 
 # bursts of each case: spaced two slots apart, and back to back up to a gap of one slot
@@ -524,8 +643,8 @@ def forced_holds(builder, pos, cycle):
 
 
 def check_forced_holds(stim, cases):
-    for scenario in model.SCENARIOS:
-        records = {record.index: record for record in model.ScenarioRun(stim, scenario).run().accepted}
+    for run in model_runs(stim):
+        records = {record.index: record for record in run.accepted}
         for group, slots, commands in cases:
             last = next(number for number in range(FORCED_CUT, len(slots)) if slots[number] > 1)
             lost = set(commands[FORCED_CUT:last + 1])
@@ -567,13 +686,12 @@ def line_ends(builder, pos):
 
 
 def check_line_ends(stim, index, expected):
-    prediction = model.predict(stim)
+    runs = model_runs(stim)
     for group in range(4):
-        if prediction.expected_data[(index, group)] != expected[group]:
+        if runs[0].expected_data[(index, group)] != expected[group]:
             raise ValueError(f"line-end burst of group {group} does not start from its seed")
-    run = model.ScenarioRun(stim, model.SCENARIOS[0]).run()
-    tag = next(record.tag for record in run.accepted if record.index == index)
-    if any(entry.tag == tag for entry in prediction.log):
+    tag = next(record.tag for record in runs[0].accepted if record.index == index)
+    if any(entry.tag == tag for run in runs for entry in run.log_live):
         raise ValueError("the line-end burst fails at the last tap")
 
 
@@ -634,8 +752,8 @@ def update_holds(builder, positions):
 
 def check_update_holds(stim, frames):
     """Every timing and group has a write that waits for the write-back and one that does not."""
-    for scenario in model.SCENARIOS:
-        held = model.ScenarioRun(stim, scenario).run().held_writes
+    for run in model_runs(stim):
+        held = run.held_writes
         for number in range(len(UPDATE_TIMINGS)):
             for group in range(4):
                 waits = {index in held for n, g, index in frames if (n, g) == (number, group)}

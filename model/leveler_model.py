@@ -1010,11 +1010,8 @@ class ScenarioRun:
 
     def register_write(self, cycle, address, data):
         if address == ADDR_CTRL:
-            old = self.ctrl & 0xF
             self.ctrl = data & 0x3F
             for group in range(4):
-                if old >> group & 1 and not data >> group & 1:
-                    self.set_hold(cycle, group)
                 if data >> (12 + group) & 1:
                     self.set_hold(cycle, group)
             if data >> 8 & 1:

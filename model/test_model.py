@@ -361,6 +361,31 @@ def test_force_hold_in_back_to_back_traffic_loses_every_burst_to_the_gap():
     assert flags(prediction) == [(1, 0, 1), (2, 0, 1), (3, 0, 1)]
 
 
+def test_group_enable_writes_in_traffic_flag_no_burst():
+    frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
+    commands, drives = clean_traffic(20, 7000, errors=1 << 3)
+    disable = commands[5][0] + 1
+    enable = commands[11][0] + 1
+    frames += [Frame(disable, True, ADDR_CTRL, 0x30), Frame(enable, True, ADDR_CTRL, 0x31),
+               Frame(7600, False, ADDR_STATUS)]
+    prediction = model.predict(stimulus(commands, drives, frames, 7700))
+    assert prediction.ambiguities == []
+    assert [entry.tag for entry in prediction.log] == list(range(6)) + list(range(12, 20))
+    assert all(not entry.optional and entry.value >> 53 & 0xFF == 0 for entry in prediction.log)
+    assert all(entry.value >> 64 & 0xFF == 1 << 3 for entry in prediction.log)
+    assert answer(prediction, len(frames) - 1) & (model.STICKY_MASK | model.STATUS_ALERT) == 0
+
+
+def test_disabled_group_holds_after_its_last_burst_in_flight():
+    frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
+    commands, drives = clean_traffic(10, 7000)
+    frames.append(Frame(commands[5][0] + 1, True, ADDR_CTRL, 0x30))
+    run = model.ScenarioRun(stimulus(commands, drives, frames, 7300), QUICK[1]).run()
+    bursts = [run.commands[tag].bursts.get(0) if tag in run.commands else None for tag in range(10)]
+    assert all(burst.framed for burst in bursts[:6]) and bursts[6:] == [None] * 4
+    assert run.groups[0].hold and run.groups[0].hold_set == bursts[5].decided + model.HOLD_SET_DELAY
+
+
 def test_another_toggle_decides_a_counting_burst_at_once():
     run = run_with_rules()
     run.ctrl = 0x31

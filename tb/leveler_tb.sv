@@ -788,8 +788,10 @@ module leveler_tb;
       // a ring write to a lane in update waits for the write-back, in every group,
       // at RL 12 and 47 with adjustments 0 and 3
       // RL and adjustments raised with commands in flight
-      // a group disabled while its burst counts, with its bursts in flight
+      // a group disabled while its burst is armed, with its bursts in flight
       // FORCE_HOLD in every group while a burst counts, with bursts spaced and back to back
+      // GROUP_EN changed in back-to-back traffic, each group disabled and enabled at
+      // every offset of a burst in flight
       "commands": ;
 
       // ring write to a state word at every pipeline offset, in every group,
