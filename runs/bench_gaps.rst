@@ -129,6 +129,13 @@ that those bursts keep their enables, and now adds the lost bursts. A
 sequencer and is expected to lose every later burst of unbroken back-to-back
 traffic; no run drives it.
 
+The rule has since changed, and a ``GROUP_EN`` write forces no hold (Leveler
+specification, Arming, hold and framing). The ``commands`` run now expects
+the cut burst and the three group 1 bursts behind it to frame, and a further
+case disables and enables every group at every cycle offset of a burst in
+flight. The sequencer of this record fails both with framing errors and
+missing strobes in the disabled group.
+
 Results
 -------
 
