@@ -255,7 +255,9 @@ module burst_sequencer (
     // An error decided while the group is already held comes from a burst that
     // the hold itself cut off, so it keeps a release that is already scheduled.
     // Otherwise back-to-back traffic would stay held for good.
-    assign hold_forced = (group_en_q[g] & ~group_en[g]) | force_hold[g];
+    // A GROUP_EN write forces no hold. Bursts accepted before it keep their
+    // enables and take the group's hold with them as usual.
+    assign hold_forced = force_hold[g];
     assign hold_decided = (decision[g] & ~framed[g]) | idle;
     assign release_cancel = hold_forced | (hold_decided & ~hold_q);
     assign hold_clear = release_pending & reached(release_time);
