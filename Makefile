@@ -45,11 +45,18 @@ FINISH_SETTINGS := FLOW_FREE_PORTS
 GDS_INPUTS := scripts/gds.py scripts/fill.py
 GDS_SETTINGS :=
 
+define stage_hash
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out $(BUILD)/%,$($(call upper,$*)_INPUTS)); \
+   echo '$(foreach v,$($(call upper,$*)_SETTINGS),$(v)=$($(v)))'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(STAMPS)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out $(BUILD)/%,$($(call upper,$*)_INPUTS)); \
-	   echo '$(foreach v,$($(call upper,$*)_SETTINGS),$(v)=$($(v)))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stage_hash)
+
+$(PATCH_DIR)/stamps/%.hash: FORCE
+	$(stage_hash)
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 

@@ -2,7 +2,12 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 set_propagated_clock [all_clocks]
 
-write_def $build/6_final.def
+# a patched layout comes in as its final DEF, which stays as it was spliced
+if {[info exists ::env(FLOW_INPUT_DEF)]} {
+  write_db $build/6_final.odb
+} else {
+  write_def $build/6_final.def
+}
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef

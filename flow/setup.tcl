@@ -26,6 +26,8 @@ read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_
 # design
 if {[info exists ::env(FLOW_INPUT_DB)]} {
   read_db $::env(FLOW_INPUT_DB)
+} elseif {[info exists ::env(FLOW_INPUT_DEF)]} {
+  read_def $::env(FLOW_INPUT_DEF)
 } else {
   read_verilog $::env(FLOW_NETLIST)
   link_design leveler

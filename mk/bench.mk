@@ -8,7 +8,7 @@ RUN         ?=
 # the runs of design.json, then those of the extra benches in the sign-off configuration
 BENCH_LIST  := python3 -c 'import json, tomllib; \
   runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  runs += [p for b in tomllib.load(open("signoff/leveler.toml", "rb")).get("extra_bench", []) for p in b["plusargs"]]; \
+  runs += [p for b in tomllib.load(open("signoff/leveler.design.toml", "rb")).get("extra_bench", []) for p in b["plusargs"]]; \
   print("\n".join(runs))'
 BENCH_RUNS  := $(shell $(BENCH_LIST) | sed 's/^+test=\([^ ]*\).*/\1/')
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb

@@ -2,8 +2,10 @@
 # parasitics of a sign-off run on that layout:
 #   make views VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
 #   make views_check VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
+# (VIEWS_DB=build/patch/flow/6_final.odb for the patched layout)
 
 VIEWS_FLOW    ?= build/flow
+VIEWS_DB      ?= $(VIEWS_FLOW)/5_2_eco.odb
 VIEWS_SIGNOFF ?=
 VIEWS_DIR     ?= build/views
 VIEWS_JOBS    ?= 3
@@ -13,7 +15,7 @@ VIEWS_MODES   := func shift bist
 VIEWS_FILES   := leveler.gds leveler.lef leveler.v leveler_pg.v \
   $(foreach corner,$(VIEWS_CORNERS),leveler_$(corner).lib leveler_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),leveler_$(mode).sdc)
-VIEWS_INPUTS  := $(VIEWS_FLOW)/5_2_eco.odb $(VIEWS_FLOW)/6_final.def $(VIEWS_FLOW)/6_final.gds
+VIEWS_INPUTS  := $(VIEWS_DB) $(VIEWS_FLOW)/6_final.def $(VIEWS_FLOW)/6_final.gds
 
 # sign-off's corner names and its extraction of each
 views_signoff_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typ,typ_1p20V_25C,$(patsubst fast,fast_1p32V_m40C,$(1))))
@@ -38,7 +40,7 @@ $(VIEWS_DIR)/leveler.gds: $(VIEWS_WORK)/inputs.hash
 
 # abstract and netlists from the final database
 $(VIEWS_DIR)/leveler.lef $(VIEWS_DIR)/leveler.v $(VIEWS_DIR)/leveler_pg.v &: $(VIEWS_WORK)/inputs.hash scripts/views_layout.tcl
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DB=$(abspath $(VIEWS_FLOW)/5_2_eco.odb) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DB=$(abspath $(VIEWS_DB)) \
 	  $(call run_layout,scripts/views_layout.tcl,$(VIEWS_WORK)/layout.log)
 
 # Parasitics: sign-off's own extraction of each corner, or the same made

@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DESIGN small ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 3 ;
+    - a ( u1 A ) ( u2 Y ) + USE SIGNAL ;
+    - b\[0\] ( u3 B ) ( tie L_LO ) + USE SIGNAL ;
+    - c ( u4 A ) ( u5 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
