@@ -206,9 +206,10 @@ showed where one group's margin went.
    * - A group disabled while one of its bursts counts loses that burst and
        every burst of the group in flight behind it, not one.
      - minor
-     - None in the frozen RTL; the interface states the loss, each lost
-       burst logged with a framing error.
-     - ``commands``: group 1 disabled with four bursts in flight.
+     - None in release 1.2, whose interface stated the loss. Release 1.3
+       removes it (Findings after release 1.2).
+     - ``commands``: group 1 disabled with four bursts in flight, which
+       now frame.
    * - ``FORCE_HOLD`` takes the same sequencer path as a disable and probably
        loses bursts in the same way.
      - minor
@@ -316,3 +317,30 @@ showed where one group's margin went.
      - minor
      - The routed-wire repair aims at the tree's margin of 0.1 ns.
      - sign-off's slack check.
+
+Findings after release 1.2
+--------------------------
+
+This finding changed the RTL after release 1.2, and the change was made in
+release 1.2's layout in metal alone (run record Metal-only patch for a group
+disabled during traffic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A host that drops a byte group during a run by clearing its
+       ``GROUP_EN`` bit loses every burst of that group in flight, each
+       logged with a framing error or no strobe and the sticky alert set,
+       so good devices read as failing.
+     - serious
+     - A write of ``GROUP_EN`` no longer holds the group. Bursts accepted
+       before a disable are checked as enabled, and the group's hold follows
+       its last one. Patched in Metal1 to Metal5 on four spare tie cells.
+     - ``commands``: every group disabled and enabled at every cycle offset
+       of a burst in flight, which fails on release 1.2's RTL;
+       ``signoff/leveler_patch.toml`` for the patched layout.

@@ -323,6 +323,32 @@ reset, draws leakage only and stands on no scan chain, so the chain lengths
 in Test do not count it. An equivalence check of the hand-off netlist against
 the RTL must leave the spare instances unmatched; they drive no net.
 
+Release 1.3
+-----------
+
+Release 1.3 changes how a write of ``GROUP_EN`` acts on bursts in flight.
+Up to release 1.2 a clear of a group's bit held the group at once, and every
+burst of that group still in flight was logged with a framing error or no
+strobe, with the sticky flags and ``ALERT`` set. From release 1.3 a write of
+``GROUP_EN`` flags nothing by itself. A burst accepted before a disable is
+checked and logged in that group as if the group were still enabled, and one
+accepted after it is not checked there. An enable checks only the bursts
+accepted after the write. A host that reads the log after dropping a group
+therefore sees that group's bursts in flight as ordinary results, failing
+bits included. ``FORCE_HOLD`` is unchanged.
+
+The die of release 1.3 is release 1.2's layout with the change made in
+Metal1 to Metal5 (run record Metal-only patch for a group disabled during
+traffic). Every cell, its place, the fill, the pads, the pins and the
+outline, and all wires on TopMetal1 and TopMetal2, are those of release 1.2,
+so the abstract and the pad table are unchanged. Four inputs of the
+sequencer's hold logic now take a low level from the spare tie cells
+``spare_00_tielo_0``, ``spare_01_tielo_3``, ``spare_04_tielo_0`` and
+``spare_11_tielo_7``, and eight nets were routed anew. No spare gate or flop
+is used. The netlist, parasitics and Liberty views are those of the patched
+layout (``make views VIEWS_FLOW=build/patch/flow
+VIEWS_DB=build/patch/flow/6_final.odb``).
+
 Reserved area
 -------------
 
