@@ -63,11 +63,15 @@ $(PATCH_FLOW)/6_final.gds: $(PATCH_FLOW)/6_final.def
 
 endif
 
-# sign-off of the patched layout, then the project's checks that read a
-# sign-off run (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+# sign-off of the patched layout, the floorplan check on its routed DEF,
+# which stands in for the routing check's top-layer item, and the project's
+# checks that read a sign-off run (SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv)
 .PHONY: patch_signoff
 patch_signoff: $(PATCH_FLOW)/6_final.gds $(PATCH_FLOW)/synth/leveler.v
 	signoff run signoff/leveler_patch.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/leveler_patch
+	$(PYTHON) scripts/check_floorplan.py --def $(PATCH_FLOW)/6_final.def --fit $(PATCH_BASE_FLOW)/fit/fit.json \
+	  --settings flow/settings.mk $(CHECK_LEF)
 	$(MAKE) --no-print-directory power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler_patch POWER_FLOW=$(PATCH_FLOW) \
 	  CHECKS_DIR=$(PATCH_DIR)/checks
 
