@@ -16,6 +16,8 @@ PATCH_INPUTS = flow/setup.tcl flow/patch.tcl flow/patch_route.tcl flow/finish.tc
 PATCH_SETTINGS := PATCH_BASE_COMMIT PATCH_TIES SIGNAL_LAYERS FLOW_FREE_PORTS
 PATCH_BASE_INPUTS := /dev/null
 PATCH_BASE_SETTINGS := PATCH_BASE_COMMIT
+PATCH_SYNTH_INPUTS = $(SYNTH_INPUTS)
+PATCH_SYNTH_SETTINGS = $(SYNTH_SETTINGS)
 
 .PHONY: patch patch_base
 
@@ -51,10 +53,9 @@ $(PATCH_FLOW)/6_final.def: $(PATCH_DIR)/stamps/patch.hash $(PATCH_BASE_FLOW)/6_f
 	mv $@.new $@
 	cat $(PATCH_FLOW)/reports/patch.txt
 
-# the netlist of record is the new RTL's, for equivalence
-$(PATCH_FLOW)/synth/leveler.v: $(NETLIST) $(PATCH_FLOW)/6_final.def
-	mkdir -p $(@D)
-	cp $(NETLIST) $@
+# the netlist of record is the new RTL's, synthesized here for equivalence
+$(PATCH_FLOW)/synth/leveler.v: $(PATCH_DIR)/stamps/patch_synth.hash $(PATCH_FLOW)/6_final.def
+	$(call run_synthesis,$(PATCH_FLOW)/synth,$(RTL),$(SDC))
 
 # stream and fill as for the full flow's layout
 $(PATCH_FLOW)/6_final.gds: $(PATCH_FLOW)/6_final.def
