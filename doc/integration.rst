@@ -73,17 +73,17 @@ the netlist and parasitics has neither limitation and should be preferred.
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
 in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
-``release12`` of release 1.2, commit 8b5478a, its own path reports):
+``release13`` of release 1.3, commit 51615e0, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
 =====  ======  ==========  ==========  ==========  ==========
-func   slow    +1.0981     +1.0981     +0.3851     +0.3851
-func   fast    +3.6452     +3.6452     +0.0623     +0.0623
+func   slow    +1.0984     +1.0984     +0.3851     +0.3851
+func   fast    +3.6451     +3.6451     +0.0623     +0.0623
 shift  slow    +5.3565     +5.3565     +0.3852     +0.3852
 shift  fast    +22.8064    +22.8064    +0.0623     +0.0623
-bist   slow    +1.0981     +1.0981     +0.3851     +0.3851
-bist   fast    +3.8422     +3.8422     +0.0623     +0.0623
+bist   slow    +1.0984     +1.0984     +0.3851     +0.3851
+bist   fast    +3.8420     +3.8420     +0.0623     +0.0623
 =====  ======  ==========  ==========  ==========  ==========
 
 The same check times each Liberty view as one instance under the same
@@ -364,16 +364,17 @@ where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
 Known limitations
 -----------------
 
-Sign-off's verdict on release 1.2 is SIGNOFF OPEN, so the die is not signed
-off. The one open item stands in ``signoff/pending``:
+Sign-off's verdict on release 1.3 is SIGNOFF OPEN, so the die is not signed
+off. The one open item stands in ``signoff/pending``, for the patched
+layout's configuration as for the full flow's:
 
-=============================  ===============================================  =========================================
-item                           reason                                           what stands in
-=============================  ===============================================  =========================================
-``leveler:routing:top_layer``  the check counts ports as wiring, and each of    ``scripts/check_floorplan.py`` confirms
-                               the 60 signal ports is a bond pad whose pin      on the routed DEF that no signal wire is
-                               lies on TopMetal2, where the bond wire lands     routed above Metal5
-=============================  ===============================================  =========================================
+================================  ===============================================  =========================================
+item                              reason                                           what stands in
+================================  ===============================================  =========================================
+``leveler*:routing:top_layer``    the check counts ports as wiring, and each of    ``scripts/check_floorplan.py`` confirms
+                                  the 60 signal ports is a bond pad whose pin      on the routed DEF that no signal wire is
+                                  lies on TopMetal2, where the bond wire lands     routed above Metal5
+================================  ===============================================  =========================================
 
 Other limitations:
 
@@ -394,7 +395,7 @@ Other limitations:
   training absorb the skew, and the 40 ns bound only keeps each delay line's
   wiring short.
 * The layout's own timing leaves the port nets out of its extraction, as
-  sign-off does, and on release 1.2 reads within 50 ps of sign-off for setup
+  sign-off does, and on release 1.3 reads within 50 ps of sign-off for setup
   at slow and 25 ps for hold at fast in the functional mode (49 ps for hold
   in the shift mode, which reads 0.111 ns against 0.062 ns) (Timer correlation between the flow
   and sign-off). Only sign-off's figures count.

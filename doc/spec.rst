@@ -739,8 +739,8 @@ In simulation each delay cell takes the library's rise and fall delay at the
 fast or the slow corner (``+corner=slow``), and the strobe cells their own.
 Edge times down a line are exact to the picosecond. A tap's net takes its new
 level when a strobe line end next changes, which is when every flop that
-samples a DQ tap is clocked in the functional mode. The bench runs take about
-22 s together in Verilator.
+samples a DQ tap is clocked in the functional mode. The bench runs took
+36.7 s together in Verilator in sign-off run ``release13``, under 40 s.
 
 =================================================  ======================================
 target                                             measured by

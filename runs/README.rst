@@ -21,6 +21,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `clock tree`_          ECO, GDS    +0.958     0.000       +0.082     218 edges        0      1,891,950 (47%)  f060ac5
 `idle clocks`_         ECO, GDS    +0.990     0.000       +0.096     147 edges        0      1,893,700 (47%)  5fc96f9
 `spare cells`_         ECO, GDS    +1.056     0.000       +0.087     122 edges        0      1,904,090 (47%)  8b5478a
+`metal patch`_         patch, GDS  +1.057     0.000       +0.087     none, 8 nets     0      1,904,090 (47%)  51615e0
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -34,6 +35,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _clock tree: clock_tree.rst
 .. _idle clocks: power_reports.rst
 .. _spare cells: spares.rst
+.. _metal patch: patch13.rst
 .. _grid current: grid_em.rst
 .. _strict antennas: antenna_strict.rst
 
@@ -47,8 +49,10 @@ since the incremental routes after it stored no markers of their own. From the `
 Liberty and its kind of extraction, so its figures lie within 42 ps of
 sign-off's (Timer correlation between the flow and sign-off).
 
-``signoff.csv`` holds the main figures of the last full sign-off run. It is
-written by ``signoff run signoff/leveler.toml --record`` and committed as
+``signoff.csv`` holds the main figures of the last full sign-off run of each
+configuration: ``leveler`` rows from release 1.2's build (``signoff run
+signoff/leveler.toml --record``) and ``leveler_patch`` rows from release
+1.3's (``make patch_signoff SIGNOFF_FLAGS=--record``). It is committed as
 written; the sign-off command's record check holds later runs within 2% of it.
 
 Verification runs that decided something have records of their own:
@@ -71,6 +75,12 @@ cells, the delay lines' cell kept out of repair and the routed-wire hold
 repair at 0.1 ns. The supply grid's current density on it is in
 `grid current`_, and the stricter antenna deck's result in
 `strict antennas`_.
+
+The ``metal patch`` row is the layout of release 1.3: release 1.2's layout,
+rebuilt from its commit, with four sequencer inputs tied to spare tie cells
+and 8 nets routed anew in Metal1 to Metal5 (`metal patch`_). Its figures are
+those of the finish stage's timing on the patched DEF, and its overflow is
+that of the global route of the 8 nets alone.
 
 The `stricter antenna check`_ ran the kit's antenna deck, made stricter for
 nets into the pads, on release 1.1's GDS and found no marker.

@@ -1,6 +1,154 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 51615e0. Its layout is release 1.2's with a
+functional fix in Metal1 to Metal5 (record Metal-only patch for a group
+disabled during traffic). It was built in a fresh clone of that commit with
+an empty build folder, on one machine of 15 cores, by these commands in turn:
+
+=========================================================================  ======  ========
+command                                                                    result  time (s)
+=========================================================================  ======  ========
+``make patch``                                                             pass    2,835
+``cmp`` of the base DEF with release 1.2's                                 equal   1
+``make patch_signoff SIGNOFF_FLAGS=--record``                              pass    2,275
+``make views VIEWS_FLOW=build/patch/flow VIEWS_DB=... VIEWS_SIGNOFF=...``  pass    46
+``make views_check`` (same layout and run)                                 pass    52
+``make power_reports SIGNOFF_DIR=... POWER_FLOW=...``                      pass    79
+``make ir_map SIGNOFF_DIR=... POWER_FLOW=...``                             pass    2
+``make timer_correlation`` (same layout and run)                           pass    129
+``make layout_image BUILD=build/patch/flow``                               pass    5
+``make spares_report SPARES_DEF=build/patch/flow/6_final.def``             pass    4
+``make test_patch``                                                        pass    0
+``signoff run signoff/leveler_patch.toml --release -j 8``                  FAIL    1,753
+``make antenna_strict ANTENNA_GDS=build/patch/flow/6_final.gds``           pass    3,393
+=========================================================================  ======  ========
+
+``make patch`` unpacked release 1.2's commit into ``build/patch/base`` and
+ran that tree's own make, synthesis included, to the final DEF, which equals
+release 1.2's DEF to the byte (the ``cmp`` step compared it with the DEF of
+release 1.2's build). It then
+applied the patch, routed the 8 touched nets, streamed and filled the
+patched DEF, and synthesized the new RTL for the equivalence check. ``make
+patch_signoff`` ran the sign-off command with ``signoff/leveler_patch.toml``
+(run ``release13``, with ``--record``), the floorplan check on the patched
+routed DEF, the power ratios and ``make grid_em``. ``make clock_tree`` and
+the project's checks that read the full flow's folder (gating share, delay
+lines, four-state reset, scan shift) were not run, since the patch leaves
+the cells, chains, lines and tree of release 1.2, on which they passed.
+
+Two earlier builds of this release were stopped. A sign-off run of the
+same patched layout in the working copy showed that the top-layer row of
+``signoff/pending`` named only the full flow's configuration, so the routing
+check failed rather than stood open, and the build from commit 9425e45 was
+stopped before its sign-off step; commit 2cc39dd gave the row a key that
+covers both. The build from 2cc39dd stopped in ``make patch``, because the
+rule for the patched layout's netlist of record named the full flow's
+netlist through a variable that is set only after ``mk/`` is read; commit
+51615e0 synthesizes that netlist in the patch's own folder.
+
+Sign-off
+~~~~~~~~
+
+The recorded run, with the locked limits beside the clone:
+
+::
+
+  PASS  lock, design, size, structure, placement, equiv, antenna, grid,
+        crossings, frozen, parasitics, electrical, corners, slack, clocks,
+        sdc, exceptions, constrained, macros, coverage, power, bench, ir,
+        rtl, gatesim, mutants, lvs, drc, goals
+  OPEN  routing      5 of 6 items passed, 1018 s
+          fail top_layer: 60 nets above Metal5: bist_mode on TopMetal2 at
+          2705.000 1145.000 um, ... [open: tool: the check counts ports as
+          wiring ...; seen again with sign-off 1.6d on both]
+  SIGNOFF OPEN leveler_patch (not signed off): 29 passed; open: routing;
+  not applicable: rebuilt, levels, faults, record
+
+  figures: setup_slack_ns=1.0984 hold_slack_ns=0.062302 power_mw=23.956
+  synth_cells=39359 cell_area_um2=9.7228e+05 wire_length_um=4.8611e+06
+  cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+  nets_rerouted=8
+
+Worst slack by mode and corner, in ns:
+
+=====  ======  ==========  ==========  ==========  ==========
+mode   corner  setup 1.2   setup 1.3   hold 1.2    hold 1.3
+=====  ======  ==========  ==========  ==========  ==========
+func   slow        +1.098      +1.098      +0.385      +0.385
+func   typ         +2.816      +2.816      +0.175      +0.175
+func   fast        +3.645      +3.645      +0.062      +0.062
+shift  slow        +5.356      +5.356      +0.385      +0.385
+shift  typ        +18.251     +18.251      +0.175      +0.175
+shift  fast       +22.806     +22.806      +0.062      +0.062
+bist   slow        +1.098      +1.098      +0.385      +0.385
+bist   typ         +3.092      +3.091      +0.175      +0.175
+bist   fast        +3.842      +3.842      +0.062      +0.062
+=====  ======  ==========  ==========  ==========  ==========
+
+The stricter antenna deck (record Stricter antenna check) found 0 markers on
+the patched GDS in 56.5 min, as on release 1.2's. It ran beside the sign-off
+runs, whose time both lengthened.
+
+Power at full load is 23.96 mW, as in release 1.2, and IR drop 0.31%
+(3.70 mV). Coverage is 98.1% of lines and 97.8% of branches, and the mutants
+28 of 30 and 17 of 20, with the same survivors 2, 15, 90, 92 and 100. The
+bench took 36.7 s in all in this run, against 24.1 s in release 1.2,
+because the ``commands`` run now holds 49 more ``CTRL`` writes and reads
+back 96 more log entries.
+
+The ``--release`` run on the same build applies the release bars, under
+which an open item fails:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 252 s
+  FAIL  routing      5 of 6 items passed, 789 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL leveler_patch (not signed off): 30 passed; failed: routing;
+  not applicable: rebuilt, levels, faults
+
+Under the release bars coverage and mutants count the design's own bench
+alone and give the same figures. The top-layer item is still the one open
+row of ``signoff/pending``, so the release cannot pass while it stands, and
+the design is not signed off.
+
+Project checks
+~~~~~~~~~~~~~~
+
+From the same build and the commands after it:
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+floorplan             the patched routed DEF: utilization of the L 0.534,
+                      no signal wire above Metal5, chains of 3,663 and
+                      3,662 flops, 60 spare flops off the chains
+power ratio           idle 5.0%, one group 36.5% (typical, the flow's
+                      parasitics)
+power reports         idle 5.0% and 5.2%, one group 36.5% and 36.8% at
+                      typical and slow (sign-off's parasitics)
+grid current density  worst 0.221 of the limit, on a Metal1 link to a cell's
+                      supply pin (record Supply grid current density)
+IR map                0.39% on ``VDD`` and 0.27% on ``VSS`` at 1.25 times
+                      full load
+views read-back       every mode's worst setup and hold at slow and fast
+                      equal to sign-off's
+timer correlation     the flow within 50 ps of sign-off for setup at slow
+                      and 25 ps for hold at fast in the functional mode
+patch bad input       ``make test_patch``: the patch refuses group 1's gate
+                      named with group 0's register
+====================  ======================================================
+
+``make spares_report`` on the patched DEF still reads ``used spares: 0``,
+because it counts spare gates and flops whose output is connected, and the
+patch uses only tie cells, whose outputs were connected before. The four
+tie cells are those of the record's patch table.
+
 Release 1.2
 -----------
 

@@ -16,3 +16,20 @@ leveler,setup_slack_ns,1.09814
 leveler,synth_cells,39315
 leveler,timed_endpoints,53451
 leveler,wire_length_um,4.86272e+06
+leveler_patch,bench_burst_cycles,12
+leveler_patch,bench_traffic_from_ns,496400
+leveler_patch,bench_traffic_to_ns,504080
+leveler_patch,cell_area_um2,972284
+leveler_patch,core_area_um2,4.01315e+06
+leveler_patch,die_area_um2,7.43526e+06
+leveler_patch,excepted_endpoints,6916
+leveler_patch,exceptions,28
+leveler_patch,hold_slack_ns,0.062302
+leveler_patch,max_delays_ns,75
+leveler_patch,multicycles,3
+leveler_patch,period_ns,10
+leveler_patch,power_mw,23.9559
+leveler_patch,setup_slack_ns,1.09838
+leveler_patch,synth_cells,39359
+leveler_patch,timed_endpoints,53451
+leveler_patch,wire_length_um,4.8611e+06
