@@ -120,7 +120,8 @@ costs nothing. Group 0's gate stands beside group 0's lane columns, 1.1 mm
 from the sequencer, so its nearest tie cell is in the cluster of group 0's
 tracker. No spare gate or flop is used.
 
-The router's session routed the eight nets in 6 s with no marker, in 833 um
+The router's session routed the eight nets in under 6 s and left no marker
+(2 after its first pass), in 833 um
 of wire and 128 vias on Metal1 to Metal5, and nothing on TopMetal1 or
 TopMetal2. Four nets lost a pin and four gained one:
 
