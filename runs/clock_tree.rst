@@ -282,3 +282,151 @@ mode.
 
 Not run: a tree with the RTL's gates flattened, which the RTL freeze rules
 out, and any useful-skew repair beyond the SRAM and summary pins.
+
+Hold cells of release 1.2 by cause
+----------------------------------
+
+Release 1.2 (commit 8b5478a, run ``release12``) holds 1,713 hold cells
+against release 1.1's 585 (351 at the tree, 146 at global route, 88 in the
+routed repair), on the same RTL. Three flow changes came between them: the
+spare cells after global placement (457727b), ``sg13g2_dlygate4sd2_1``
+barred from repair (1618005) and the routed repair's shift-mode margin
+raised from 0.05 to 0.1 ns (52f39c4).
+
+``make hold_cells`` recognizes a hold cell by the name that the repair gives
+it (``holdN``) and assigns it to the stage whose database first holds it:
+``4_cts`` against ``3_place``, ``5_route`` against ``4_cts`` and ``5_2_eco``
+against ``5_1_eco``. Each stage's count must equal the repair's own count in
+that stage's log (``RSZ-0032``), and no hold cell may be missing from a later
+database. Each cell's fanout is followed through logic to the register, SRAM
+and pad pins that it feeds, and the worst hold path through it is traced on
+the final layout (``5_2_eco.odb`` with ``5_2_eco_fast.spef``) in the mode of
+its stage. A branch is the first clock gate, clock mux or pad above a clock
+pin. The skew of a pair is the capture clock's late latency less the launch
+register's early clock arrival, both at the fast corner and before
+pessimism removal, so a positive skew takes hold slack.
+
+By stage and endpoint class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell that feeds more than one class (28 of them) is counted once, in the
+first class of the table's order. No cell feeds a clock gate enable or an
+output pad. Every cell has a hold path through it in its own mode.
+
+=============  ==================  =====  ====  ====  ==========  ==========  =====
+stage          mode                reset  ring  SRAM  scan input  functional  cells
+=============  ==================  =====  ====  ====  ==========  ==========  =====
+tree           func, scan_en free  0      9     629   59          100         797
+global route   func, scan_en free  1      10    117   19          249         396
+routed repair  shift               0      92    194   24          210         520
+total                              1      111   940   102         559         1,713
+=============  ==================  =====  ====  ====  ==========  ==========  =====
+
+By branch pair
+~~~~~~~~~~~~~~
+
+The twelve pairs with the most cells hold 1,261 of the 1,713. Skew is in ns,
+as the mean and range over the pair's cells. Names are given without
+``u_core``.
+
+============================  ============================  =====  =============  ==========  =======================
+launch branch                 capture branch                cells  tree, route,   class       skew
+                                                                   routed repair
+============================  ============================  =====  =============  ==========  =======================
+group 2 tracker write gate    group 2 group gate            232    215, 0, 17     SRAM        +0.025 (-0.077, +0.106)
+group 1 tracker write gate    group 1 group gate            215    167, 6, 42     SRAM        +0.026 (-0.093, +0.092)
+group 3 tracker write gate    group 3 group gate            209    161, 6, 42     SRAM        -0.058 (-0.076, -0.048)
+fail log entry gate           fail log unit gate            189    50, 75, 64     SRAM        +0.045 (+0.012, +0.078)
+sequencer retired gate        fail log slot gate            124    38, 0, 86      functional  +0.209 (+0.186, +0.219)
+fail log slot gate            fail log entry gate           75     0, 48, 27      functional  +0.129 (+0.114, +0.158)
+ring answer gate              ring frame gate               53     0, 0, 53       ring        +0.229 (+0.197, +0.248)
+BIST run gate                 fail log unit gate            46     17, 6, 23      SRAM        +0.282 (+0.267, +0.286)
+fail log summary 0 gate       fail log entry gate           33     18, 12, 3      functional  +0.406 (+0.402, +0.409)
+group 1 checker count gate    group 1 tracker result gate   30     0, 0, 30       functional  +0.186 (+0.180, +0.200)
+sequencer tag gate            ring answer gate              28     2, 0, 26       ring        +0.264 (+0.258, +0.269)
+group 0 checker next gate     group 0 checker running gate  27     0, 27, 0       functional  +0.266 (+0.262, +0.275)
+============================  ============================  =====  =============  ==========  =======================
+
+Runs that separate the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs start from release 1.2's ``3_place.odb`` in a copy of commit
+8b5478a with its stamps, run the tree, global route, ECO and routed repair
+stages, and then the finish stage for its timing report. Run
+``run_dlygate`` takes ``sg13g2_dlygate4sd2_1`` out of ``set_dont_use`` in
+``flow/setup.tcl`` and changes nothing else. Run ``run_margin`` sets
+``ECO_SHIFT_HOLD_MARGIN=0.05`` on make's command line. Its tree, global
+route and ECO databases came out equal to release 1.2's DEF files to the
+byte, so four threads in place of eight change nothing there. Setup (slow corner) and hold (fast corner) are
+the finish stage's functional-mode report, and shift hold is the routed
+repair's own report. Every routed repair ended with no router marker.
+
+============  ====  =====  =============  =====  ==========  =========  ==========
+layout        tree  route  routed repair  total  setup (ns)  hold (ns)  shift hold
+============  ====  =====  =============  =====  ==========  =========  ==========
+release 1.1   351   146    88             585    +0.990      +0.094     not kept
+release 1.2   797   396    520            1,713  +1.056      +0.087     +0.087
+run_dlygate   729   343    514            1,586  +1.279      +0.130     +0.130
+run_margin    797   396    140            1,333  +1.066      +0.027     +0.027
+============  ====  =====  =============  =====  ==========  =========  ==========
+
+The run ``run_dlygate`` took 7 minutes and ``run_margin`` 25, most of it in
+the router's rounds on one marker among eight nets, which the routed repair
+cleared as release 1.2's did.
+
+Causes
+~~~~~~
+
+The routed repair's margin of 0.1 ns adds 380 cells, all in that stage (520
+against 140): 165 on functional data, 128 on SRAM inputs, 67 on the ring and
+20 on scan inputs. At 0.05 ns the layout ends at +0.027 ns of shift hold on
+``u_log0`` ``A_DIN[23]``, the pin on which sign-off failed by 14 ps before
+52f39c4, and the next endpoint stands at +0.11 ns, so the 380 cells secure
+that one pin's extraction gap and raise every other endpoint's margin with
+it.
+
+Barring ``sg13g2_dlygate4sd2_1`` adds 127 cells, 68 at the tree, 53 at
+global route and 6 in the routed repair. With the cell allowed, the repair
+placed 96 of them and 186 fewer ``sg13g2_buf_1`` (tree: 71 and 143 against
+none and 272), and most of the saving is on SRAM inputs (125 of the 127).
+Each of the middle delay cells took the place of about two buffers.
+
+If the two changes add, they account for 507 cells, and the other 621 of the
+rise from release 1.1 (about 378 at the tree, 197 at global route and 46 in
+the routed repair) come with the spare-cell layout, whose placement and tree
+are new. No run here separates the spare cells from the change of placement
+that any new layout brings.
+
+SRAM inputs take 940 of the 1,713 cells and 629 of the tree's 797. The four
+pairs from the tracker and fail log write branches into the SRAMs hold 845
+cells, with skews within 0.11 ns either way and means from -0.058 to
++0.045 ns, so these cells pay for the SRAMs' own hold need of about 0.33 ns
+at the fast corner (section Cause), not for skew. The BIST's writes into the
+log SRAMs are the exception, at +0.282 ns. The functional data and ring
+pairs among the twelve have 0.13 to 0.41 ns of positive skew. The largest is
+from the fail log summaries, whose gates are clocked early on purpose
+(``CLOCK_ADVANCE``), into the entry registers. In shift mode the ring's
+answer registers launch into its frame registers at +0.229 ns, which only
+the routed repair sees: it took 53 cells there at 0.1 ns and 8 at 0.05 ns.
+
+Each run is a copy of 8b5478a (``git archive``) in ``build/run_dlygate`` or
+``build/run_margin``, with release 1.2's ``build/flow`` up to ``3_place``
+copied from ``make patch``'s ``build/patch/base``. In each copy, then in
+this tree:
+
+::
+
+  make -o build/flow/3_place.def eco_repair LAYOUT_THREADS=4
+  make -o build/flow/3_place.def eco_repair LAYOUT_THREADS=4 ECO_SHIFT_HOLD_MARGIN=0.05
+  make -o build/flow/3_place.def -o build/flow/5_2_eco.def build/flow/6_final.def LAYOUT_THREADS=4
+  make hold_cells HOLD_FLOW=build/patch/base/build/flow HOLD_REPORTS=build/release12/reports
+  make hold_cells HOLD_FLOW=build/run_dlygate/build/flow
+  make hold_cells HOLD_FLOW=build/run_margin/build/flow
+
+The first line is ``run_dlygate``'s, the second ``run_margin``'s, and the
+third gives both their finish stage. ``make hold_cells`` takes 6 seconds a
+layout.
+
+Not run: both changes reverted together, a layout of 8b5478a without the
+spare cells, the class split of release 1.1's layout (its databases are not
+kept), and sign-off on either run's layout.
