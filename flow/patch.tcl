@@ -1,5 +1,5 @@
-set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/setup.tcl
+# set-up of the patched copy of release 1.2
+source $::env(FLOW_SETUP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -77,9 +77,3 @@ export SPARE_CLUSTER ?= sg13g2_inv_1 4 sg13g2_nand2_1 6 sg13g2_nor2_1 4 sg13g2_a
   sg13g2_mux2_1 2 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 3
 export SPARE_GRID ?= 360
 export SPARE_KEEPOUT ?= 20
-
-# metal-only patch of release 1.3 on release 1.2's layout: each sequencer
-# group's disable term, the input of the gate that reads group_en_q, is tied
-# to a spare tie cell (cell, pin and the register expected behind the pin)
-export PATCH_TIES ?= _31856_ A2 u_core.u_sequencer.group_en_q[0] _32794_ B2 u_core.u_sequencer.group_en_q[1] \
-  remap14240 A2 u_core.u_sequencer.group_en_q[2] _31851_ B2 u_core.u_sequencer.group_en_q[3]
