@@ -125,10 +125,20 @@ patch_signoff: $(PATCH_FLOW)/6_final.gds $(PATCH_FLOW)/synth/leveler.v $(PATCH_D
 	$(MAKE) --no-print-directory power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler_patch POWER_FLOW=$(PATCH_FLOW) \
 	  SDC=$(PATCH_SRC)/constraints/func.sdc CHECKS_DIR=$(PATCH_DIR)/checks
 
-# The patch's own checks on bad input: the splice must refuse a net that the
-# router left without wires, and the patch must refuse a pin whose register
-# is not the one named (group 0's tie moved onto group 1's gate).
-.PHONY: test_def_splice test_patch
+# The patch's own checks on bad input: the copy must stop at a patch that
+# does not apply after eco/, the splice must refuse a net that the router
+# left without wires, and the patch must refuse a pin whose register is not
+# the one named (group 0's tie moved onto group 1's gate).
+.PHONY: test_eco_apply test_def_splice test_patch
+
+ECO_BAD_PATCH := tests/cases/eco/stale_sequencer.patch
+
+test_eco_apply:
+	rm -rf $(CHECKS_DIR)/tests/eco
+	@$(call expect_failure,eco_apply,$(MAKE) --no-print-directory patch_src PATCH_DIR=$(CHECKS_DIR)/tests/eco \
+	  ECO_PATCHES="$(ECO_PATCHES) $(ECO_BAD_PATCH)",^ECO FAIL: $(ECO_BAD_PATCH) does not apply$$)
+	@test $$(grep -c '^eco: eco/[^ ]* applied$$' $(CHECKS_DIR)/tests/eco_apply.log) -eq $(words $(ECO_PATCHES)) \
+	  || { echo "eco_apply: the patches in eco/ did not all apply before the bad one"; exit 1; }
 
 test_def_splice:
 	@$(call expect_failure,def_splice,$(PYTHON) scripts/def_splice.py --patched tests/cases/def_splice/patched.def \
