@@ -99,6 +99,17 @@ reads the patched DEF, turns every other routed net into a special net with
 the same shapes, and routes the eight touched nets. ``scripts/def_splice.py``
 puts their wires into the patched DEF and leaves every other line as it was.
 
+Release 1.3's changes to the RTL, the tests, the specification and the
+layout set-up stand in ``eco/`` as patches on release 1.2's tree, and
+``make patch`` applies them to a copy of 8b5478a in ``build/patch/src``. The
+copy's own make synthesizes the netlist of record from the copy's RTL,
+constraints and settings. The two patch stages source the copy's set-up and
+constraints and take the tie list and signal layers from ``mk/patch.mk``.
+The copy's final stage writes the netlists and parasitics, and the copy's
+stream rules make the GDS. Nothing of the working tree's ``rtl/``,
+``constraints/`` or flow settings is read, so the next release can change
+them.
+
 =====  ======================  ====  ==================  ================  ========
 group  gate (place, um)        pin   pin left            spare tie cell    distance
 =====  ======================  ====  ==================  ================  ========
@@ -145,9 +156,13 @@ entries.
 Sign-off
 --------
 
-``signoff/leveler_patch.toml`` includes the same design settings and locked
-limits as ``signoff/leveler.toml``, judges ``build/patch/flow``, and adds a
-frozen table against release 1.2's final DEF, as ``make patch`` rebuilt it.
+``signoff/leveler_patch.toml`` holds release 1.3's design settings itself,
+includes the locked limits, judges ``build/patch/flow``, and adds a frozen
+table against release 1.2's final DEF, as ``make patch`` rebuilt it. Its
+design JSON, which ``make patch`` writes from the copy's, its testbench
+files, cell models and constraints lead into the copy. The bench runs from
+the project's root and opens its cases in ``tests/cases`` there, which hold
+the same files as the copy's.
 The table keeps the base layers (every cell, its master and place, fill
 included), the pins and the outline, and the wires and vias of TopVia1,
 TopMetal1, TopVia2 and TopMetal2. Its equivalence check compares the patched
@@ -199,6 +214,36 @@ from +1.0981 to +1.0984 ns, and the BIST mode's setup at typical fell from
 ``group_en_q`` net lost 1.47 mm of wire, and the total wire length fell from
 4,862.7 mm to 4,861.1 mm. Full-load power is 23.956 mW against 23.956 mW.
 
+Rebuild from eco/
+-----------------
+
+With release 1.2's base of run ``release13`` in place, ``make patch
+LAYOUT_THREADS=4`` built the patched layout again from the copy in 16.4
+minutes, of which the fill took 15.8, the three layout sessions 20 s and the
+copy's synthesis 8 s. A second call found every stage current and ran
+nothing.
+
+========================  ====================================================
+output                    against run ``release13``
+========================  ====================================================
+``6_final.def``           equal to the byte
+``synth/leveler.v``       equal to the byte
+``6_final.gds``           equal but for the time stamps of its 356 library
+                          and cell header records
+========================  ====================================================
+
+``signoff run signoff/leveler_patch.toml -j 4 --only
+design,bench,equiv,rtl,frozen`` took 5.4 minutes and gave the same verdicts
+and figures as run ``release13``:
+
+::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  equiv        6 of 6 items passed, 61 s
+  PASS  frozen       7 of 7 items passed, 69 s
+  PASS  bench        20 of 20 items passed, 72 s
+  PASS  rtl          7 of 7 items passed, 322 s
+
 Not run
 -------
 
@@ -213,8 +258,11 @@ Not run
 - The bench's own group clock check and the vote-to-tap check run on the
   RTL only, as before.
 - ``make test_patch`` (the patch refusing a pin whose register differs) runs
-  outside CI, since it needs release 1.2's database; ``make test_def_splice``
-  runs in CI.
+  outside CI, since it needs release 1.2's database. ``make test_def_splice``
+  and ``make test_eco_apply`` run in CI.
+- The full ``make patch_signoff`` was not run on the copy's build, so its
+  timing, power, drop, DRC and LVS figures are those of run ``release13``,
+  whose DEF is the same.
 - The ``commands`` run's writes land 2 to 6 cycles after their frame, as the
   ring's synchronizers allow, and the commands inside that window carry no
   bit errors, so whether each of them is checked is not probed.
