@@ -8,18 +8,18 @@ the order of their names, with ``patch -p1`` and no fuzz, to a copy of
 release 1.2's tree in ``build/patch/src``. A patch that does not apply stops
 make with ``ECO FAIL: eco/NAME.patch does not apply``.
 
-=========================  ===================================================
-file                       content
-=========================  ===================================================
-``1_sequencer.patch``      the RTL change: a ``GROUP_EN`` write no longer
-                           forces hold (``rtl/burst_sequencer.sv``)
-``2_sequencer_tests.patch`` the test change: the ``commands`` run, the
-                           reference model and its generated cases
-``3_spec.patch``           the specification's text for that rule
-``4_patch_flow.patch``     the layout set-up and final stage that the patch
-                           needs: a design read from DEF, and a spliced DEF
-                           kept as it is
-=========================  ===================================================
+===========================  =================================================
+file                         content
+===========================  =================================================
+``1_sequencer.patch``        the RTL change: a ``GROUP_EN`` write no longer
+                             forces hold (``rtl/burst_sequencer.sv``)
+``2_sequencer_tests.patch``  the test change: the ``commands`` run, the
+                             reference model and its generated cases
+``3_spec.patch``             the specification's text for that rule
+``4_patch_flow.patch``       the layout set-up and final stage that the patch
+                             needs: a design read from DEF, and a spliced DEF
+                             kept as it is
+===========================  =================================================
 
 The copy's RTL, constraints and settings give the netlist of record, and its
 set-up and stream rules are the ones that the patched layout is made with.
