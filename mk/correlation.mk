@@ -57,3 +57,69 @@ $(CORR_DIR)/pads_%.log: $(CORR_DIR)/flow_without_ports.spef
 
 $(CORR_DIR)/typical_%.log:
 	$(call corr_run,typical_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$(call views_signoff_spef,typ) CORR_SDC=constraints/func.sdc)
+
+# Hold at the fast corner endpoint by endpoint, on the same netlist: the
+# flow's final extraction, and the estimates of the tree and global route
+# stages of a flow folder that keeps them, each against sign-off's
+# extraction, then the margins that the flow's hold repairs need:
+#   make hold_correlation VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN HOLD_STAGE_FLOW=FLOW_FOLDER
+#   make hold_margins HOLD_RUN="run name"
+HOLD_STAGE_FLOW ?= $(VIEWS_FLOW)
+HOLD_CORR_DIR   ?= $(CORR_DIR)/hold
+HOLD_PATCH_NETS ?= $(wildcard $(VIEWS_FLOW)/patch_nets.txt)
+HOLD_TOP        ?= 12
+HOLD_WINDOW     ?= 0.2
+HOLD_CLOCK_PORTS := clk dqs0 dqs1 dqs2 dqs3 ring_clk
+HOLD_GAPS       ?= $(HOLD_CORR_DIR)/gaps.tsv
+HOLD_RUN        ?=
+HOLD_CORR_FILES := $(addprefix $(HOLD_CORR_DIR)/,flow_func.tsv flow_shift.tsv signoff_func.tsv signoff_shift.tsv \
+  tree_func.tsv route_func.tsv)
+hold_corr_fail = { tail -5 $(HOLD_CORR_DIR)/$(1).log; echo "HOLD_CORRELATION FAIL $(1) session"; exit 1; }
+
+.PHONY: hold_correlation hold_margins test_hold_margins
+
+hold_correlation:
+	@test -n "$(VIEWS_SIGNOFF)" || { echo "HOLD_CORRELATION FAIL VIEWS_SIGNOFF names no sign-off run"; exit 1; }
+	@test -s $(CORR_NETLIST) || { echo "HOLD_CORRELATION FAIL no $(CORR_NETLIST) (make views)"; exit 1; }
+	@mkdir -p $(HOLD_CORR_DIR)
+	rm -f $(HOLD_CORR_DIR)/*.tsv $(HOLD_CORR_DIR)/*.v
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(HOLD_CORR_FILES)
+	$(PYTHON) scripts/hold_correlation.py --dir $(HOLD_CORR_DIR) --netlist $(CORR_NETLIST) $(addprefix --lef ,$(GDS_LEF)) \
+	  $(addprefix --patch-nets ,$(HOLD_PATCH_NETS)) --clock-ports "$(HOLD_CLOCK_PORTS)" --top $(HOLD_TOP) --window $(HOLD_WINDOW) --out $(HOLD_GAPS) --report $(HOLD_CORR_DIR)/hold_correlation.rpt
+
+# The flow's reading has both corners in one session, sign-off's only the
+# fast one. Both take sign-off's constraints of the mode, scan enable held
+# in the functional one: the flow's free scan enable only adds paths, which
+# can lower its slack and never raise it.
+$(HOLD_CORR_DIR)/flow_%.tsv:
+	CORR_NAME=flow_$* CORR_NETLIST=$(CORR_NETLIST) CORR_CELLS=platform CORR_CORNERS="slow fast" \
+	  CORR_SPEF_SLOW=$(VIEWS_FLOW)/6_final_slow.spef CORR_SPEF_FAST=$(VIEWS_FLOW)/6_final_fast.spef \
+	  CORR_SDC="$(call corr_mode_sdc,$*)" CORR_ENDPOINTS=$@ \
+	  sta -threads 1 -no_init -exit scripts/timer_correlation.tcl > $(HOLD_CORR_DIR)/flow_$*.log 2>&1 \
+	  || $(call hold_corr_fail,flow_$*)
+
+$(HOLD_CORR_DIR)/signoff_%.tsv:
+	CORR_NAME=signoff_$* CORR_NETLIST=$(CORR_NETLIST) CORR_CELLS=platform CORR_CORNERS=fast \
+	  CORR_SPEF=$(call views_signoff_spef,fast) CORR_SDC="$(call corr_mode_sdc,$*)" CORR_ENDPOINTS=$@ \
+	  sta -threads 1 -no_init -exit scripts/timer_correlation.tcl > $(HOLD_CORR_DIR)/signoff_$*.log 2>&1 \
+	  || $(call hold_corr_fail,signoff_$*)
+
+# the stages' own estimates, on their databases as written
+hold_stage_run = FLOW_INPUT_DB=$(abspath $(HOLD_STAGE_FLOW)/$(2).odb) FLOW_SDC=$(abspath constraints/func.sdc) FLOW_FREE_PORTS= \
+  FLOW_BUILD=$(abspath $(HOLD_CORR_DIR)/work) HOLD_STAGE_ESTIMATE=$(3) HOLD_STAGE_OUT=$(abspath $@) \
+  HOLD_STAGE_NETLIST=$(abspath $(HOLD_CORR_DIR)/$(1).v) \
+  $(LAYOUT_TOOL) -threads 1 -exit -no_init scripts/hold_stage.tcl > $(HOLD_CORR_DIR)/$(1).log 2>&1 || $(call hold_corr_fail,$(1))
+
+$(HOLD_CORR_DIR)/tree_func.tsv:
+	$(call hold_stage_run,tree,4_cts,placement)
+
+$(HOLD_CORR_DIR)/route_func.tsv:
+	$(call hold_stage_run,route,5_route,global_routing)
+
+hold_margins:
+	$(PYTHON) scripts/hold_margins.py --gaps $(HOLD_GAPS) --run "$(HOLD_RUN)" --out flow/hold_margins.mk
+
+# a gap table whose global route row was cut off
+test_hold_margins:
+	@$(call expect_failure,hold_margins,$(PYTHON) scripts/hold_margins.py --gaps tests/cases/hold_margins/gaps.tsv \
+	  --run test --out $(CHECKS_DIR)/tests/hold_margins.mk,^HOLD_MARGIN FAIL .*gaps.tsv:4: )

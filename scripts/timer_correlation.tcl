@@ -42,6 +42,13 @@ if {[info exists ::env(CORR_FREE)] && $::env(CORR_FREE) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# every endpoint's hold at fast in place of the worst paths
+if {[info exists ::env(CORR_ENDPOINTS)]} {
+  source [file dirname [file normalize [info script]]]/hold_endpoints.tcl
+  write_hold_endpoints $::env(CORR_ENDPOINTS) [expr {[llength $corners] > 1 ? "fast" : ""}]
+  exit 0
+}
+
 report_checks -path_delay max -digits 4 -fields {capacitance slew input_pin}
 report_checks -path_delay min -digits 4 -fields {capacitance slew input_pin}
 report_checks -path_delay max -group_path_count 10 -format end -digits 4
