@@ -55,13 +55,12 @@ export SCAN_CHAIN_END ?= u_core.u_ring.read_latency* u_core.u_ring.group_adjust*
 export CTS_MAX_SKEW ?= 0.3
 export CTS_MAX_SLEW ?= 0.2
 export CLOCK_ADVANCE ?= 0.5
-export HOLD_SLACK_MARGIN ?= 0.1
 
-# Repairs on the routed layout: load margin in percent, shift-mode hold margin
-# in ns. The hold margin is the tree's own, because sign-off's fast extraction
-# read 41 ps less hold than the flow on an SRAM data input at 0.05.
+# hold margins of the repairs, from the timer correlation (make hold_margins)
+include flow/hold_margins.mk
+
+# load margin of the repairs on the routed layout, in percent
 export ECO_CAP_MARGIN ?= 10
-export ECO_SHIFT_HOLD_MARGIN ?= 0.1
 # rounds of moving the cells at the router's last markers and routing again
 export ECO_MARKER_ROUNDS ?= 3
 
