@@ -241,3 +241,90 @@ Not done
 
 The estimates before routing still follow the platform's wire RC, not the
 extraction, and were not correlated.
+
+Hold by endpoint
+----------------
+
+The worst slack per mode hides gaps on single endpoints, so hold at the
+fast corner was compared endpoint by endpoint (``make hold_correlation``,
+then ``make hold_margins``). The routed reading is release 1.3's final
+layout with the flow's extraction, both corners in one session, against
+sign-off run ``leveler_patch``, on the same netlist and with the same mode
+constraints on both sides. The stage readings are release 1.2's tree stage
+(``4_cts.odb`` with the placement estimate) and global route stage
+(``5_route.odb``, whose 842,243 global route guides were kept, with the
+global route estimate), each in the flow's own session and against the same
+sign-off reading.
+
+Release 1.3 differs from 1.2 in 4 tie connections and 8 rerouted nets. These
+nets, and every cell added, resized or connected otherwise after the stage,
+seed a trace forward through logic to the endpoints. The trace follows a
+changed clock net to every check and launch below it, but never enters the
+clock network from an enable. Those endpoints are left out (2,820 at global
+route and 3,693 at the tree stage, of 17,896). A changed cell's extra load on
+its input net is not traced, so its siblings keep a gap of a few picoseconds.
+
+The gap is the reading's slack minus sign-off's, so a positive gap means the
+reading is optimistic. Over all endpoints:
+
+=============  =====  =========  ========  ========  ======  ======  ======
+reading        mode   endpoints  largest   99th pct  >10 ps  >20 ps  >40 ps
+=============  =====  =========  ========  ========  ======  ======  ======
+routed         func   17,896     +401.8    +53.8     3,699   2,277   827
+routed         shift  16,015     +401.8    +47.1     1,449   470     206
+global route   func   15,076     +447.2    +214.8    5,622   3,868   2,837
+tree           func   14,203     +649.9    +270.8    8,283   6,249   4,220
+=============  =====  =========  ========  ========  ======  ======  ======
+
+Gaps are in ps. The largest gaps lie on long paths with 0.4 to 2 ns of
+slack (the command input's ``command_position[4]`` reads +1.216 ns against
++0.814 ns). A repair never brings such a path near its margin. The margins
+are therefore taken over the endpoints that sign-off reads within 0.2 ns of
+the limit (``HOLD_WINDOW``):
+
+=============  =====  =========  ========  ========  ==================================================
+reading        mode   endpoints  largest   99th pct  worst endpoint
+=============  =====  =========  ========  ========  ==================================================
+routed         func   3,106      +82.7     +13.1     ``u_fail_log.u_log1.u_macro/A_BIST_ADDR[2]``
+routed         shift  3,102      +58.6     +12.6     ``u_fail_log.u_log0.u_macro/A_DIN[17]``
+global route   func   2,758      +220.5    +25.2     ``group[3].u_tracker.u_sram_high.u_macro/A_BIST_ADDR[4]``
+tree           func   2,612      +206.7    +40.2     ``u_fail_log.u_log1.u_macro/A_BIST_ADDR[4]``
+=============  =====  =========  ========  ========  ==================================================
+
+The SRAM data input named in the settings, ``u_log0 A_DIN[23]``, reads
++0.111 ns in the flow and +0.062 ns at sign-off, a gap of 49 ps.
+
+Derived margins
+~~~~~~~~~~~~~~~
+
+``scripts/hold_margins.py`` rounds each largest gap near the limit up to
+5 ps and writes ``flow/hold_margins.mk``, which ``flow/settings.mk``
+includes. A stage whose margin would exceed 0.1 ns is not trusted.
+
+=========================  ==========  ==========  ==========================================
+variable                   before      derived     from
+=========================  ==========  ==========  ==========================================
+``HOLD_SLACK_MARGIN``      0.1 ns      0.085 ns    routed reading, functional mode
+``ECO_SHIFT_HOLD_MARGIN``  0.1 ns      0.060 ns    routed reading, shift mode
+=========================  ==========  ==========  ==========================================
+
+The estimates before routing cannot be trusted for hold. Both read the SRAM
+address inputs 0.2 ns more optimistically than sign-off, and their 99th
+percentile over all endpoints lies above 0.2 ns, so a margin that covers them
+would add far more delay cells than the routed reading asks for. The tree
+and global route stages still read ``HOLD_SLACK_MARGIN``, so with
+0.085 ns their repair leaves the functional mode's hold to the routed
+layout. The routed ECO stage only shortens delay cells and does not repair
+functional hold. Until it does, a global route margin below 0.225 ns can
+leave an SRAM address input short of hold at sign-off. A flow that keeps the
+hand-set value can pass ``HOLD_SLACK_MARGIN=0.1`` on make's command line.
+
+Not run
+~~~~~~~
+
+No layout was rebuilt with the derived margins, and no sign-off was run on
+one. The margins rest on a single layout pair. The endpoint set near the
+limit depends on the window: at 0.3 ns the routed gap rises to +193.7 ps
+(``u_log1 A_ADDR[5]``, +0.473 ns against +0.280 ns). The stage readings
+were taken in the functional mode only, with scan enable held as sign-off
+holds it, while the stages' repairs leave it free.
