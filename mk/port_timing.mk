@@ -9,7 +9,7 @@ PORT_MODES    ?= func bist shift
 PORT_SESSIONS  = $(foreach mode,$(PORT_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 port_fail      = { echo "PORT_TIMING FAIL $(1)"; exit 1; }
 
-.PHONY: port_timing
+.PHONY: port_timing test_port_timing
 
 # A session that stops leaves its log without an end line, which the table
 # step then rejects.
@@ -27,3 +27,7 @@ $(PORT_DIR)/%.log:
 	  PORT_SPEF=$(call views_signoff_spef,$(word 2,$(subst _, ,$*))) PORT_SDC="$(call corr_mode_sdc,$(word 1,$(subst _, ,$*)))" \
 	  sta -threads 1 -no_init -exit scripts/port_timing.tcl > $@ 2>&1
 
+# the functional mode's fast session cut off after its first ports
+test_port_timing:
+	@$(call expect_failure,port_timing,$(PYTHON) scripts/port_timing.py --run test --dir tests/cases/port_timing \
+	  --modes func --out $(CHECKS_DIR)/tests/port_timing.rst,^PORT_TIMING FAIL .*func_fast.log has no end line)
