@@ -199,6 +199,9 @@ port                dir  clock         max (ns)     min (ns)   load    setup slo
 ``test_mode``       in                                                 held at 0             held at 0
 ==================  ===  ============  ===========  =========  ======  ====================  ===================
 
+``make port_timing`` writes this table, and the same for ``bist`` and
+``shift``, from the views' netlist and a sign-off run's extraction.
+
 The status outputs are timed with a multicycle path of two cycles for setup
 and one for hold, because each value is held for two cycles. The board must
 therefore sample a status output no earlier than the second ``clk`` edge
