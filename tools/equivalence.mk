@@ -1,6 +1,8 @@
-# equivalence of a placed netlist with the RTL: make equivalence EQUIV_FLOW=build/flow
+# equivalence of a placed netlist with the RTL: make equivalence EQUIV_FLOW=build/flow;
+# EQUIV_DEF=$(EQUIV_FLOW)/6_final.def checks the routed one, with the clock tree's gate copies
 
 EQUIV_FLOW    ?= build/flow
+EQUIV_DEF     ?= $(EQUIV_FLOW)/3_place.def
 EQUIV_DIR     ?= build/equiv
 EQUIV_THREADS ?= 8
 EQUIV_WALL    ?= 1200
@@ -19,7 +21,7 @@ EQUIV_CUT     := --port scan_out --drop u_pad_scan_out_0 --drop u_pad_scan_out_1
 .PHONY: equivalence
 
 # the checker refuses symbolic links in its paths and inputs in its own folder
-equivalence: $(EQUIV_FLOW)/3_place.def $(EQUIV_FLOW)/synth/leveler.v
+equivalence: $(EQUIV_DEF) $(EQUIV_FLOW)/synth/leveler.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/full
 	@set -e; real=$$(realpath $(EQUIV_DIR)); \
