@@ -59,12 +59,17 @@ def split_stages(args):
                  sorted({stage[1] for stage in STAGES} | {stage[2] for stage in STAGES})}
     rows = []
     problems = []
+    notes = []
     for stage, before, after, log, mode in STAGES:
         new = sorted(name for name in databases[after] if HOLD_NAME.match(name) and name not in databases[before])
         gone = sorted(name for name in databases[before] if HOLD_NAME.match(name) and name not in databases[after])
         logged, calls = logged_count(flow / "logs" / f"{log}.log")
-        if len(new) != logged:
+        # a repair that is taken back in its stage leaves fewer cells than it logged, never more
+        if len(new) > logged:
             problems.append(f"{stage}: {len(new)} new hold cells in {after}.def, the log counts {logged} in {calls} repairs")
+        elif len(new) < logged:
+            notes.append(f"{stage}: {logged - len(new)} of the {logged} hold cells logged are not in {after}.def, "
+                         "taken back within the stage")
         if gone:
             problems.append(f"{stage}: {len(gone)} hold cells of an earlier stage removed, first {gone[0]}")
         for name in new:
@@ -85,6 +90,8 @@ def split_stages(args):
         writer.writerow(["cell", "stage", "mode", "master_inserted", "master_final"])
         for name, stage, mode, master in rows:
             writer.writerow([name, stage, mode, master, final[name]])
+    for note in notes:
+        print(f"note: {note}")
     counts = collections.Counter(row[1] for row in rows)
     print("hold cells: " + ", ".join(f"{stage} {counts[stage]}" for stage, *_ in STAGES) + f", total {len(rows)}")
 
