@@ -32,14 +32,16 @@ FLOORPLAN_SETTINGS := FLOW_FREE_PORTS BAND_DEPTH BAND_LANE_DEPTH PADS_LEFT PADS_
 PLACE_INPUTS := $(BUILD)/2_floorplan.def $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl
 PLACE_SETTINGS := PLACE_DENSITY SCAN_SYNC_FIRST SCAN_CHAIN_END SIGNAL_LAYERS FLOW_FREE_PORTS \
   SPARE_UNITS SPARE_CLUSTER SPARE_GRID SPARE_KEEPOUT MACRO_HALO ROW_HEIGHT
-CTS_INPUTS := $(BUILD)/3_place.def $(SDC) flow/setup.tcl flow/cts.tcl flow/checks.tcl
-CTS_SETTINGS := CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_ADVANCE HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS
+CTS_INPUTS := $(BUILD)/3_place.def $(SDC) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/checks.tcl
+CTS_SETTINGS := CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_ADVANCE CLOCK_ADVANCE_SRAM HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS CLOCK_LAYERS \
+  CLOCK_REGIONS CLOCK_HUB_FANOUT CLOCK_ROOT_DROP CLOCK_CELL_TRUNK CLOCK_CELL_TAP CLOCK_CELL_UPPER CLOCK_CELL_LEAF CLOCK_LEAF_SPAN \
+  CLOCK_CELL_PASS CLOCK_STAGE_DELAY
 ROUTE_INPUTS := $(BUILD)/4_cts.def $(SDC) flow/setup.tcl flow/route.tcl flow/checks.tcl
-ROUTE_SETTINGS := HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS
+ROUTE_SETTINGS := HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS CLOCK_LAYERS
 ECO_INPUTS := $(BUILD)/5_route.def $(SDC) flow/setup.tcl flow/eco.tcl flow/checks.tcl
-ECO_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN ECO_MARKER_ROUNDS
+ECO_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
 ECO_REPAIR_INPUTS := $(BUILD)/5_1_eco.def constraints/shift.sdc flow/setup.tcl flow/eco_repair.tcl flow/checks.tcl
-ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MARKER_ROUNDS
+ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
 FINISH_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
 FINISH_SETTINGS := FLOW_FREE_PORTS
 GDS_INPUTS := scripts/gds.py scripts/fill.py
@@ -135,10 +137,12 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler
 
 # the tree of clk by level, at slow and fast, on the final layout
+# (CLOCK_TREE_SPEF="SLOW FAST" for sign-off's parasitics)
+CLOCK_TREE_SPEF ?= $(abspath $(BUILD)/6_final_slow.spef) $(abspath $(BUILD)/6_final_fast.spef)
 clock_tree: $(BUILD)/reports/clock_tree.rpt
 $(BUILD)/reports/clock_tree.rpt: $(BUILD)/6_final.def scripts/clock_tree.tcl
 	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) CLOCK_TREE_REPORT=$(abspath $@) \
-	  CLOCK_TREE_SPEF="$(abspath $(BUILD)/6_final_slow.spef) $(abspath $(BUILD)/6_final_fast.spef)" \
+	  CLOCK_TREE_SPEF="$(CLOCK_TREE_SPEF)" \
 	  $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree.log)
 	cat $@
 

@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 
 # Clock gates next to their loads. The placer weighs a gate's enable and
@@ -48,20 +48,22 @@ foreach item [lsort -integer -index 0 $gates] {
 puts "cts: [llength $gates] clock gates moved to their loads, [format %.0f $moved] um in all"
 detailed_placement
 
-# Leaves of eight at most, for the fanout limit of the kit. A slew aim of
-# 0.2 ns at the registers (slow corner), in place of the libraries' 0.09 ns,
-# lets each cell drive further, so the tree has fewer levels.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# clk's tree by script; the tree builder then builds the strobe and ring
+# clocks behind their muxes, with leaves of eight at most for the kit's
+# fanout limit and a slew aim of 0.2 ns at the registers (slow corner)
+source $flow_dir/clock_trunk.tcl
+detailed_placement
+clock_tree_synthesis -clk_nets $::trunk_builder_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -clone_clock_gates
 set_propagated_clock [all_clocks]
 
 # The status outputs are due 11.7 ns after the clock pad's edge, and the
 # clock and output pads take 6.6 ns of it, so their flops are clocked from the
-# root buffer, about 2.5 ns ahead of the leaves.
+# root buffer, about 2 ns ahead of the leaves.
 set root_buffer ""
 foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
     set root_buffer [$iterm getInst]
   }
 }
@@ -165,31 +167,30 @@ puts [format "cts: ring mux takes clk from %s at %.3f ns, ring tree %.3f ns, cor
 # The SRAMs need about 0.33 ns of hold on their inputs at the fast corner,
 # against 0.1 ns for a flop, so each data and address pin took several delay
 # cells. The fail log's summary registers copy the checkers' registers with
-# no logic between, from a branch two gates deep that the tree times about
-# 0.3 ns ahead of theirs, and took a delay cell each. Each of these clock pins
-# moves up its branch, behind the same clock gate, to the buffer whose
-# arrival comes closest to CLOCK_ADVANCE (slow corner) ahead of its own. The
+# no logic between. Each of these clock pins moves up its branch, behind the
+# same clock gate, to the buffer whose arrival comes closest to
+# CLOCK_ADVANCE_SRAM or CLOCK_ADVANCE (slow corner) ahead of its own. The
 # SRAMs' read data and the summaries then leave that much earlier, and the
 # SRAMs' write inputs, with 5 ns to spare, arrive that much later against it.
 set advanced {}
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     foreach port {A_CLK B_CLK} {
-      lappend advanced [$inst findITerm $port]
+      lappend advanced [$inst findITerm $port] $::env(CLOCK_ADVANCE_SRAM)
     }
   } elseif {[string match u_core.u_fail_log.summary*u_summary_gate* [$inst getName]]} {
-    lappend advanced [$inst findITerm CLK]
+    lappend advanced [$inst findITerm CLK] $::env(CLOCK_ADVANCE)
   }
 }
-foreach clock_pin $advanced {
+foreach {clock_pin advance} $advanced {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
   set inst [$clock_pin getInst]
   set port [[$clock_pin getMTerm] getName]
   set dont_touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  set target [expr {[late_arrival $clock_pin] - $::env(CLOCK_ADVANCE)}]
+  set target [expr {[late_arrival $clock_pin] - $advance}]
   set best [$clock_pin getNet]
-  set best_error $::env(CLOCK_ADVANCE)
+  set best_error $advance
   set net [$clock_pin getNet]
   while {1} {
     set driver ""
@@ -206,7 +207,9 @@ foreach clock_pin $advanced {
         set upstream $iterm
       }
     }
-    if {$upstream eq ""} break
+    # a gate's own output is left to the buffer beside it: a clock pin there
+    # would slow every register behind the gate
+    if {$upstream eq "" || ![string match sg13g2_buf* [[[$upstream getInst] getMaster] getName]]} break
     set error [expr {abs([late_arrival $upstream] - $target)}]
     if {$error < $best_error && [has_room $net]} {
       set best_error $error
@@ -228,8 +231,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Setup alone: the placement estimates read hold up to 0.2 ns above sign-off
+# at the fast corner (run record Timer correlation, Hold by endpoint), so
+# hold is repaired on the routed wires
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect

@@ -51,10 +51,27 @@ export SCAN_SYNC_FIRST ?= *stage1*
 export SCAN_CHAIN_END ?= u_core.u_ring.read_latency* u_core.u_ring.group_adjust* u_core.u_ring.hold_release* \
   u_core.u_ring.vote_threshold* u_core.u_ring.tap_offset* u_core.u_ring.min_window*
 
-# clock tree and routing
+# clk tree: regions with a tap each, taps per hub, the root buffer's drop
+# below the pad in um, cells by stage, and the stage delay that sizing aims at
+# (slow corner, placement estimates); the trunk and the upper stages route on
+# CLOCK_LAYERS
+export CLOCK_REGIONS ?= 8
+export CLOCK_HUB_FANOUT ?= 4
+export CLOCK_ROOT_DROP ?= 20
+export CLOCK_CELL_TRUNK ?= sg13g2_buf_16
+export CLOCK_CELL_TAP ?= sg13g2_buf_16
+export CLOCK_CELL_UPPER ?= sg13g2_buf_8
+export CLOCK_CELL_LEAF ?= sg13g2_buf_4
+export CLOCK_LEAF_SPAN ?= 150
+export CLOCK_CELL_PASS ?= sg13g2_buf_1
+export CLOCK_STAGE_DELAY ?= 0.175
+export CLOCK_LAYERS ?= Metal4-Metal5
+
+# tree builder, for the strobe and ring clocks, and routing
 export CTS_MAX_SKEW ?= 0.3
 export CTS_MAX_SLEW ?= 0.2
-export CLOCK_ADVANCE ?= 0.5
+export CLOCK_ADVANCE ?= 0.25
+export CLOCK_ADVANCE_SRAM ?= 1.0
 
 # hold margins of the repairs, from the timer correlation (make hold_margins)
 include flow/hold_margins.mk

@@ -46,6 +46,7 @@ array set late_sum {}
 array set early_sum {}
 array set count {}
 array set depth_registers {}
+array set tree_cells {}
 while {[llength $queue] > 0} {
   lassign [lindex $queue 0] net path gates advanced
   set queue [lrange $queue 1 end]
@@ -61,9 +62,10 @@ while {[llength $queue] > 0} {
     }
     set late_in [get_property [pin_of $iterm] arrival_max_rise]
     set early_in [get_property [pin_of $iterm] arrival_min_rise]
-    if {$output ne "" && [string match sg13g2_buf* $master]} {
+    if {$output ne "" && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
       set kind "buffers after $gates gates"
       set next $gates
+      set tree_cells([$inst getName]) $master
     } elseif {$output ne "" && [string match sg13g2_slgcp* $master]} {
       set kind [gate_kind [$inst getName]]
       set next [expr {$gates + 1}]
@@ -140,13 +142,16 @@ if {[llength $advanced_late] > 0} {
 foreach gates [lsort -integer [array names depth_registers]] {
   puts $report "registers behind $gates gates: $depth_registers($gates)"
 }
-set clock_cells 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    incr clock_cells
-  }
+# cells of the tree of clk by kind, the buffers and stand-ins for gates
+# that the walk passed
+array set by_cell {}
+foreach {name master} [array get tree_cells] {
+  incr by_cell($master)
 }
-puts $report "tree buffers: $clock_cells"
+puts $report "tree buffers: [array size tree_cells]"
+foreach master [lsort [array names by_cell]] {
+  puts $report "  $master $by_cell($master)"
+}
 # Skew between registers that a path joins: for the worst setup path into
 # each register at slow and the worst hold path at fast, the capturing
 # register's clock arrival less the launching one's, over the registers of

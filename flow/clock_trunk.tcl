@@ -1,0 +1,376 @@
+# The clk tree, built by query in place of the tree builder. Every register
+# of clk sees the same stages: the root buffer under the pad, a hub, the tap
+# of its region, a slot for the first gate (a group or unit gate, or a
+# buffer in its place), a fan-out buffer, a slot for the second gate (the
+# local gate, or a buffer in its place), and two fan-out buffers. Each
+# stage drives at most eight loads, so depth and load are the same on
+# every path. The tree builder then builds the other clocks.
+
+proc trunk_log {text} { puts "trunk: $text" }
+
+proc is_gate {inst} { string match sg13g2_slgcp* [[$inst getMaster] getName] }
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# a clock pin onto another net, dont_touch or not
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne ""} { $iterm connect $net }
+  $inst setDoNotTouch $keep
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# items are {x y weight payload}; split at the median of the wider side
+# until each part holds at most size items
+proc split_groups {items size {span 0}} {
+  set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
+  set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
+  set width [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $items] <= $size && ($span == 0 || $width <= $span || [llength $items] == 1)} {
+    return [list $items]
+  }
+  if {[llength $items] <= $size} {
+    set half [expr {[llength $items] / 2}]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+      [split_groups [lrange $sorted $half end] $size $span]]
+  }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  # cut on a multiple of size, so that the parts stay full
+  set half [expr {[llength $items] / 2}]
+  set cut [expr {max($size, (($half + $size / 2) / $size) * $size)}]
+  if {$cut >= [llength $items]} { set cut $half }
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_groups [lrange $sorted $cut end] $size $span]]
+}
+
+proc group_centre {items} {
+  set sx 0.0; set sy 0.0; set sw 0.0
+  foreach item $items {
+    lassign $item x y w
+    set sx [expr {$sx + $x * $w}]; set sy [expr {$sy + $y * $w}]; set sw [expr {$sw + $w}]
+  }
+  return [list [expr {int($sx / $sw)}] [expr {int($sy / $sw)}]]
+}
+
+# weighted k-means, seeded from the points farthest apart
+proc kmeans {points k} {
+  set centres [list [lrange [lindex $points 0] 0 1]]
+  while {[llength $centres] < $k} {
+    set best -1
+    foreach p $points {
+      lassign $p x y
+      set near 1e18
+      foreach c $centres {
+        lassign $c cx cy
+        set near [expr {min($near, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$near > $best} { set best $near; set far [list $x $y] }
+    }
+    lappend centres $far
+  }
+  for {set round 0} {$round < 100} {incr round} {
+    set assign {}
+    foreach p $points {
+      lassign $p x y
+      set best 1e18
+      set i 0
+      foreach c $centres {
+        lassign $c cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best} { set best $d; set pick $i }
+        incr i
+      }
+      lappend assign $pick
+    }
+    set new {}
+    for {set i 0} {$i < $k} {incr i} {
+      set members {}
+      foreach p $points a $assign { if {$a == $i} { lappend members $p } }
+      lappend new [expr {[llength $members] ? [group_centre $members] : [lindex $centres $i]}]
+    }
+    if {$new eq $centres} break
+    set centres $new
+  }
+  return [list $centres $assign]
+}
+
+set ::trunk_count 0
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [centre_of [$iterm getInst]] }
+  }
+  error "clock net [$net getName] has no driver"
+}
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc new_cell {master_name x y} {
+  set name "clk_tree_[incr ::trunk_count]"
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $inst
+  return $inst
+}
+# a buffer at (x, y), fed from net, driving a new net
+proc new_buffer {master_name x y net} {
+  set inst [new_cell $master_name $x $y]
+  [$inst findITerm A] connect $net
+  set out [new_net [$inst getName]]
+  [$inst findITerm X] connect $out
+  return $out
+}
+
+# Two levels of fan-out buffers from net to its sinks ({x y weight iterm}),
+# always two, so that a small gate's registers wait as long as a large one's
+proc fan_out {net sinks} {
+  # a buffer beside the gate or slot, which is a weak driver
+  lassign [driver_place $net] dx dy
+  set net [new_buffer $::env(CLOCK_CELL_UPPER) $dx $dy $net]
+  # leaf groups of up to eight pins within CLOCK_LEAF_SPAN um
+  set leaves {}
+  foreach group [split_groups $sinks 8 [expr {$::env(CLOCK_LEAF_SPAN) * 1000}]] {
+    lassign [group_centre $group] x y
+    lappend leaves [list $x $y [llength $group] $group]
+  }
+  foreach upper [split_groups $leaves 8] {
+    lassign [group_centre $upper] x y
+    set upper_net [new_buffer $::env(CLOCK_CELL_UPPER) $x $y $net]
+    foreach leaf $upper {
+      lassign $leaf lx ly w group
+      set leaf_net [new_buffer $::env(CLOCK_CELL_LEAF) $lx $ly $upper_net]
+      foreach sink $group {
+        move_pin [lindex $sink 3] $leaf_net
+      }
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set pad [$block findInst u_pad_clk]
+set clk_net [[$pad findITerm p2c] getNet]
+set ::trunk_cells {}
+set ::trunk_pass {}
+
+# Every clock pin of clk with its two gate slots: {iterm first second},
+# a slot empty where no gate stands
+set status {}
+foreach {port pad_inst flop} [status_flops] { lappend status $flop }
+set paths {}
+foreach iterm [loads_of $clk_net] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "u_core.u_ring.u_ring_clock_mux.u_mux" || [lsearch -exact $status $inst] >= 0} continue
+  if {![is_gate $inst]} {
+    lappend paths [list $iterm "" ""]
+    continue
+  }
+  set below [loads_of [[$inst findITerm GCLK] getNet]]
+  set upper 0
+  foreach load $below { if {[is_gate [$load getInst]]} { set upper 1 } }
+  foreach load $below {
+    set load_inst [$load getInst]
+    if {$upper && [is_gate $load_inst]} {
+      foreach sink [loads_of [[$load_inst findITerm GCLK] getNet]] {
+        lappend paths [list $sink $inst $load_inst]
+      }
+    } elseif {$upper} {
+      lappend paths [list $load $inst ""]
+    } else {
+      lappend paths [list $load "" $inst]
+    }
+  }
+}
+
+# the pins' regions, by their registers' places
+set points {}
+foreach path $paths {
+  lappend points [concat [centre_of [[lindex $path 0] getInst]] 1]
+}
+lassign [kmeans $points $::env(CLOCK_REGIONS)] regions region_of
+
+# second slots: each local gate, and per first slot and region one group of
+# the pins with no local gate
+array set second {}
+foreach path $paths point $points region $region_of {
+  lassign $path iterm first local
+  set key [expr {$local eq "" ? "pass,$first,$region" : "gate,$local"}]
+  lappend second($key) [concat $point [list $iterm]]
+  set second_region($key) $region
+  set second_first($key) $first
+}
+
+# first slots: each upper gate's copy in each region, and a buffer in each
+# region for the paths without one
+array set first_slot {}
+foreach key [array names second] {
+  lappend first_slot($second_first($key),$second_region($key)) $key
+}
+
+# hubs and taps
+set root_y [expr {[[$pad getBBox] yMin] - $::env(CLOCK_ROOT_DROP) * 1000}]
+lassign [centre_of $pad] pad_x
+set root [new_cell $::env(CLOCK_CELL_TRUNK) $pad_x $root_y]
+foreach iterm [loads_of $clk_net] {
+  if {[[$iterm getInst] getName] ne "u_core.u_ring.u_ring_clock_mux.u_mux"} { move_pin $iterm "" }
+}
+[$root findITerm A] connect $clk_net
+set root_net [new_net clk_tree_root]
+[$root findITerm X] connect $root_net
+set tap_points {}
+set k [llength $regions]
+for {set r 0} {$r < $k} {incr r} {
+  set count 0
+  foreach region $region_of { if {$region == $r} { incr count } }
+  lappend tap_points [concat [lindex $regions $r] $count]
+}
+lassign [kmeans $tap_points [expr {($k + $::env(CLOCK_HUB_FANOUT) - 1) / $::env(CLOCK_HUB_FANOUT)}]] hubs hub_of
+set hub_nets {}
+foreach hub $hubs {
+  lassign $hub x y
+  lappend hub_nets [new_buffer $::env(CLOCK_CELL_TRUNK) $x $y $root_net]
+  trunk_log "hub at ([expr {$x / 1000}], [expr {$y / 1000}]) um"
+}
+set tap_nets {}
+foreach tap $tap_points hub $hub_of {
+  lassign $tap x y count
+  lappend tap_nets [new_buffer $::env(CLOCK_CELL_TAP) $x $y [lindex $hub_nets $hub]]
+  trunk_log "tap at ([expr {$x / 1000}], [expr {$y / 1000}]) um over $count clock pins"
+}
+
+# first slots, their fan-out to the second slots, and the second slots
+set copies 0
+set used {}
+foreach key [lsort [array names first_slot]] {
+  lassign [split $key ,] upper region
+  set tap_net [lindex $tap_nets $region]
+  # the second slots' places: a gate where it stands, a group at its pins
+  set items {}
+  foreach second_key $first_slot($key) {
+    if {[string match gate,* $second_key]} {
+      set gate [string range $second_key 5 end]
+      lappend items [concat [centre_of $gate] 1 [list $second_key]]
+    } else {
+      lappend items [concat [group_centre $second($second_key)] 1 [list $second_key]]
+    }
+  }
+  lassign [group_centre $items] x y
+  if {$upper eq ""} {
+    set first_net [new_buffer $::env(CLOCK_CELL_PASS) $x $y $tap_net]
+    lappend ::trunk_pass [lindex $::trunk_cells end]
+  } else {
+    if {[lsearch -exact $used $upper] < 0} {
+      lappend used $upper
+      set copy $upper
+      foreach load [loads_of [[$upper findITerm GCLK] getNet]] { move_pin $load "" }
+      [$upper findITerm CLK] disconnect
+      set first_net [[$upper findITerm GCLK] getNet]
+    } else {
+      set copy [odb::dbInst_create $block [$upper getMaster] "[$upper getName]_copy[incr copies]"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$upper findITerm $pin] getNet]
+      }
+      set first_net [new_net "[$copy getName]_gclk"]
+      [$copy findITerm GCLK] connect $first_net
+      $copy setPlacementStatus PLACED
+    }
+    $copy setLocation $x $y
+    [$copy findITerm CLK] connect $tap_net
+  }
+  set first_net [new_buffer $::env(CLOCK_CELL_UPPER) $x $y $first_net]
+  # fan-out buffers of up to eight second slots each
+  foreach group [split_groups $items 8] {
+    lassign [group_centre $group] gx gy
+    set fan_net [new_buffer $::env(CLOCK_CELL_UPPER) $gx $gy $first_net]
+    foreach item $group {
+      set second_key [lindex $item 3]
+      if {[string match gate,* $second_key]} {
+        set gate [string range $second_key 5 end]
+        foreach load [loads_of [[$gate findITerm GCLK] getNet]] { move_pin $load "" }
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $fan_net
+        fan_out [[$gate findITerm GCLK] getNet] $second($second_key)
+      } else {
+        lassign [group_centre $second($second_key)] px py
+        set pass_net [new_buffer $::env(CLOCK_CELL_PASS) $px $py $fan_net]
+        lappend ::trunk_pass [lindex $::trunk_cells end]
+        fan_out $pass_net $second($second_key)
+      }
+    }
+  }
+}
+trunk_log "[llength $paths] clock pins in $k regions, [llength $::trunk_cells] buffers, $copies gate copies"
+
+# the nets that the tree builder still builds: those of the strobes and the
+# ring behind their clock muxes, and behind each gate there
+set ::trunk_builder_nets {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$inst findITerm A1] getNet] eq $clk_net} {
+    lappend queue [[$inst findITerm X] getNet]
+  }
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend ::trunk_builder_nets [$net getName]
+  foreach load [loads_of $net] {
+    if {[is_gate [$load getInst]]} { lappend queue [[[$load getInst] findITerm GCLK] getNet] }
+  }
+}
+trunk_log "[llength $::trunk_builder_nets] nets of the strobe and ring clocks left to the tree builder"
+
+# Each buffer is sized toward CLOCK_STAGE_DELAY by the timer on placement
+# estimates, a size a round; the stand-ins for gates keep the gates' size
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/$pin"] arrival_max_rise]
+}
+proc trunk_sizing {} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set aim $::env(CLOCK_STAGE_DELAY)
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set swaps 0
+    foreach inst $::trunk_cells {
+      if {[lsearch -exact $::trunk_pass $inst] >= 0} continue
+      set delay [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$delay > 1.25 * $aim && $index < [llength $sizes] - 1} {
+        incr index
+      } elseif {$delay < 0.75 * $aim && $index > 0} {
+        incr index -1
+      } else {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+      incr swaps
+    }
+    trunk_log "sizing round $round: $swaps buffers resized"
+    if {$swaps == 0} break
+  }
+}
+trunk_sizing
+
+# the trunk's nets at twice the width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [list $root_net {*}$hub_nets {*}$tap_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
