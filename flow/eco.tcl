@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # last router markers
 # The router stops with a few Metal1 spacing markers among the lanes' select
@@ -65,6 +65,21 @@ if {[dict size $changed] > 0} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 }
+
+# Functional hold on the routed wires, the first hold repair of the flow,
+# with the margin that the timer correlation derives. New cells and their
+# nets are routed as in the shift-mode repair.
+extract_for_timing 5_1_eco
+remove_fillers
+set before [cell_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
+detailed_placement
+puts "eco: hold repair, [unroute_changed $before] cells new, resized or moved"
+global_route -end_incremental
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 
 global_connect
 source $flow_dir/checks.tcl

@@ -1,36 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
-
-# each cell's master and place, and the wires taken off every net of a cell
-# that is new, resized or moved since such a snapshot
-proc cell_snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $cells
-}
-proc unroute_changed {before} {
-  set touched 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr touched
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  return $touched
-}
-
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Repairs on the routed wires, timed in scan shift, where every flop runs on
 # clk: the ring's frame flops then feed their request flops on the core side

@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Metal2 and Metal3 carry most pins, so the global router keeps more room there
 set_global_routing_layer_adjustment Metal2 0.65
@@ -9,8 +9,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -congestion_report_file $build/reports/5_congestion.rpt
+# setup alone, as at the tree stage: the global route estimates read hold up
+# to 0.22 ns above sign-off at the fast corner
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup
 repair_antennas -ratio_margin 30
 detailed_placement
 global_route -start_incremental

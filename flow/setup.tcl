@@ -283,3 +283,31 @@ proc clear_markers {drc_report rounds} {
 # the same kind on a logic path showed up there as a line that forks.
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_dlygate4sd2_1}
+
+# each cell's master and place, and the wires taken off every net of a cell
+# that is new, resized or moved since such a snapshot
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+proc unroute_changed {before} {
+  set touched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  return $touched
+}
