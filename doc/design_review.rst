@@ -344,3 +344,133 @@ disabled during traffic).
      - ``commands``: every group disabled and enabled at every cycle offset
        of a burst in flight, which fails on release 1.2's RTL;
        ``signoff/leveler_patch.toml`` for the patched layout.
+
+Review of the clock distribution (release 1.4)
+----------------------------------------------
+
+The clocking section of the specification (Clocks and resets), with the tree
+of ``clk`` built by script, was read against the requirements by a reader who
+had no part in it and was given only the two documents. The section as read
+hung the SRAM clocks on the tree by a search up their branch and gave no
+stage delay. The rows give the fault as found, the fix in the section and
+flow as built, and the cover. Figures of the build are in the run record
+Clock tree and hold repair, section Release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Pins clocked early on purpose (status flops on the root buffer, the
+       fail log's summary gates, the SRAMs) break the spread of 0.25 ns over
+       all registers and the skew of 0.15 ns between joined registers, and
+       the section does not say how they count.
+     - serious
+     - The section names them and their points; the figures over all
+       registers leave them out and list them apart, as before. The
+       summary gates' advance falls from 0.5 to 0.25 ns at slow, which
+       took fewer hold cells in the trials. The status
+       flops stay on the root buffer: a trial with them in the tree gave a
+       larger spread and a fast hold of +0.055 ns in the flow.
+     - ``make clock_tree`` (early pins listed apart, skew between joined
+       registers without them); the targets stay open where missed
+       (``README.rst``, targets).
+   * - An SRAM clock about 1.0 ns early cannot stay behind its own gate if
+       the gate is a local gate near the SRAM; a pin moved onto a gate's
+       output slows every register behind that gate.
+     - serious
+     - Every SRAM clock pin is a direct load of a first gate (a group's
+       gate or the fail log's unit gate), six stages above the registers
+       behind it, so the advance stays behind the same gate. The search up
+       the branch now stops at the buffer beside a gate and never loads a
+       gate's output. An own copy of the gate for each SRAM pair, on the
+       tap or on the hub, was built and gave 940 to 998 hold cells against
+       398 (run record), so it was not kept.
+     - The tree stage's log names each SRAM pin's new net and advance;
+       sign-off's ``slack`` (hold at fast on the SRAM inputs in every mode).
+   * - The SRAM advance costs setup on every SRAM input (address, enables,
+       BIST port) in ``func`` and ``bist``, and brings read data 0.4 ns
+       earlier at fast into registers with no logic between.
+     - minor
+     - Kept: the inputs have about 5 ns of setup to spare at slow, and the
+       reads gain the time, which the old worst path (a log SRAM's read into
+       the BIST's word register) needed.
+     - Sign-off's ``slack``, setup at slow in ``func`` and ``bist`` and hold
+       at fast.
+   * - Stand-in buffers do not track the gates they stand for, and sizing
+       aims at the slow corner only, so branches with a stand-in drift
+       apart from gated ones at fast.
+     - serious
+     - Measured on the routed trial: registers behind one stand-in arrive
+       within 11 ps of those behind two gates at slow; the ungated
+       registers (two stand-ins, 49 of them) about 0.18 ns early. A clock
+       gate with its enable tied high as the stand-in was not built: the
+       gating share would count its registers as gated. The spread at fast
+       stays a miss.
+     - ``make clock_tree`` at slow and fast; run record, Release 1.4.
+   * - ``CLOCK_STAGE_DELAY`` has no value, and ten stages at 0.25 ns leave
+       40 ps below the 3.0 ns latency aim.
+     - minor
+     - Set to 0.175 ns on placement estimates, between 0.15 and 0.2 ns
+       tried. The routed stages come out at 0.12 to 0.38 ns, and the mean
+       latency from the port at about 2.6 ns.
+     - ``make clock_tree`` on sign-off's parasitics.
+   * - Clock path not shared between regions takes 5% OCV on about 1.6 ns at
+       slow and 0.64 ns at fast, and k-means regions can split a unit.
+     - minor
+     - Left as built; sign-off removes the common path's pessimism, and
+       hold is repaired on the routed wires at the margin that the timer
+       correlation derives.
+     - Sign-off's ``slack``; ``make hold_cells`` by branch pair.
+   * - The gate copies are claimed equal, not shown, and the project's
+       equivalence check ran on the placed netlist, before the tree.
+     - minor
+     - The equivalence check takes the routed DEF (``EQUIV_DEF``). On a
+       trial layout it ended undecided after 881 s (no relation found
+       between the registers), so no check compares the copies with the
+       RTL; they rest on their construction (the original's enable, test
+       enable and clock net). This stays open.
+     - ``make equivalence EQUIV_DEF=build/flow/6_final.def`` (undecided,
+       listed as a miss).
+   * - The strobes' test clock muxes as plain clock pins leave the strobe
+       flops later in shift by the mux and the strobe tree.
+     - minor
+     - Kept: the chains change clock through lockup latches, and shift hold
+       is repaired on the routed wires.
+     - Sign-off's ``slack`` in ``shift``; ``scan_shift``.
+   * - The ring clock mux's point depends on the ring tree, which the tree
+       builder makes, and may land behind a gate.
+     - minor
+     - The ring tree is built first in the same step, and the point is
+       chosen among buffers on the path from the root to the registers
+       (any buffer, gated or not, as before).
+     - Sign-off's ``slack`` in ``shift``; ``make hold_cells`` (ring class).
+   * - The tap's fan-out and the early pins' loads are not counted against
+       the fanout limit of 8.
+     - minor
+     - Each region's first slots are at most seven (four group gate copies,
+       two unit gate copies, one stand-in), and an early pin moves only
+       onto a net with room.
+     - Sign-off's ``electrical`` (fanout, slew, capacitance).
+   * - Tree cells at computed centres can land in the notch or on an SRAM.
+     - minor
+     - Legalized by the detailed placer; no row lies in the notch or under
+       an SRAM.
+     - ``make check_floorplan``; sign-off's ``placement``.
+   * - Early first gates shorten their enables' setup by the latency below
+       them.
+     - minor
+     - No change; the clock gates' enable paths are timed.
+     - Sign-off's ``slack`` (gating checks at slow).
+   * - Buffers are sized on placement estimates with no re-balance after
+       routing, and the flow's repairs may resize tree cells.
+     - minor
+     - Repairs leave clock nets alone; the routed figures are measured.
+     - ``make clock_tree`` on sign-off's parasitics, before and after.
+   * - Clock power and the gating share are not estimated.
+     - note
+     - The tree has fewer levels and smaller cells than the tree builder's.
+     - ``make power_reports``; ``make gating_share``.

@@ -135,27 +135,98 @@ open through its test enable. The flops behind clock gates must be at least
 Clock tree
 ~~~~~~~~~~
 
-The tree of ``clk`` starts at one root buffer below the clock pad. Each clock
-gate stands at the median of the pins that it drives, so that the tree below
-it spans only its own registers, and the tree aims at 0.2 ns of slew at the
-registers at the slow corner, which lets each buffer drive further than the
-library's default aim. Three kinds of clock pin are taken from a point of
-the tree ahead of their own branch, behind the same gate:
+The tree of ``clk`` is built by a script from the data flow, not by the
+layout tool's tree builder, so that every register sees the same stages.
+The RTL gates a register at most twice: a first gate that drives gates (a
+group's gate, the sequencer's unit gate, the fail log's unit gate) and a
+local gate that drives registers. Each clock pin gets a slot for each of
+the two, filled by its gate or, where it has none, by a buffer that stands
+in for one. The stages from the pad are then the same on every path:
+
+=====  ==============================  =====================================  =============================
+stage  cell                            place                                  drives
+=====  ==============================  =====================================  =============================
+1      root buffer, ``sg13g2_buf_16``  20 um below the clock pad, top edge    the hubs
+2      hub, ``sg13g2_buf_16``          centre of its taps, by pins            up to 4 taps
+3      tap, ``sg13g2_buf_16``          centre of its region's clock pins      the region's first slots
+4      first slot                      first gate (a copy for each region),   a buffer beside it
+                                       or a stand-in buffer
+5      buffer beside the slot          at the slot                            up to 8 fan-out buffers
+6      fan-out buffer                  centre of its second slots             up to 8 second slots
+7      second slot                     local gate, or a stand-in buffer       a buffer beside it
+8      buffer beside the slot          at the slot                            up to 8 upper buffers
+9      upper buffer                    centre of its leaf buffers             up to 8 leaf buffers
+10     leaf buffer                     centre of its registers, which lie     up to 8 clock pins
+                                       within 150 um (``CLOCK_LEAF_SPAN``)
+=====  ==============================  =====================================  =============================
+
+Regions and taps. The clock pins are split into eight regions by their
+registers' places (weighted k-means, seeded from the pins farthest apart),
+and each region's tap stands at the centre of its pins. Two hubs take four
+taps each. Eight regions keep each tap's first slots within about 0.5 mm
+and each hub's fan-out at four long wires; with one region per unit the
+groups' registers, which run from the trackers beside the SRAM columns to
+the checkers and the sequencer's group slices, would span 1.5 mm behind a
+single gate.
+
+Copies of the first gates. A group's gate drives about 20 local gates
+spread over the whole width of the L. It gets one copy in each region that
+holds its loads, every copy on the same enable and test enable, so that
+each gated net stays within its region. The copies compute the same gated
+clock, so the equivalence check sees one gate.
+
+Depth and load. Every stage drives at most eight loads, the library's
+fanout limit. Two levels below each second slot serve up to 512 pins; the
+largest local gate drives 128. A leaf buffer's registers lie within 150 um,
+so a gate whose registers spread (group 0's checker beat registers run over
+0.9 mm) gets more leaf buffers rather than longer leaf wires. A small gate's registers pass the same two
+levels as a large one's, so depth does not follow a gate's size. Each
+buffer is then sized, one size a round on placement estimates, toward a
+stage delay of ``CLOCK_STAGE_DELAY`` at the slow corner (``sg13g2_buf_1`` to
+``sg13g2_buf_16``); the stand-ins stay ``sg13g2_buf_1``, the size of the
+gates they stand for. Ungated registers pass two stand-ins and arrive
+about 0.18 ns ahead of the rest.
+
+Latency. The pad takes about 0.46 ns at the slow corner, and each of the
+ten stages 0.12 to 0.38 ns with ``CLOCK_STAGE_DELAY`` at 0.175 ns on placement
+estimates, so the registers are clocked about 2.6 ns after the clock port,
+against the 3.0 ns aimed at.
+
+Wires. The root, hub and tap nets carry a non-default rule of twice the
+width and spacing. Every net of the tree that reaches no register is routed
+on Metal4 and Metal5 (``CLOCK_LAYERS``), the leaf nets on the signal layers.
+
+The SRAMs' clock pins are direct loads of first gates (a group's gate for
+the tracker SRAMs, the fail log's unit gate for the log SRAMs), so six
+stages lie between their gate and the registers behind it. Each SRAM clock
+pin moves up its branch to the buffer whose arrival comes closest to
+``CLOCK_ADVANCE_SRAM`` (1.0 ns at slow, about 0.4 ns at fast) ahead of its
+own, never onto a gate's output, which would slow every register behind the
+gate. The SRAMs need about 0.33 ns of hold on their inputs at the fast
+corner, their write inputs have about 5 ns of setup to spare at slow, and
+their reads, which hold the worst setup path, gain the time.
+
+The strobe and ring clocks keep the tree builder, behind their clock muxes.
+Four kinds of clock pin are taken from a point of the tree ahead of their
+own branch, behind the same gate:
 
 =================================  ===========================================  ======================================
 pins                               taken                                        reason
 =================================  ===========================================  ======================================
-status flops                       from the root buffer, about 3.3 ns ahead     the 8 ns output budget into 10 pF
-SRAM clocks, fail log summary      about 0.5 ns ahead at the slow corner        the SRAMs' 0.33 ns of input hold at
-gates                                                                           fast; the summaries copy the checkers'
-                                                                                registers with no logic between
+status flops                       from the root buffer, about 2 ns ahead       the 8 ns output budget into 10 pF
+SRAM clocks                        about 1.0 ns ahead at slow                   input hold at fast; read setup
+                                   (``CLOCK_ADVANCE_SRAM``)
+fail log summary gates             about 0.25 ns ahead at the slow corner       the summaries copy the checkers'
+                                   (``CLOCK_ADVANCE``)                          registers with no logic between, and
+                                                                                the log entries copy the summaries
 ring clock mux, ``clk`` input      where its arrival plus the ring's own tree   in scan shift the ring's registers
                                    meets the core registers' mean arrival       capture from the core's straight
 =================================  ===========================================  ======================================
 
-The scan chains follow one clock gate's branch at a time, so that
-neighbouring flops share most of their clock path. The tree's latency and
-spread, level by level, are in the run records.
+The strobe domains' test clock muxes take ``clk`` as clock pins of the tree,
+like ungated registers. The scan chains follow one clock gate's branch at a
+time, so that neighbouring flops share most of their clock path. The tree's
+latency and spread, stage by stage, are in the run records.
 
 Resets
 ~~~~~~
