@@ -769,8 +769,11 @@ a chain.
 
 The spares are inserted by the flow after global placement and scan stitching,
 ahead of repair and legalization. ``make spares_report`` lists each cluster's
-place and free cells in the final layout, and the distance from each unit's
-register centre to the nearest free cell of each kind.
+place and free cells in the final layout, the cells that a patch used, and the
+distance from each unit's register centre to the nearest free cell of each
+kind. A gate or flop is used when its output is connected. A tie cell drives
+its own cluster's spare inputs from the start, so it counts as used only when
+its net also reaches a pin outside the cluster.
 
 Sizes
 -----

@@ -24,6 +24,10 @@ SPARE = re.compile(r"spare_(\d+)_")
 ROW_HEIGHT = 3.78
 
 
+class Unreadable(Exception):
+    pass
+
+
 def read_sizes(paths):
     sizes = {}
     for path in paths:
@@ -35,30 +39,47 @@ def read_sizes(paths):
     return sizes
 
 
+def section(text, name):
+    start = text.find(f"\n{name} ")
+    end = text.find(f"END {name}", start)
+    if start < 0:
+        raise Unreadable(f"no {name} section")
+    if end < 0:
+        raise Unreadable(f"the {name} section has no end")
+    return text[start:end].split(";")[1:]
+
+
 def read_def(path):
     text = open(path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    start = text.index("\nCOMPONENTS ")
-    end = text.index("END COMPONENTS", start)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise Unreadable("no UNITS DISTANCE MICRONS line")
+    units = int(units.group(1))
+
     components = {}
-    body = text[start:end].split(";")
-    for entry in body[1:]:
+    for entry in section(text, "COMPONENTS"):
         entry = " ".join(entry.split())
         if not entry:
             continue
         match = COMPONENT.match(entry + " ;")
         if not match:
-            sys.exit(f"spares_report: unparsed component: {entry[:120]}")
+            raise Unreadable(f"unparsed component: {entry[:120]}")
         name, master, x, y, orient = match.groups()
         components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
 
-    # pins that a net holds
-    connected = set()
-    start = text.index("\nNETS ")
-    end = text.index("END NETS", start)
-    for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", text[start:end]):
-        connected.add((pin.group(1).replace("\\", ""), pin.group(2)))
-    return components, connected
+    # pins of each net, routing aside
+    nets = {}
+    for entry in section(text, "NETS"):
+        head = re.split(r"\s\+\s", entry, 1)[0].strip()
+        if not head:
+            continue
+        match = re.match(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*$", head)
+        if not match:
+            raise Unreadable(f"unparsed net: {' '.join(head.split())[:120]}")
+        nets[match.group(1).replace("\\", "")] = [
+            (pin.group(1).replace("\\", ""), pin.group(2))
+            for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+    return components, nets
 
 
 def centre(component, sizes):
@@ -69,17 +90,18 @@ def centre(component, sizes):
     return x + width / 2, y + height / 2
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--units", required=True, help="unit name prefixes, separated by spaces")
-    args = parser.parse_args()
-
+def report(args):
     sizes = read_sizes(args.lef)
-    components, connected = read_def(args.def_file)
+    components, nets = read_def(args.def_file)
+    for name, component in components.items():
+        if component[0] not in sizes:
+            raise Unreadable(f"{name}: master {component[0]} is in no LEF")
+    driven = {}
+    for pins in nets.values():
+        for pin in pins:
+            driven[pin] = pins
 
-    # clusters and their free cells
+    # clusters, and the cells that a patch took
     clusters = defaultdict(list)
     for name, component in components.items():
         match = SPARE.match(name)
@@ -87,11 +109,17 @@ def main():
             continue
         kind = KINDS.get(component[0])
         if kind is None:
-            sys.exit(f"spares_report: spare {name} has an unknown master {component[0]}")
-        used = kind != "tie" and (name, OUTPUTS[kind]) in connected
+            raise Unreadable(f"spare {name} has an unknown master {component[0]}")
+        output = (name, OUTPUTS[kind])
+        if kind == "tie":
+            # a tie is used once its net reaches past its own cluster
+            own = f"spare_{match.group(1)}_"
+            used = any(not cell.startswith(own) for cell, _ in driven.get(output, []))
+        else:
+            used = output in driven
         clusters[int(match.group(1))].append((name, kind, used, centre(component, sizes)))
     if not clusters:
-        sys.exit("spares_report: no spare cell in the DEF")
+        raise Unreadable("no spare cell in the DEF")
 
     area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1]
                for cells in clusters.values() for name, *_ in cells)
@@ -119,8 +147,13 @@ def main():
             free = sum(1 for c in cells if c[1] == kind and not c[2])
             counts.append(f"{free}/{total}" if free != total else f"{total}")
         print(f"spare_{number:02d} {x:7.1f} {y:7.1f} {span:8.1f}  " + " ".join(f"{c:>5}" for c in counts))
-    used = [c[0] for cells in clusters.values() for c in cells if c[2]]
-    print(f"\nused spares: {len(used)}" + (f" ({', '.join(sorted(used))})" if used else ""))
+    used = [c for cells in clusters.values() for c in cells if c[2]]
+    ties = sum(1 for c in used if c[1] == "tie")
+    print(f"\nused spares: {len(used)} ({len(used) - ties} gates and flops, {ties} tie cells)")
+    for number in sorted(clusters):
+        names = sorted(c[0] for c in clusters[number] if c[2])
+        if names:
+            print(f"  spare_{number:02d}: {', '.join(names)}")
 
     # reach from each unit's registers
     print()
@@ -130,7 +163,7 @@ def main():
         points = [centre(c, sizes) for name, c in components.items()
                   if name.startswith(prefix) and c[0].startswith("sg13g2_sdfrbpq") and not SPARE.match(name)]
         if not points:
-            sys.exit(f"spares_report: no register under {prefix}")
+            raise Unreadable(f"no register under {prefix}")
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
         reach = []
@@ -139,6 +172,19 @@ def main():
                          for c in cells if c[1] == kind and not c[2]]
             reach.append(f"{min(distances):5.0f}" if distances else "    -")
         print(f"{prefix.rstrip('.'):34} {len(points):9d} {x:7.1f} {y:7.1f}  " + " ".join(reach))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--units", required=True, help="unit name prefixes, separated by spaces")
+    args = parser.parse_args()
+    try:
+        report(args)
+    except (Unreadable, OSError, ValueError) as error:
+        sys.stdout.flush()
+        sys.exit(f"SPARES FAIL {args.def_file}: {error}")
 
 
 if __name__ == "__main__":
