@@ -151,11 +151,17 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
 	  openroad -no_init -exit scripts/image.tcl > $(BUILD)/logs/image.log 2>&1
 
-# the final layout's picture for the documents, small enough to commit
+# the final layout's picture for the documents, small enough to commit: the
+# die drawn with and without its nets, blended, with the macros, the notch and
+# the clock trunk marked on it
 layout_image: doc/layout.png
-doc/layout.png: $(BUILD)/6_final.def scripts/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=5.0 \
-	  openroad -no_init -exit scripts/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+doc/layout.png: $(BUILD)/6_final.def scripts/image.tcl scripts/image.py
+	mkdir -p $(BUILD)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $(BUILD))/image/full.png \
+	  IMAGE_BARE=$(abspath $(BUILD))/image/bare.png IMAGE_RESOLUTION=2.5 \
+	  openroad -threads 2 -no_init -exit scripts/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/image.py --def $< $(CHECK_LEF) --full $(BUILD)/image/full.png \
+	  --bare $(BUILD)/image/bare.png --out $@
 
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEF := $(foreach lef,sg13g2_stdcell/lef/sg13g2_stdcell.lef sg13g2_io/lef/sg13g2_io.lef \
