@@ -5,6 +5,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 import numpy
+from layout_text import Unreadable, read_sizes, section
 
 TRUNK_RULE = "clock_trunk"
 TRUNK_CELLS = 11
@@ -12,29 +13,6 @@ STATE_SRAM = re.compile(r"u_core\.group\[(\d+)\]\.u_tracker\.u_sram_(high|low)\.
 LOG_SRAM = re.compile(r"u_core\.u_fail_log\.u_log(\d+)\.u_macro$")
 ROUTING = re.compile(r"(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\s+(\S+)((?:\s+(?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)|MASK\s+\d+|TAPER|STYLE\s+\d+))+)")
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
-
-
-class Unreadable(Exception):
-    pass
-
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
-def section(text, name):
-    start = text.find(f"\n{name} ")
-    end = text.find(f"END {name}", start)
-    if start < 0 or end < 0:
-        raise Unreadable(f"no complete {name} section")
-    return text[start:end]
 
 
 def read_def(path, sizes):

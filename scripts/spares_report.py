@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_text import Unreadable, read_sizes, section
+
 KINDS = {
     "sg13g2_inv_1": "inv",
     "sg13g2_nand2_1": "nand2",
@@ -24,31 +26,6 @@ SPARE = re.compile(r"spare_(\d+)_")
 ROW_HEIGHT = 3.78
 
 
-class Unreadable(Exception):
-    pass
-
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
-def section(text, name):
-    start = text.find(f"\n{name} ")
-    end = text.find(f"END {name}", start)
-    if start < 0:
-        raise Unreadable(f"no {name} section")
-    if end < 0:
-        raise Unreadable(f"the {name} section has no end")
-    return text[start:end].split(";")[1:]
-
-
 def read_def(path):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -57,7 +34,7 @@ def read_def(path):
     units = int(units.group(1))
 
     components = {}
-    for entry in section(text, "COMPONENTS"):
+    for entry in section(text, "COMPONENTS").split(";")[1:]:
         entry = " ".join(entry.split())
         if not entry:
             continue
@@ -69,7 +46,7 @@ def read_def(path):
 
     # pins of each net, routing aside
     nets = {}
-    for entry in section(text, "NETS"):
+    for entry in section(text, "NETS").split(";")[1:]:
         head = re.split(r"\s\+\s", entry, 1)[0].strip()
         if not head:
             continue
