@@ -221,12 +221,14 @@ proc clear_markers {drc_report rounds} {
         }
 
         # A marker at a macro's pins comes back on the next pair of nets
-        # there, so every net whose pin lies within 3 um is routed anew.
+        # there, so every net whose pin lies within 3 um is routed anew, and
+        # within 12 and 27 um in the later rounds, when it came back again.
+        set reach [expr {3000 * $round * $round}]
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
           set pin [$iterm getBBox]
-          if {[$pin xMax] >= $x0 - 3000 && [$pin xMin] <= $x1 + 3000 && [$pin yMax] >= $y0 - 3000 && [$pin yMin] <= $y1 + 3000} {
+          if {[$pin xMax] >= $x0 - $reach && [$pin xMin] <= $x1 + $reach && [$pin yMax] >= $y0 - $reach && [$pin yMin] <= $y1 + $reach} {
             lappend nets [$net getName]
           }
         }
