@@ -134,7 +134,8 @@ proc new_cell {master_name x y} {
 proc new_buffer {master_name x y net} {
   set inst [new_cell $master_name $x $y]
   [$inst findITerm A] connect $net
-  set out [new_net [$inst getName]]
+  # a net and a cell of one name would clash in a Verilog netlist
+  set out [new_net "[$inst getName]_net"]
   [$inst findITerm X] connect $out
   return $out
 }
@@ -175,8 +176,10 @@ set ::trunk_pass {}
 set status {}
 foreach {port pad_inst flop} [status_flops] { lappend status $flop }
 set paths {}
+set clock_muxes {}
 foreach iterm [loads_of $clk_net] {
   set inst [$iterm getInst]
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} { lappend clock_muxes $inst }
   if {[$inst getName] eq "u_core.u_ring.u_ring_clock_mux.u_mux" || [lsearch -exact $status $inst] >= 0} continue
   if {![is_gate $inst]} {
     lappend paths [list $iterm "" ""]
@@ -319,20 +322,28 @@ foreach key [lsort [array names first_slot]] {
 trunk_log "[llength $paths] clock pins in $k regions, [llength $::trunk_cells] buffers, $copies gate copies"
 
 # the nets that the tree builder still builds: those of the strobes and the
-# ring behind their clock muxes, and behind each gate there
+# ring behind their clock muxes, through every buffer, inverter, mux and
+# gate on their way to the registers
 set ::trunk_builder_nets {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$inst findITerm A1] getNet] eq $clk_net} {
-    lappend queue [[$inst findITerm X] getNet]
-  }
-}
+set queue [lmap mux $clock_muxes { [$mux findITerm X] getNet }]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
+  if {[lsearch -exact $::trunk_builder_nets [$net getName]] >= 0} continue
   lappend ::trunk_builder_nets [$net getName]
   foreach load [loads_of $net] {
-    if {[is_gate [$load getInst]]} { lappend queue [[[$load getInst] findITerm GCLK] getNet] }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$load getMTerm] getName]
+    set out ""
+    if {[is_gate $inst] && $pin eq "CLK"} {
+      set out [$inst findITerm GCLK]
+    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master] && $pin eq "A"} {
+      set out [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+    } elseif {[string match sg13g2_mux2* $master] && $pin in {A0 A1}} {
+      set out [$inst findITerm X]
+    }
+    if {$out ne "" && $out ne "NULL" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
   }
 }
 trunk_log "[llength $::trunk_builder_nets] nets of the strobe and ring clocks left to the tree builder"

@@ -9,6 +9,8 @@ export SYNTH_CLOCK_GATE_MIN_BITS ?= 4
 
 # floorplan
 export CORE_UTILIZATION ?= 0.52
+# the frozen outline: core width and height in um (the die follows)
+export CORE_SIZE ?= 2089.92 1920.24
 export CORE_ASPECT ?= 1.09
 export CELL_GROWTH ?= 1.22
 export BAND_DEPTH ?= 150

@@ -96,6 +96,15 @@ def layout(args, sizes, cell_area, pins_state, pins_log, aspect):
     site = setting("SITE_WIDTH")
     width = math.ceil(width / site) * site
     height = math.ceil(height / row) * row
+    # a frozen outline holds the core's size, as long as its L takes the cells
+    # at no more than one point above the utilization aimed at
+    frozen = os.environ.get("CORE_SIZE", "").split()
+    if frozen:
+        width, height = (float(value) for value in frozen)
+        held = width * height * 8 / 9
+        if held < (cell_area + macro_area) / (utilization + 0.01):
+            sys.exit(f"fit: the frozen core {width} x {height} um holds the cells at "
+                     f"{(cell_area + macro_area) / held:.1%}, above {utilization:.0%} by more than a point")
     notch_x = math.floor(width * 2 / 3 / site) * site
     notch_y = math.floor(height * 2 / 3 / row) * row
 
