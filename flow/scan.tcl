@@ -144,6 +144,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend ordered [concat $part [list [lindex $ends $chain]]]
 }
 
+# Where a chain changes clock, the flop before the change feeds a lockup
+# latch. A synchronizer's first stage may feed its second stage alone, so
+# it trades places with the flop ahead of it.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set entries [lindex $ordered $chain]
+  for {set index 1} {$index < [llength $entries] - 1} {incr index} {
+    set entry [lindex $entries $index]
+    set next [lindex $entries [expr {$index + 1}]]
+    set before [lindex $entries [expr {$index - 1}]]
+    if {[lindex $entry 0] ne [lindex $next 0] && [string match $::env(SCAN_SYNC_FIRST) [[lindex $entry 4] getName]]
+        && [lindex $before 0] eq [lindex $entry 0]} {
+      set entries [lreplace $entries [expr {$index - 1}] $index $entry $before]
+      puts "scan: [[lindex $entry 4] getName] moved ahead of [[lindex $before 4] getName], off a change of clock"
+    }
+  }
+  lset ordered $chain $entries
+}
+
 set tie_high [$db findMaster sg13g2_tiehi]
 set lockup [$db findMaster sg13g2_dllrq_1]
 set lockups 0
