@@ -430,3 +430,137 @@ layout.
 Not run: both changes reverted together, a layout of 8b5478a without the
 spare cells, the class split of release 1.1's layout (its databases are not
 kept), and sign-off on either run's layout.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the current RTL with the tree of ``clk`` built by script from the pad
+(``flow/clock_trunk.tcl``, specification section Clock tree) and hold
+repaired on the routed wires alone.
+
+Cause
+~~~~~
+
+The tree builder's tree carried the clock from the pad through 10 to 12
+buffer levels, 6.7 of them ahead of the first gate, wandering over the die
+(section Why the latency is not halved), and balanced the gated branches on
+placement estimates that the routed arrivals follow poorly (section Where
+the spread comes from). Its hold cells had three causes (section Hold cells
+of release 1.2 by cause): the SRAMs' own hold need of about 0.33 ns at fast,
+which the SRAM clocks' 0.5 ns advance at slow (about 0.2 ns at fast) did not
+cover; the routed repair's margin of 0.1 ns; and the repairs at the tree and
+global route stages, which work on estimates that read hold up to 0.21 and
+0.22 ns above sign-off near the limit (run record Timer correlation, Hold by
+endpoint), so that they pad paths that need nothing after routing.
+
+Fix
+~~~
+
+- The tree of ``clk`` by script: root buffer, two hubs, eight taps, then for
+  every register the same stages, a first-gate slot (a copy of each group
+  and unit gate per region, or a stand-in buffer), a fan-out stage, a
+  local-gate slot, and two fan-out stages down to leaf groups of up to eight
+  registers within 150 um; each buffer sized toward 0.175 ns at slow on
+  placement estimates; the trunk nets on a rule of twice the width and
+  spacing, every net that reaches no register on Metal4 and Metal5. The
+  strobe and ring clocks keep the tree builder.
+- The SRAM clocks move up their branch to about 1.0 ns ahead at slow
+  (``CLOCK_ADVANCE_SRAM``), never onto a gate's output; the fail log's
+  summary gates 0.25 ns (``CLOCK_ADVANCE``, from 0.5).
+- Hold is repaired only on the routed wires, in the functional mode at the
+  ECO stage and in the shift mode after it, at 0.085 and 0.060 ns, the
+  margins that the endpoint correlation derives (``flow/hold_margins.mk``).
+
+Trials on one placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every trial below starts from the same placement of the current RTL at
+commit 88621fd's outline (die 2,811 x 2,646 um, one site wider than the
+frozen one; the placed DEF of each trial equals the others' to the byte) and runs the flow
+to its final stage at four threads; the figures are the flow's own
+extraction at slow and fast (``make clock_tree`` on ``6_final_slow.spef``
+and ``6_final_fast.spef``, ``make hold_cells``, ``make power_reports`` at the
+typical corner on the flow's extraction, which reads about 2% above
+sign-off's for total power). Latency is the mean from the clock port at
+slow; spread and skew leave out the pins clocked early on purpose. Joined
+skew is the largest between registers that a setup path at slow or a hold
+path at fast joins.
+
+The tree stage alone, judged on placement estimates first:
+
+==================================================  ============  ===========  ==========
+tree at the clock tree stage (placement estimates)  latency (ns)  spread (ns)  hold cells
+==================================================  ============  ===========  ==========
+tree builder as in release 1.3                      3.940         0.580        311
+own trunk, builder below each tap and gate          4.130         3.011        1,610
+(``-clk_nets``; gated branches not balanced)
+own trunk, builder over the whole clock             3.974         0.506        652
+(it buffers the trunk again)
+stages by script, no sizing                         3.153         1.724        655
+stages by script, sized to 0.2 ns, early branches   3.436         0.753        1,298
+padded with ``sg13g2_buf_1`` to the latest
+stages by script, sized to 0.12 ns                  2.932         0.833        327
+==================================================  ============  ===========  ==========
+
+Padding the early branches evened them at slow and left them early at fast,
+where the chains of small buffers speed up more than the long wires of the
+late branches, so hold repair took four times the cells; it was dropped.
+
+Routed, against the tree builder on the same placement:
+
+==========  ==================================================  ======  =======  ============  ============  =====  =======  ============
+trial       tree                                                hold    latency  spread slow,  joined skew   hold   setup    clock, total
+                                                                repair  (ns)     fast (ns)     setup, hold   cells  slow     (mW, typ)
+==========  ==================================================  ======  =======  ============  ============  =====  =======  ============
+``base``    tree builder, as release 1.3                        stages  3.688    0.649, 0.231  0.590, 0.181  1,074  +1.016   5.83, 24.92
+``a``       stages by script, sized to 0.10 ns                  stages  2.592    0.917, 0.409  0.625, 0.304  925    +0.750
+``v1``      sized to 0.2 ns, stand-ins ``sg13g2_buf_1``         stages  2.643    1.038, 0.328  0.822, 0.246  1,354  +0.904   3.16, 22.53
+``v3``      sized to 0.15 ns                                    stages  2.560    0.611, 0.256  0.516, 0.209  1,260  +0.800   4.44, 23.87
+``w1``      ``v3``, SRAMs 1.0 ns ahead, summaries 0.5 ns        stages  2.588    0.688, 0.279  0.582, 0.210  760    +0.922   4.44, 23.84
+``w3``      ``v1``, SRAMs 1.0 ns ahead, summaries 0.25 ns       stages  2.684    0.926, 0.324  0.687, 0.204  857    +1.275   3.18, 22.55
+``x1``      ``w3``                                              routed  2.699    0.958, 0.315  0.711, 0.206  742    +1.260   3.18, 22.55
+``x2``      ``x1`` sized to 0.15 ns                             routed  2.591    0.748, 0.351  0.571, 0.293  671    +1.089   4.45, 23.83
+``z1``      ``x1``, SRAM pairs on own gate copies on the tap,   routed  2.688    1.049, 0.361  0.683, 0.258  970    +0.957   3.34, 22.68
+            leaf groups within 150 um
+``z2``      ``z1`` sized to 0.15 ns                             routed  2.578    0.816, 0.269  0.519, 0.173  940    +0.620   4.62, 24.00
+``f1``      ``z1`` with the gate copies on the hub              routed  2.718    1.047, 0.383  0.744, 0.286  998    +1.024   3.34, 22.68
+``f2``      ``f1`` sized to 0.15 ns                             routed  2.599    0.772, 0.256  0.475, 0.198  816    +0.931   4.62, 23.99
+``g1``      ``x1``, SRAM search stops at buffers, leaf groups   routed  2.687    0.960, 0.336  0.737, 0.247  830    +1.097   3.39, 22.75
+            within 150 um
+``g2``      ``g1`` sized to 0.175 ns (release 1.4's settings)   routed  2.618    0.821, 0.325  0.704, 0.207  398    +1.039   3.87, 23.22
+==========  ==================================================  ======  =======  ============  ============  =====  =======  ============
+
+``base`` is release 1.3's flow on this placement, with the hold margins of
+release 1.3 (0.1 ns at every stage). "stages" repairs hold at the tree,
+global route and routed stages at 0.1 ns, "routed" only on the routed wires
+at the derived margins. Setup is the flow's finish report in ``func``. The
+hold cell count moves by hundreds between neighbouring settings (830 at
+0.2 ns, 398 at 0.175 ns), so one build's count is not a property of its tree
+alone; every trial with the hold repair on the routed wires alone stayed
+below the tree builder's 1,074.
+
+What was tried and not kept:
+
+- The tree builder below an own trunk, with ``-clk_nets``: each gated net
+  got a tree of its own and none was balanced against another (3.0 ns of
+  spread at the tree stage). Over the whole clock, it buffered the trunk
+  again.
+- Padding the early branches with small buffers to the latest: even at
+  slow, uneven at fast, and four times the hold cells.
+- Stand-ins chosen by the timer from buffers and delay cells to match the
+  gates' delay: the placement estimates read the gates at 0.47 ns against
+  0.24 ns routed, so the stand-ins came out too slow.
+- An own copy of the first gate for each SRAM pair, on its tap (``z1``,
+  ``z2``) or its hub (``f1``, ``f2``): 816 to 998 hold cells, and the log
+  SRAMs' read path lost setup.
+- The status flops in the tree in place of the root buffer: a spread of
+  1.151 ns and fast hold of +0.055 ns in the flow, so they stay on the root.
+- The routed netlist with the gate copies against the RTL
+  (``make equivalence EQUIV_DEF=...`` on trial ``x2``): undecided after
+  881 s, no relation found between the registers. The copies are not proven
+  equal to their gates by any check; this stays open.
+
+The trials had one fault that the release build found: the tree builder was
+given only the ring clock's nets, so the strobes' select gates drove up to
+169 registers unbuffered. Their clock power is therefore low by the strobe
+trees' share, and the released layout's clock power is above every trial's.
