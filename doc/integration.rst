@@ -175,29 +175,29 @@ The strobes and the ring clock are clocks in ``func`` and ``bist`` only.
 
 In ``func`` and ``bist`` (the latter with ``bist_mode`` held high), with
 the worst slack of each port's paths at slow and fast as sign-off's
-extraction gives it in ``func`` on release 1.1 (run ``release11``), which was
-not measured again on release 1.2:
+extraction gives it in ``func`` on release 1.4 (commit 881d68b, run
+``release14``); a bound port's setup is its slack against the bound:
 
-==================  ===  ============  ===========  =========  ======  ====================  ===================
-port                dir  clock         max (ns)     min (ns)   load    setup slow / fast     hold slow / fast
-==================  ===  ============  ===========  =========  ======  ====================  ===================
-``cmd_valid``       in   ``clk``       4.5          1.0                +2.303 / +4.025       +3.378 / +1.955
-``cmd_pos[5:0]``    in   ``clk``       4.5          1.0                +2.552 / +4.134       +0.760 / +0.859
-``ring_en``         in   ``ring_clk``  40           0                  +49.676 / +54.246     +1.767 / +0.627
-``ring_in``         in   ``ring_clk``  40           0                  +55.285 / +56.356     +0.869 / +0.334
-``sts_done``        out  ``clk``       8.0          0.0        10 pF   +7.057 / +9.950       +4.023 / +1.317
-``sts_fail``        out  ``clk``       8.0          0.0        10 pF   +7.972 / +10.244      +3.346 / +1.083
-``sts_alert``       out  ``clk``       8.0          0.0        10 pF   +8.035 / +10.265      +3.312 / +1.070
-``ring_out``        out  ``ring_clk``  40           0          10 pF   +51.345 / +54.783     +5.116 / +1.798
-``scan_in[1:0]``    in   ``clk``       5.0          1.0                +3.443 / +4.218       +0.544 / +0.781
-``scan_out[1:0]``   out  ``clk``       5.0          0.0        2 pF    false path            false path
-``scan_en``         in   ``clk``       5.0          1.0                held at 0             held at 0
-``bist_mode``       in                 20 (bound)                                            not checked
-``rst_n``           in                 20 (bound)                                            not checked
-``ring_rst_n``      in                 20 (bound)                                            not checked
-``dq0..3[7:0]``     in                 40 (bound)                                            not checked
-``test_mode``       in                                                 held at 0             held at 0
-==================  ===  ============  ===========  =========  ======  ====================  ===================
+=================  ===  ============  ============  ========  =======  =================  ================
+port               dir  clock         max (ns)      min (ns)  load     setup slow / fast  hold slow / fast
+=================  ===  ============  ============  ========  =======  =================  ================
+``cmd_valid``      in   ``clk``       4.5           1.0                +4.327 / +4.993    +1.039 / +0.788
+``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.641 / +4.688    +0.246 / +0.511
+``ring_en``        in   ``ring_clk``  40.0          0.0                +47.936 / +53.488  +1.015 / +0.285
+``ring_in``        in   ``ring_clk``  40.0          0.0                +53.200 / +55.433  +2.272 / +0.908
+``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +5.272 / +9.031    +5.275 / +1.954
+``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +5.404 / +9.075    +5.202 / +1.929
+``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +5.307 / +9.026    +5.110 / +1.921
+``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +49.224 / +53.766  +6.526 / +2.480
+``scan_in[1:0]``   in   ``clk``       5.0           1.0                +3.311 / +4.171    +0.821 / +0.881
+``scan_out[1:0]``  out  ``clk``       5.0           0.0       2.0 pF   false path         false path
+``scan_en``        in   ``clk``       5.0           1.0                held at 0          held at 0
+``bist_mode``      in                 20.0 (bound)                     +7.299 / +12.048   bound
+``rst_n``          in                 20.0 (bound)                     +18.130 / +19.233  bound
+``ring_rst_n``     in                 20.0 (bound)                     +18.486 / +19.384  bound
+``dq0..3[7:0]``    in                 40.0 (bound)                     +4.383 / +25.106   bound
+``test_mode``      in                                                  held at 0          held at 0
+=================  ===  ============  ============  ========  =======  =================  ================
 
 ``make port_timing`` writes this table, and the same for ``bist`` and
 ``shift``, from the views' netlist and a sign-off run's extraction.
@@ -206,7 +206,7 @@ The status outputs are timed with a multicycle path of two cycles for setup
 and one for hold, because each value is held for two cycles. The board must
 therefore sample a status output no earlier than the second ``clk`` edge
 after it changes. The status flops are clocked from the root of the ``clk``
-tree, about 3.3 ns ahead of the other registers, to meet the 8 ns into 10 pF.
+tree, about 1.9 ns ahead of the other registers, to meet the 8 ns into 10 pF.
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pad with no
 hold check. Every burst of a group must still start within 3 ns of its
 expected time after the group adjustment, because the read eye is found by
@@ -350,6 +350,22 @@ sequencer's hold logic now take a low level from the spare tie cells
 ``spare_11_tielo_7``, and eight nets were routed anew. No spare gate or flop
 is used. The netlist, parasitics and Liberty views are those of the patched
 layout (``make views VIEWS_FLOW=build/patch/flow
+VIEWS_DB=build/patch/flow/6_final.odb``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the same RTL and outline as release 1.3:
+the die, pads, pins and the reserved corner are unchanged, and the function
+is release 1.3's. The tree of ``clk`` is built by script (specification
+section Clock tree), so the registers are clocked about 2.7 ns after the
+clock pad's edge at slow, against about 3.5 ns in release 1.3, and the
+status flops, still on the root buffer, about 1.9 ns ahead of them. The
+command inputs' setup at slow and the status outputs' setup therefore move,
+as the port table above gives them. The views, the pad table's positions and
+the abstract are release 1.4's (``make views VIEWS_SIGNOFF=...`` on
+``build/flow``); release 1.3's are made the same way from
+``build/patch/flow`` (``VIEWS_FLOW=build/patch/flow
 VIEWS_DB=build/patch/flow/6_final.odb``).
 
 Reserved area

@@ -564,3 +564,59 @@ The trials had one fault that the release build found: the tree builder was
 given only the ring clock's nets, so the strobes' select gates drove up to
 169 registers unbuffered. Their clock power is therefore low by the strobe
 trees' share, and the released layout's clock power is above every trial's.
+
+Release 1.4 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is commit 881d68b, built in a fresh clone with an empty build
+folder (sign-off run ``release14``). Clock figures are ``make clock_tree`` on
+sign-off's slow and fast parasitics of each release (release 1.3's patched
+layout, whose tree is release 1.2's, read by this commit's script), hold
+cells are ``make hold_cells``, power and slack are sign-off's own.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.3                 release 1.4
+==========================================  ==========================  ==========================
+hold cells: tree, global route, routed      797, 396, 520 (1,713)       6, 10, 817 + 11 (844)
+tree cells of ``clk`` (walk from the pad)   1,286                       1459
+by size                                     1,107 ``buf_4``, 37         106 buf_1, 30 buf_16, 901 buf_4, 422 buf_8
+                                            ``buf_8``, 142 ``buf_16``
+mean latency from the port, slow            3.510 ns                    2.656 ns
+spread, slow / fast                         0.618 / 0.291 ns            0.610 / 0.305 ns
+largest joined skew, setup slow / hold      0.616 / 0.270 ns            0.481 / 0.220 ns
+fast
+clock network power, full load              5.79 mW                     6.14 mW
+total power, full load                      23.96 mW                    24.53 mW
+setup func / bist, slow                     +1.098 / +1.098 ns          +0.853 / +0.853 ns
+setup shift, slow                           +5.356 ns                   +4.383 ns
+hold func / shift / bist, fast              +0.062 / +0.062 / +0.062    +0.053 / +0.053 / +0.053
+==========================================  ==========================  ==========================
+
+Against the aims of this release, on sign-off's figures:
+
+- Mean latency from the clock port at slow: 2.656 ns against at most 3.0 ns,
+  met.
+- Spread over all registers at slow 0.610 ns (at most 0.25), at fast
+  0.305 ns (at most 0.15), and largest skew between joined registers
+  0.481 ns (at most 0.15): missed. Three trees were built and routed on one
+  placement: the tree builder's (0.649 ns), the stages by script sized to
+  0.15 to 0.2 ns (0.611 to 1.049 ns), and the same with leaf groups within
+  150 um and the SRAM search held to buffers (0.533 to 0.960 ns); padding
+  the early branches was tried at the tree stage and dropped. What limits
+  the script's tree is the spread of its leaf and first-slot stages on
+  long wires (up to 0.56 ns for one stage against a mean of 0.17 ns) and
+  the sizing on placement estimates, which read the gates at twice their
+  routed delay.
+- Hold cells: 844 against at most 585, missed; 1,713 in release 1.3. The
+  count moved between 398 and 998 over trials of neighbouring settings; the
+  largest classes are the fail log's no-logic chains from the checkers to
+  the summaries to the entries, and the SRAM inputs.
+- Sign-off hold at fast, every mode: +0.053 ns, met.
+- Clock network power 6.14 mW (at most 5.2) and full-load power 24.53 mW
+  (at most 23.3): missed, and above release 1.3's 5.79 and 23.96 mW. The
+  trials' lower figures left out the strobe trees (section Trials on one
+  placement); the tree of ``clk`` itself has 1,459 cells against 1,286.
+- Setup at slow, ``func`` and ``bist``: +0.853 ns against at least +0.9,
+  missed; ``shift`` +4.383 ns against at least +5 ns, missed, on the DQ
+  lines' 40 ns bound, which the new placement of the delay lines sets, not
+  the tree.
