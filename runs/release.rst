@@ -27,10 +27,14 @@ command                                                                 result  
 ``make port_timing``                                                    pass    53
 ``make spares_report``                                                  pass    3
 ``make layout_image``                                                   pass    9
+``signoff run signoff/leveler.toml --release -j 8``                     FAIL    2,104
+``make antenna_strict`` (beside the sign-off run)                       pass    3,313
 ======================================================================  ======  ========
 
-The ``--release`` run and the strict antenna deck on the same build are
-recorded below the figures. The sign-off run is ``release14``: SIGNOFF OPEN leveler (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record.
+The ``--release`` run on the same build fails on the top-layer 'tool:' row
+alone (29 passed, ``routing`` failed), as it must while that row stands, and
+the strict antenna deck found 0 markers in 55 minutes. The sign-off run is
+``release14``: SIGNOFF OPEN leveler (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record.
 
 Setup and hold by mode and corner, sign-off's own figures (ns):
 
