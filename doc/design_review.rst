@@ -428,13 +428,17 @@ Clock tree and hold repair, section Release 1.4.
    * - The gate copies are claimed equal, not shown, and the project's
        equivalence check ran on the placed netlist, before the tree.
      - minor
-     - The equivalence check takes the routed DEF (``EQUIV_DEF``). On a
-       trial layout it ended undecided after 881 s (no relation found
-       between the registers), so no check compares the copies with the
-       RTL; they rest on their construction (the original's enable, test
-       enable and clock net). This stays open.
-     - ``make equivalence EQUIV_DEF=build/flow/6_final.def`` (undecided,
-       listed as a miss).
+     - The project's equivalence check takes the routed DEF
+       (``EQUIV_DEF``). On trial layout ``x2`` it ended undecided after
+       881 s (no relation found between the registers). Sign-off's
+       ``equiv`` and ``rtl`` checks compare the netlist written from the
+       routed DEF, which holds the 18 copies, with the synthesized netlist
+       and with the RTL. On release 1.4 both passed with the clock and
+       edge of every register proved, and clock gates are proved as
+       enables (run record Clock tree and hold repair).
+     - Sign-off's ``equiv`` and ``rtl`` (run ``release14``); ``make
+       equivalence EQUIV_DEF=build/flow/6_final.def`` (undecided on the
+       trial, listed as a miss).
    * - The strobes' test clock muxes as plain clock pins leave the strobe
        flops later in shift by the mux and the strobe tree.
      - minor

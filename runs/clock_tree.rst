@@ -557,8 +557,18 @@ What was tried and not kept:
   1.151 ns and fast hold of +0.055 ns in the flow, so they stay on the root.
 - The routed netlist with the gate copies against the RTL
   (``make equivalence EQUIV_DEF=...`` on trial ``x2``): undecided after
-  881 s, no relation found between the registers. The copies are not proven
-  equal to their gates by any check; this stays open.
+  881 s, no relation found between the registers. Sign-off's ``equiv`` and
+  ``rtl`` checks did compare the copies. In run ``release14`` both read the
+  netlist that sign-off wrote from release 1.4's ``6_final.def``, which
+  holds the 18 copies (15 of the group gates and 3 of the fail log's unit
+  gate), and compared it with ``build/flow/synth/leveler.v``, which holds
+  none, and with the RTL. Both passed. ``equiv`` proved all 7,340 next
+  states and all 7,331 clocks and edges, and its list of unproved points
+  is empty. ``rtl`` proved all 7,323 clocks and edges and 7,328 of
+  7,335 next states, and the other seven (``count_in_window`` of sequencer
+  groups 1 and 3, ``arm_q`` of groups 2 and 3, and the fail log's
+  ``entry_q[61]`` to ``entry_q[63]``) rest on its 64 random runs of
+  20,000 cycles, which found no difference.
 
 The trials had one fault that the release build found: the tree builder was
 given only the ring clock's nets, so the strobes' select gates drove up to
