@@ -116,14 +116,17 @@ $(PATCH_FLOW)/6_final.gds: $(PATCH_FLOW)/6_final.def
 # sign-off of the patched layout, the floorplan check on its routed DEF,
 # which stands in for the routing check's top-layer item, and the project's
 # checks that read a sign-off run (SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv), each with the copy's settings and constraints
+# runs/signoff.csv). The checks are the copy's own scripts, run by its own
+# make, so that a later change to the working tree's checks leaves release
+# 1.3's as released.
 .PHONY: patch_signoff
 patch_signoff: $(PATCH_FLOW)/6_final.gds $(PATCH_FLOW)/synth/leveler.v $(PATCH_DIR)/design.json
 	signoff run signoff/leveler_patch.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/leveler_patch
-	$(PYTHON) scripts/check_floorplan.py --def $(PATCH_FLOW)/6_final.def --fit $(PATCH_BASE_FLOW)/fit/fit.json \
-	  --settings $(PATCH_SRC)/flow/settings.mk $(CHECK_LEF)
-	$(MAKE) --no-print-directory power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler_patch POWER_FLOW=$(PATCH_FLOW) \
-	  SDC=$(PATCH_SRC)/constraints/func.sdc CHECKS_DIR=$(PATCH_DIR)/checks
+	cd $(PATCH_SRC) && $(PATCH_ENV) $(PYTHON) scripts/check_floorplan.py --def $(abspath $(PATCH_FLOW)/6_final.def) \
+	  --fit $(abspath $(PATCH_BASE_FLOW)/fit/fit.json) --settings flow/settings.mk $(CHECK_LEF)
+	cd $(PATCH_SRC) && $(PATCH_ENV) make --no-print-directory power_ratio grid_em \
+	  SIGNOFF_DIR=$(abspath build/signoff/leveler_patch) POWER_FLOW=$(abspath $(PATCH_FLOW)) \
+	  CHECKS_DIR=$(abspath $(PATCH_DIR)/checks)
 
 # The patch's own checks on bad input: the copy must stop at a patch that
 # does not apply after eco/, the splice must refuse a net that the router
