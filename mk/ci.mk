@@ -48,6 +48,7 @@ ci:
 	$(call ci_step,test_hold_margins,$(CI_MAKE) test_hold_margins CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_port_timing,$(CI_MAKE) test_port_timing CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_spares_report,$(CI_MAKE) test_spares_report CHECKS_DIR=$(CI_DIR)/checks) \
+	$(call ci_step,test_clock_power,$(CI_MAKE) test_clock_power CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,sram_lockstep,$(CI_MAKE) sram_lockstep CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_sram_lockstep,$(CI_MAKE) test_sram_lockstep CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,cases,$(CI_MAKE) cases CHECK=1) \

@@ -1,0 +1,5 @@
+create_clock -name clk -period 10 [get_ports {clk}]
+create_clock -name aux_clk -period 100 [get_ports {aux_clk}]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {test_mode}]
+set_case_analysis 0 [get_ports {scan_en}]
