@@ -630,3 +630,67 @@ Against the aims of this release, on sign-off's figures:
   missed; ``shift`` +4.383 ns against at least +5 ns, missed, on the DQ
   lines' 40 ns bound, which the new placement of the delay lines sets, not
   the tree.
+
+Release 1.5
+-----------
+
+Clock power by part
+~~~~~~~~~~~~~~~~~~~
+
+The clock network's power of both released layouts was split with ``make
+clock_power`` on the sign-off folders of runs ``release13`` and ``release14``
+(``CLOCK_POWER_NAME=release13`` and ``release14``). The timer reads each
+run's layout, typical parasitics, port constraints and full-load activity as
+sign-off's power session does, and the functional mode's clocks as its clock
+session does. The cell rows are the clock cells' internal power from
+sign-off's per-instance figures. Each clock net's switching, which sign-off
+books on its driver, is split over the net's load pins and wire by their
+capacitance. Both totals equal sign-off's clock network power to within
+0.0001%. The strobe and ring trees behind the test-mode muxes are booked to
+the strobes and ``ring_clk``, the clocks of the functional mode.
+
+===================================  ===========  =====  ===========  =====  ======
+part (mW)                            1.3, count   1.3    1.4, count   1.4    change
+===================================  ===========  =====  ===========  =====  ======
+``sg13g2_buf_1`` buffers, internal                       106          0.080  +0.080
+``sg13g2_buf_4`` buffers, internal   1,353        1.415  919          0.957  -0.458
+``sg13g2_buf_8`` buffers, internal   122          0.242  549          1.017  +0.775
+``sg13g2_buf_16`` buffers, internal  170          0.512  205          0.607  +0.095
+inverters, internal                  24           0.011  16           0.002  -0.009
+strobe delay cells, internal         304          0.362  304          0.362  0.000
+clock gates, internal                169          0.343  169          0.342  -0.001
+clock gate copies, internal                              18           0.052  +0.052
+clock muxes, internal                5            0.003  5            0.003  0.000
+leakage of the clock cells                        0.001               0.001  0.000
+switching, register clock pins       7,335        0.569  7,335        0.569  0.000
+switching, SRAM clock pins           20           0.010  20           0.010  0.000
+switching, clock-cell input pins     2,146        0.494  2,290        0.596  +0.102
+switching, wires                                  1.826               1.540  -0.286
+total                                2,147 cells  5.788  2,291 cells  6.137  +0.349
+of which ``clk``                                  4.752               4.876  +0.124
+of which ``dqs0`` to ``dqs3``                     1.025               1.249  +0.224
+of which ``ring_clk``                             0.011               0.012  +0.001
+===================================  ===========  =====  ===========  =====  ======
+
+Release 1.4 spends 0.349 mW more, all of it in the tree cells and their
+wires. The tree of ``clk`` by script holds 1,459 buffers against 1,286, 422
+of them ``sg13g2_buf_8`` and 106 ``sg13g2_buf_1`` stand-ins, and their
+internal power rose by 0.290 mW. The strobe trees, now built over every net
+behind their muxes, hold 304 buffers against 339, but 168 of them are
+``sg13g2_buf_16`` against 24, for 0.200 mW more, and 0.009 mW less in their
+inverters. The gate copies add 0.052 mW, and the tree cells' input pins,
+more of them and larger, 0.102 mW of switching. The shorter wires of the
+``clk`` tree save 0.294 mW, while the strobe trees' wires add 0.008 mW. The
+register and SRAM clock pins, the strobe delay lines and the gates are
+unchanged, because the RTL, its gating and the bench's activity are the
+same.
+
+The register and SRAM clock pins take 0.578 mW at the present gating
+activity, which no tree can remove while the registers stay. Of release
+1.4's 6.137 mW, a tree's design therefore controls at most 6.137 - 0.578 =
+5.559 mW, and reaches the floor of 0.578 mW only with buffers, gates, muxes
+and wires that cost nothing. The strobe delay lines' 0.362 mW lie in that
+remainder but are set by the read capture, not by the tree. The aim of
+5.2 mW asks for 0.937 mW, 17% of the remainder. The registers' own internal
+power from their clock, 4.98 mW with their data held, is in the sequential
+group and not in these figures.
