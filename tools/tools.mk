@@ -17,3 +17,6 @@ endef
 define run_layout
 $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# tool-specific procedures that the layout scripts call where they exist
+export FLOW_TOOL_HOOKS := $(abspath tools/clock_estimates.tcl)
