@@ -44,6 +44,7 @@ ci:
 	$(call ci_step,test_group_clock,$(CI_MAKE) test_group_clock BENCH_DIR=$(CI_DIR)/bench CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_def_splice,$(CI_MAKE) test_def_splice CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_hold_cells,$(CI_MAKE) test_hold_cells CHECKS_DIR=$(CI_DIR)/checks) \
+	$(call ci_step,test_clock_estimates,$(CI_MAKE) test_clock_estimates CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_eco_apply,$(CI_MAKE) test_eco_apply CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_hold_margins,$(CI_MAKE) test_hold_margins CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_port_timing,$(CI_MAKE) test_port_timing CHECKS_DIR=$(CI_DIR)/checks) \
