@@ -14,7 +14,7 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_FIT := $(abspath $(BUILD)/fit/fit.tcl)
 
-.PHONY: all synth fit floorplan place cts route eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan test_check_floorplan clean FORCE
+.PHONY: all synth fit floorplan place cts route balance eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan test_check_floorplan clean FORCE
 all: place check_floorplan
 
 # each stage is redone when the content of its committed inputs or settings
@@ -32,13 +32,16 @@ FLOORPLAN_SETTINGS := FLOW_FREE_PORTS BAND_DEPTH BAND_LANE_DEPTH PADS_LEFT PADS_
 PLACE_INPUTS := $(BUILD)/2_floorplan.def $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl
 PLACE_SETTINGS := PLACE_DENSITY SCAN_SYNC_FIRST SCAN_CHAIN_END SIGNAL_LAYERS FLOW_FREE_PORTS \
   SPARE_UNITS SPARE_CLUSTER SPARE_GRID SPARE_KEEPOUT MACRO_HALO ROW_HEIGHT
-CTS_INPUTS := $(BUILD)/3_place.def $(SDC) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/checks.tcl
+CTS_INPUTS := $(BUILD)/3_place.def $(SDC) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/checks.tcl $(FLOW_TOOL_HOOKS)
 CTS_SETTINGS := CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_ADVANCE CLOCK_ADVANCE_SRAM HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS CLOCK_LAYERS \
-  CLOCK_REGIONS CLOCK_HUB_FANOUT CLOCK_ROOT_DROP CLOCK_CELL_TRUNK CLOCK_CELL_TAP CLOCK_CELL_UPPER CLOCK_CELL_LEAF CLOCK_LEAF_SPAN \
-  CLOCK_CELL_PASS CLOCK_STAGE_DELAY
+  CLOCK_REGIONS CLOCK_HUB_FANOUT CLOCK_ROOT_DROP CLOCK_CELL_TRUNK CLOCK_CELL_TAP CLOCK_CELL_UPPER CLOCK_CELL_LEAF CLOCK_LEAF_SPAN CLOCK_UPPER_SPAN \
+  CLOCK_CELL_PASS CLOCK_SLEW_TARGET
 ROUTE_INPUTS := $(BUILD)/4_cts.def $(SDC) flow/setup.tcl flow/route.tcl flow/checks.tcl
 ROUTE_SETTINGS := HOLD_SLACK_MARGIN SIGNAL_LAYERS FLOW_FREE_PORTS CLOCK_LAYERS
-ECO_INPUTS := $(BUILD)/5_route.def $(SDC) flow/setup.tcl flow/eco.tcl flow/checks.tcl
+BALANCE_INPUTS := $(BUILD)/5_route.def $(SDC) flow/setup.tcl flow/clock_balance.tcl flow/checks.tcl
+BALANCE_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS CLOCK_LAYERS CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_AIM CLOCK_BALANCE_SLEW \
+  CLOCK_BALANCE_FAST_WEIGHT CLOCK_BALANCE_EARLY CLOCK_BALANCE_LARGEST CLOCK_TAP_WINDOW CLOCK_ADVANCE CLOCK_ADVANCE_SRAM
+ECO_INPUTS := $(BUILD)/5_0_balance.def $(SDC) flow/setup.tcl flow/eco.tcl flow/checks.tcl
 ECO_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
 ECO_REPAIR_INPUTS := $(BUILD)/5_1_eco.def constraints/shift.sdc flow/setup.tcl flow/eco_repair.tcl flow/checks.tcl
 ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
@@ -88,9 +91,14 @@ route: $(BUILD)/5_route.def
 $(BUILD)/5_route.def: $(STAMPS)/route.hash $(BUILD)/4_cts.def
 	FLOW_INPUT_DB=$(abspath $(BUILD)/4_cts.odb) $(call run_layout,flow/route.tcl,$(BUILD)/logs/5_route.log)
 
+# the clk tree evened out on its routed wires, ahead of the hold repair
+balance: $(BUILD)/5_0_balance.def
+$(BUILD)/5_0_balance.def: $(STAMPS)/balance.hash $(BUILD)/5_route.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_route.odb) $(call run_layout,flow/clock_balance.tcl,$(BUILD)/logs/5_0_balance.log)
+
 eco: $(BUILD)/5_1_eco.def
-$(BUILD)/5_1_eco.def: $(STAMPS)/eco.hash $(BUILD)/5_route.def
-	FLOW_INPUT_DB=$(abspath $(BUILD)/5_route.odb) $(call run_layout,flow/eco.tcl,$(BUILD)/logs/5_1_eco.log)
+$(BUILD)/5_1_eco.def: $(STAMPS)/eco.hash $(BUILD)/5_0_balance.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_0_balance.odb) $(call run_layout,flow/eco.tcl,$(BUILD)/logs/5_1_eco.log)
 
 finish: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # load limits and shift-mode hold, timed with the shift constraints alone

@@ -1,11 +1,3 @@
-# The clk tree, built by query in place of the tree builder. Every register
-# of clk sees the same stages: the root buffer under the pad, a hub, the tap
-# of its region, a slot for the first gate (a group or unit gate, or a
-# buffer in its place), a fan-out buffer, a slot for the second gate (the
-# local gate, or a buffer in its place), and two fan-out buffers. Each
-# stage drives at most eight loads, so depth and load are the same on
-# every path. The tree builder then builds the other clocks.
-
 proc trunk_log {text} { puts "trunk: $text" }
 
 proc is_gate {inst} { string match sg13g2_slgcp* [[$inst getMaster] getName] }
@@ -152,7 +144,13 @@ proc fan_out {net sinks} {
     lassign [group_centre $group] x y
     lappend leaves [list $x $y [llength $group] $group]
   }
-  foreach upper [split_groups $leaves 8] {
+  # upper groups within CLOCK_UPPER_SPAN um, where the buffer beside the
+  # slot can still drive them all
+  set uppers [split_groups $leaves 8 [expr {$::env(CLOCK_UPPER_SPAN) * 1000}]]
+  if {[llength $uppers] > 8} {
+    set uppers [split_groups $leaves 8]
+  }
+  foreach upper $uppers {
     lassign [group_centre $upper] x y
     set upper_net [new_buffer $::env(CLOCK_CELL_UPPER) $x $y $net]
     foreach leaf $upper {
@@ -348,37 +346,48 @@ while {[llength $queue]} {
 }
 trunk_log "[llength $::trunk_builder_nets] nets of the strobe and ring clocks left to the tree builder"
 
-# Each buffer is sized toward CLOCK_STAGE_DELAY by the timer on placement
-# estimates, a size a round; the stand-ins for gates keep the gates' size
-proc pin_arrival {inst pin} {
-  return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/$pin"] arrival_max_rise]
+# Each buffer below the taps takes the smallest size whose loads see at most
+# CLOCK_SLEW_TARGET at slow, leaves first, so that a driver is sized to its
+# loads' final size; the trunk and the stand-ins for gates keep their size
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
 }
-proc trunk_sizing {} {
+proc trunk_sizing {fixed} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set aim $::env(CLOCK_STAGE_DELAY)
   set_propagated_clock [all_clocks]
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
+  if {[info procs clock_estimates] ne ""} { clock_estimates 1 }
+  estimate_parasitics -placement
+  for {set round 0} {$round < 3} {incr round} {
     set swaps 0
-    foreach inst $::trunk_cells {
-      if {[lsearch -exact $::trunk_pass $inst] >= 0} continue
-      set delay [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
-      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$delay > 1.25 * $aim && $index < [llength $sizes] - 1} {
-        incr index
-      } elseif {$delay < 0.75 * $aim && $index > 0} {
-        incr index -1
-      } else {
-        continue
+    foreach inst [lreverse $::trunk_cells] {
+      if {[lsearch -exact $::trunk_pass $inst] >= 0 || [lsearch -exact $fixed $inst] >= 0} continue
+      set master [[$inst getMaster] getName]
+      set chosen [lindex $sizes end]
+      foreach size $sizes {
+        replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $size
+        if {[load_slew $inst] <= $::env(CLOCK_SLEW_TARGET)} {
+          set chosen $size
+          break
+        }
       }
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
-      incr swaps
+      replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $chosen
+      if {$chosen ne $master} { incr swaps }
     }
     trunk_log "sizing round $round: $swaps buffers resized"
     if {$swaps == 0} break
   }
+  if {[info procs clock_estimates] ne ""} { clock_estimates 0 }
+  set count {}
+  foreach inst $::trunk_cells { dict incr count [[$inst getMaster] getName] }
+  trunk_log "tree cells by size: $count"
 }
-trunk_sizing
+trunk_sizing [list $root {*}[lrange $::trunk_cells 1 [expr {[llength $hub_nets] + [llength $tap_nets]}]]]
 
 # the trunk's nets at twice the width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2

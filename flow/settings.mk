@@ -54,9 +54,9 @@ export SCAN_CHAIN_END ?= u_core.u_ring.read_latency* u_core.u_ring.group_adjust*
   u_core.u_ring.vote_threshold* u_core.u_ring.tap_offset* u_core.u_ring.min_window*
 
 # clk tree: regions with a tap each, taps per hub, the root buffer's drop
-# below the pad in um, cells by stage, and the stage delay that sizing aims at
-# (slow corner, placement estimates); the trunk and the upper stages route on
-# CLOCK_LAYERS
+# below the pad in um, cells by stage, and the slew that sizing aims at on
+# every load (slow corner, placement estimates); the trunk and the upper
+# stages route on CLOCK_LAYERS
 export CLOCK_REGIONS ?= 8
 export CLOCK_HUB_FANOUT ?= 4
 export CLOCK_ROOT_DROP ?= 20
@@ -65,9 +65,23 @@ export CLOCK_CELL_TAP ?= sg13g2_buf_16
 export CLOCK_CELL_UPPER ?= sg13g2_buf_8
 export CLOCK_CELL_LEAF ?= sg13g2_buf_4
 export CLOCK_LEAF_SPAN ?= 150
+export CLOCK_UPPER_SPAN ?= 400
 export CLOCK_CELL_PASS ?= sg13g2_buf_1
-export CLOCK_STAGE_DELAY ?= 0.175
+export CLOCK_SLEW_TARGET ?= 0.15
 export CLOCK_LAYERS ?= Metal4-Metal5
+
+# balance on the routed wires: rounds, the share of registers below the
+# aim, the slew allowed on a resized buffer's loads (slow), the weight of
+# fast-corner errors (the ratio of the spread targets 0.25 and 0.15 ns), how
+# early a whole branch must be for a delay cell, the largest size a buffer
+# may grow to, and the window that the taps are trimmed to
+export CLOCK_BALANCE_ROUNDS ?= 3
+export CLOCK_BALANCE_AIM ?= 0.5
+export CLOCK_BALANCE_SLEW ?= 0.25
+export CLOCK_BALANCE_FAST_WEIGHT ?= 1.67
+export CLOCK_BALANCE_EARLY ?= 0.05
+export CLOCK_BALANCE_LARGEST ?= sg13g2_buf_8
+export CLOCK_TAP_WINDOW ?= 0.03
 
 # tree builder, for the strobe and ring clocks, and routing
 export CTS_MAX_SKEW ?= 0.3

@@ -118,6 +118,9 @@ proc status_flops {} {
 }
 
 source $platform/setRC.tcl
+foreach hook [expr {[info exists ::env(FLOW_TOOL_HOOKS)] ? $::env(FLOW_TOOL_HOOKS) : {}}] {
+  source $hook
+}
 
 # Extraction for timing, as sign-off extracts: wire resistance from the
 # technology LEF, capacitance scaled by 1.12 at slow and 0.88 at fast, and
