@@ -177,20 +177,66 @@ clock, so the equivalence check sees one gate.
 
 Depth and load. Every stage drives at most eight loads, the library's
 fanout limit. Two levels below each second slot serve up to 512 pins; the
-largest local gate drives 128. A leaf buffer's registers lie within 150 um,
-so a gate whose registers spread (group 0's checker beat registers run over
-0.9 mm) gets more leaf buffers rather than longer leaf wires. A small gate's registers pass the same two
-levels as a large one's, so depth does not follow a gate's size. Each
-buffer is then sized, one size a round on placement estimates, toward a
-stage delay of ``CLOCK_STAGE_DELAY`` at the slow corner (``sg13g2_buf_1`` to
-``sg13g2_buf_16``); the stand-ins stay ``sg13g2_buf_1``, the size of the
-gates they stand for. Ungated registers pass two stand-ins and arrive
-about 0.18 ns ahead of the rest.
+largest local gate drives 128. A leaf buffer's registers lie within 150 um
+(``CLOCK_LEAF_SPAN``) and an upper buffer's leaf buffers within 400 um
+(``CLOCK_UPPER_SPAN``), so a gate whose registers spread (group 0's checker
+beat registers run over 0.9 mm) gets more leaf and upper buffers rather
+than longer wires, as long as the buffer beside the slot keeps eight loads
+at most. A small gate's registers pass the same two levels as a large
+one's, so depth does not follow a gate's size.
 
-Latency. The pad takes about 0.46 ns at the slow corner, and each of the
-ten stages 0.12 to 0.38 ns with ``CLOCK_STAGE_DELAY`` at 0.175 ns on placement
-estimates, so the registers are clocked about 2.6 ns after the clock port,
-against the 3.0 ns aimed at.
+Sizing. Each buffer below the taps takes the smallest size, from
+``sg13g2_buf_1`` to ``sg13g2_buf_16``, whose loads see a slew of at most
+``CLOCK_SLEW_TARGET`` (0.15 ns) at the slow corner, leaves first, so that a
+driver is sized for its loads' final sizes. The estimates behind it price
+the wires by the platform's extraction rules, which follow the routed
+extraction of the tree below the taps to within a few picoseconds a stage;
+they read the trunk, whose routed nets carry many vias, about 0.13 ns
+early. The stand-ins stay ``sg13g2_buf_1``, the size of the gates they
+stand for. The root, hubs and taps stay ``sg13g2_buf_16`` until the taps
+are trimmed. A slew aim sizes the tree for its loads, where a stage-delay
+aim sized long and short stages alike: most leaves fall from ``sg13g2_buf_4``
+to ``sg13g2_buf_2``, most upper buffers from ``sg13g2_buf_8`` to
+``sg13g2_buf_4`` and below.
+
+Balance on the routed wires. Estimates cannot place the arrivals within
+the spread aimed at (0.25 ns at slow, 0.15 ns at fast), because single
+stages on long wires differ by more than that. A stage after detailed
+routing (``flow/clock_balance.tcl``) therefore reads every clock pin's
+arrival from the routed extraction at slow and fast and evens the tree in
+up to ``CLOCK_BALANCE_ROUNDS`` (3) rounds. Each round does the following:
+
+- The taps are trimmed to the latest tap's arrival at slow, within
+  ``CLOCK_TAP_WINDOW`` (30 ps), by the tap's size (``sg13g2_buf_4`` to
+  ``sg13g2_buf_16``) and a buffer or delay cell ahead of it. The hubs'
+  arms differ in length, so the trim is what makes the taps equal.
+- Every cell below the taps, from the taps down, takes the size that brings
+  its registers closest to the aims, the median arrival at slow and at fast
+  of the first round. The error of a register is its distance from the aim
+  at slow plus 1.67 times its distance at fast (``CLOCK_BALANCE_FAST_WEIGHT``,
+  the ratio of the two spread aims), squared, and a cell is judged by the
+  mean and the worst over its registers. No resized buffer may give its
+  loads more than 0.25 ns of slew at slow (``CLOCK_BALANCE_SLEW``).
+- Where the latest register of a whole branch is still more than 50 ps
+  (``CLOCK_BALANCE_EARLY``) ahead of the aim, a buffer or delay cell
+  (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) goes ahead of the branch, when it
+  cuts the branch's error by a fifth at least.
+- Only the resized and new cells are legalized, the nets on their pins are
+  routed again, and the layout is extracted anew.
+
+A round whose spread at slow does not shrink ends the stage. The parent
+moves the bulk of its branch and its children the rest, so the rounds need
+no order beyond top-down. Resizing alone leaves the branches whose stand-in
+stages drive a single light load, where every buffer size gives about the
+same delay, which is why the delay cells are needed. The aims are fixed
+after the first round so that later rounds do not chase their own trims,
+and the median keeps the mean latency close to the tree's own. The hold
+repair follows this stage and sees the final tree.
+
+Latency. The pad takes about 0.46 ns at the slow corner, the trunk about
+0.85 ns, and the stages below the taps about 1.4 ns, so the registers are
+clocked about 2.7 ns after the clock port before balancing. The tap trims
+and delay cells add about 0.13 ns, against the 3.0 ns aimed at.
 
 Wires. The root, hub and tap nets carry a non-default rule of twice the
 width and spacing. Every net of the tree that reaches no register is routed
