@@ -133,6 +133,7 @@ proc insert_delay {inst master} {
   $input disconnect
   $input connect $trim_net
   $inst setDoNotTouch $keep
+  lappend ::round_trims [list $inst $trim]
   return $trim
 }
 proc remove_delay {inst trim} {
@@ -146,6 +147,7 @@ proc remove_delay {inst trim} {
   $inst setDoNotTouch $keep
   odb::dbInst_destroy $trim
   odb::dbNet_destroy $trim_net
+  set ::round_trims [lsearch -all -inline -not -exact $::round_trims [list $inst $trim]]
 }
 
 proc arrival_of {inst} {
@@ -188,8 +190,9 @@ proc balance_round {round} {
         replace_cell [get_cells [$tap getName]] $size
         if {$delay ne ""} { set trim [insert_delay $tap $delay] }
         set error [expr {abs([arrival_of $tap] - $latest)}]
+        set slew [worst_load_slew $tap]
         if {$delay ne ""} { remove_delay $tap $trim }
-        if {$error < $best_error - 0.002} {
+        if {$error < $best_error - 0.002 && $slew <= $::env(CLOCK_BALANCE_SLEW)} {
           set best_error $error
           set best_master $size
           set best_delay $delay
@@ -263,24 +266,28 @@ proc balance_round {round} {
 }
 
 # The SRAM clocks and the fail log's summary gates hang on their branch
-# where their arrival comes closest to CLOCK_ADVANCE_SRAM and CLOCK_ADVANCE
-# ahead of the registers' aim at slow, as at the tree stage: balancing moves
-# the branches under them. Candidates are the buffer and delay cell outputs
-# below their gate with room for one more load, never the gate's own output.
+# where their arrival comes closest to their advance ahead of the registers'
+# aim, as at the tree stage, because balancing moves the branches under them.
+# The SRAMs' advance is set at fast, CLOCK_ADVANCE_SRAM_FAST, where their
+# inputs' hold need of about 0.33 ns lies; 1.0 ns at slow left some of them
+# only 0.13 ns ahead at fast. The summaries keep CLOCK_ADVANCE at slow.
+# Candidates are the buffer and delay cell outputs below their gate with
+# room for one more load, never the gate's own output.
 proc advance_pins {} {
   global block
   set pins {}
   foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      foreach port {A_CLK B_CLK} { lappend pins [$inst findITerm $port] $::env(CLOCK_ADVANCE_SRAM) }
+      foreach port {A_CLK B_CLK} {
+        lappend pins [$inst findITerm $port] arrival_min_rise [expr {$::early_aim - $::env(CLOCK_ADVANCE_SRAM_FAST)}]
+      }
     } elseif {[string match u_core.u_fail_log.summary*u_summary_gate* [$inst getName]]} {
-      lappend pins [$inst findITerm CLK] $::env(CLOCK_ADVANCE)
+      lappend pins [$inst findITerm CLK] arrival_max_rise [expr {$::late_aim - $::env(CLOCK_ADVANCE)}]
     }
   }
   set nets {}
-  foreach {iterm advance} $pins {
+  foreach {iterm property target} $pins {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set target [expr {$::late_aim - $advance}]
     set net [$iterm getNet]
     # up to the gate
     set gate ""
@@ -312,7 +319,7 @@ proc advance_pins {} {
       }
       if {$driver eq $gate} continue
       if {$candidate ne $net && $loads >= 8} continue
-      set error [expr {abs([arrival_of $driver] - $target)}]
+      set error [expr {abs([get_property [get_pins [pin_name [output_of $driver]]] $property] - $target)}]
       if {$error < $best_error} {
         set best_error $error
         set best $candidate
@@ -325,6 +332,7 @@ proc advance_pins {} {
     $iterm disconnect
     $iterm connect $best
     $inst setDoNotTouch $keep
+    lappend ::round_pins $iterm $net
     lappend nets [$net getName] [$best getName]
     puts [format "balance: %s/%s on %s, %.3f ns from its aim" [$inst getName] [[$iterm getMTerm] getName] [$best getName] $best_error]
   }
@@ -374,19 +382,15 @@ if {[info exists ::env(CLOCK_BALANCE_DRY)]} {
   dump_registers $build/balance_registers.tsv
   exit
 }
+# Legalize the given cells alone, and route again the nets of every cell
+# that changed since the snapshot and the nets named.
 set drc_report $build/reports/5_0_balance_drc.rpt
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  set before [cell_snapshot]
-  set resized [balance_round $round]
-  set moved_nets [advance_pins]
-  puts "balance: round $round, [llength $resized] cells resized or new, [llength $moved_nets] nets of early clock pins changed"
-  if {[llength $resized] == 0 && [llength $moved_nets] == 0} break
-
-  # only the resized cells move, to legal places
+proc reroute {before cells nets} {
+  global block drc_report
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -394,8 +398,10 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   global_route -start_incremental
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach name $moved_nets {
-    set wire [[$block findNet $name] getWire]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "balance: [unroute_changed $before] cells resized or moved, their nets routed again"
@@ -403,12 +409,54 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   extract_for_timing 5_0_balance -allow_connection_faults
+}
+
+# A round that does not shrink the spread, slow plus weighed fast, is taken
+# back: sizes, delay cells and early pins as they were, routed again.
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set before [cell_snapshot]
+  set ::round_trims {}
+  set ::round_pins {}
+  set resized [balance_round $round]
+  set moved_nets [advance_pins]
+  puts "balance: round $round, [llength $resized] cells resized or new, [llength $moved_nets] nets of early clock pins changed"
+  if {[llength $resized] == 0 && [llength $moved_nets] == 0} break
+  reroute $before $resized $moved_nets
   set new_spread [clock_spread "round $round"]
-  if {$new_spread >= $spread} {
-    puts "balance: the spread, slow plus weighed fast, no longer shrinks"
-    break
+  if {$new_spread < $spread} {
+    set spread $new_spread
+    continue
   }
-  set spread $new_spread
+
+  set changed [cell_snapshot]
+  set nets {}
+  foreach {iterm net} $::round_pins {
+    set inst [$iterm getInst]
+    lappend nets [[$iterm getNet] getName] [$net getName]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $keep
+  }
+  foreach pair [lreverse $::round_trims] {
+    lassign $pair inst trim
+    lappend nets [[[$trim findITerm A] getNet] getName]
+    remove_delay $inst $trim
+  }
+  set restored {}
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict get $changed $name] eq $state} continue
+    set master [lindex $state 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell [get_cells [string map {\\ {}} $name]] $master
+      lappend restored $name
+    }
+  }
+  reroute $changed $restored $nets
+  clock_spread "round $round taken back"
+  break
 }
 
 global_connect

@@ -88,6 +88,7 @@ export CTS_MAX_SKEW ?= 0.3
 export CTS_MAX_SLEW ?= 0.2
 export CLOCK_ADVANCE ?= 0.25
 export CLOCK_ADVANCE_SRAM ?= 1.0
+export CLOCK_ADVANCE_SRAM_FAST ?= 0.4
 
 # hold margins of the repairs, from the timer correlation (make hold_margins)
 include flow/hold_margins.mk
