@@ -478,3 +478,84 @@ Clock tree and hold repair, section Release 1.4.
      - note
      - The tree has fewer levels and smaller cells than the tree builder's.
      - ``make power_reports``; ``make gating_share``.
+
+Review of the balanced clock tree (release 1.5)
+-----------------------------------------------
+
+The clocking section with the slew-target sizing, the upper groups' span,
+the tap trims and the balancing stage on the routed wires was read against
+the requirements by a reader who had no part in it and was given only the
+two documents. The rows give the fault as found, the fix in the section and
+flow as built, and the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The balancing stage gives every clock pin the median as its aim, so
+       it would delay the summary gates and the SRAM clocks out of their
+       advance, balance the ring mux input and count the status flops and
+       gate pins in its spread.
+     - serious
+     - The stage balances register clock pins alone. The SRAM clocks and
+       the summary gates are left out of its aims and hung again at their
+       advance after each round, the status flops stay on the root buffer
+       and the ring mux keeps its point. The section says so.
+     - ``make clock_tree`` (early pins listed apart); ``make hold_cells``
+       (SRAM input class).
+   * - BIST mode never clocks the SRAMs, since the group gates' enables
+       name only bursts, PRBS steps and ring accesses.
+     - serious
+     - Not a fault: the group gates' and the fail log's enables hold
+       ``bist_mode``. The Clock gating section now says so.
+     - The bench's ``bist`` and ``bist_fault`` cases in sign-off's
+       ``bench``.
+   * - Trimming every tap up to the latest moves the tree above the aim,
+       and later rounds ratchet the trims upward.
+     - minor
+     - The tap aim is the latest tap of the first round, and the registers'
+       aims are taken once the taps are trimmed; both stay for the later
+       rounds.
+     - The balancing stage's log (tap arrivals and aims by round).
+   * - The stop rule keeps a round that made the slow spread worse, and
+       ignores the fast corner.
+     - minor
+     - The rounds are judged by the slow spread plus 1.67 times the fast
+       one, and a round that does not improve that figure is taken back
+       and routed again before the stage ends.
+     - The balancing stage's log; ``make clock_tree`` on sign-off's
+       parasitics.
+   * - The skew of 0.15 ns between joined registers is not in the section,
+       and two registers inside the spread can be 0.24 ns apart.
+     - minor
+     - The aim is stated and measured over every joined pair; the stage
+       itself aims at the spread only.
+     - ``make clock_tree`` (largest joined skew, setup at slow and hold at
+       fast).
+   * - Slew is unchecked at a trimmed tap and at the cells put ahead of
+       taps and branches.
+     - minor
+     - Every resized tap and cell keeps its loads within 0.25 ns at slow; a
+       cell put ahead drives one clock input beside it.
+     - Sign-off's ``electrical`` (slew).
+   * - The SRAM advance of about 0.4 ns at fast leaves about 0.02 ns of
+       their 0.33 ns hold need, so inputs from other branches need cells.
+     - minor
+     - No change; the hold repair pads them, and their count is recorded.
+     - ``make hold_cells`` (SRAM input class); sign-off's ``slack``.
+   * - The status flops' advance on the root costs setup into them and hold
+       padding in shift.
+     - note
+     - Kept: the status outputs' pin timing needs it, as before.
+     - Sign-off's ``slack`` and port budgets; ``make port_timing``.
+   * - In scan shift the strobe, ring and status flops sit apart from the
+       core's arrival, and the ring mux point is chosen before balancing.
+     - minor
+     - Chains change clock through lockup latches, and shift hold is
+       repaired on the routed wires after balancing.
+     - Sign-off's ``slack`` in ``shift``; ``make hold_cells`` (routed
+       repair, shift).

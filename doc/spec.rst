@@ -129,8 +129,9 @@ of their own, while the rest of its registers open only for bursts that the
 group takes part in. The unit gate's copies that change seldom (the window
 entry's drops and seed, the enables seen last and the counters' carries) are
 clocked only when the copy differs from the value held. The strobe domains are gated at their root by the burst gate. In scan shift ``scan_en`` holds every clock gate
-open through its test enable. The flops behind clock gates must be at least
-90% of all flops.
+open through its test enable, and in BIST mode (``bist_mode`` high) the
+group gates and the fail log's gate are open, so that the SRAMs are clocked.
+The flops behind clock gates must be at least 90% of all flops.
 
 Clock tree
 ~~~~~~~~~~
@@ -204,15 +205,26 @@ the spread aimed at (0.25 ns at slow, 0.15 ns at fast), because single
 stages on long wires differ by more than that. A stage after detailed
 routing (``flow/clock_balance.tcl``) therefore reads every clock pin's
 arrival from the routed extraction at slow and fast and evens the tree in
-up to ``CLOCK_BALANCE_ROUNDS`` (3) rounds. Each round does the following:
+up to ``CLOCK_BALANCE_ROUNDS`` (3) rounds. It balances the clock pins of
+the registers behind the root buffer's tree. The pins clocked early on
+purpose are left out of its aims and errors: the SRAMs and the fail log's
+summary gates are hung again at their advance after each round (the
+summaries 0.25 ns ahead of the aim at slow, the SRAMs 0.4 ns ahead at fast,
+``CLOCK_ADVANCE_SRAM_FAST``, where their inputs' hold need lies), the status
+flops stay on the root buffer, and the ring clock mux keeps the point that
+the tree stage chose for it. Each round does the following:
 
-- The taps are trimmed to the latest tap's arrival at slow, within
-  ``CLOCK_TAP_WINDOW`` (30 ps), by the tap's size (``sg13g2_buf_4`` to
-  ``sg13g2_buf_16``) and a buffer or delay cell ahead of it. The hubs'
-  arms differ in length, so the trim is what makes the taps equal.
+- The taps are trimmed to the latest tap's arrival at slow in the first
+  round, within ``CLOCK_TAP_WINDOW`` (30 ps), by the tap's size
+  (``sg13g2_buf_4`` to ``sg13g2_buf_16``) and a buffer or delay cell ahead
+  of it, within the slew limit below. The hubs' arms differ in length, so
+  the trim is what makes the taps equal.
 - Every cell below the taps, from the taps down, takes the size that brings
   its registers closest to the aims, the median arrival at slow and at fast
-  of the first round. The error of a register is its distance from the aim
+  of the first round once its taps are trimmed. A buffer grows to
+  ``sg13g2_buf_8`` at most (``CLOCK_BALANCE_LARGEST``), and only where that
+  cuts its error by a tenth, because a late branch sped up by larger cells
+  costs clock power on every edge. The error of a register is its distance from the aim
   at slow plus 1.67 times its distance at fast (``CLOCK_BALANCE_FAST_WEIGHT``,
   the ratio of the two spread aims), squared, and a cell is judged by the
   mean and the worst over its registers. No resized buffer may give its
@@ -224,7 +236,11 @@ up to ``CLOCK_BALANCE_ROUNDS`` (3) rounds. Each round does the following:
 - Only the resized and new cells are legalized, the nets on their pins are
   routed again, and the layout is extracted anew.
 
-A round whose spread at slow does not shrink ends the stage. The parent
+A round whose spread at slow plus 1.67 times the spread at fast does not
+shrink is taken back (sizes, delay cells and early pins as they were, the
+same nets routed again) and ends the stage. The skew between joined registers (at most 0.15 ns) is
+not among the stage's aims. It follows from the spread and is measured over
+every setup path at slow and hold path at fast by ``make clock_tree``. The parent
 moves the bulk of its branch and its children the rest, so the rounds need
 no order beyond top-down. Resizing alone leaves the branches whose stand-in
 stages drive a single light load, where every buffer size gives about the
