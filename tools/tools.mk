@@ -19,4 +19,5 @@ $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { t
 endef
 
 # tool-specific procedures that the layout scripts call where they exist
-export FLOW_TOOL_HOOKS := $(abspath tools/clock_estimates.tcl)
+FLOW_TOOL_HOOK_FILES := tools/clock_estimates.tcl
+export FLOW_TOOL_HOOKS := $(abspath $(FLOW_TOOL_HOOK_FILES))
