@@ -17,14 +17,14 @@ proc output_of {inst} {
 # The tree of clk below its root buffer: every buffer and gate, its parent,
 # and the registers that it drives. The SRAMs, the fail log's summaries and
 # the status flops are clocked early on purpose and left out of the balance.
-proc clock_tree_walk {} {
+proc clock_tree_walk {{root_name clk_tree_1}} {
   global block tree_parent tree_children tree_registers tree_order tree_depth
   array unset tree_parent
   array unset tree_children
   array unset tree_registers
   array unset tree_depth
   set tree_order {}
-  set root [$block findInst clk_tree_1]
+  set root [$block findInst $root_name]
   set queue [list [list $root "" 0]]
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] inst parent depth
@@ -161,14 +161,14 @@ proc arrival_of {inst} {
 # arrival at slow and fast, within the slew aim at its loads. A parent moves
 # the bulk of its branch, its children the rest. The returned cells are the
 # resized and the new ones.
-proc balance_round {round} {
+proc balance_round {round {root clk_tree_1} {trim_taps 1} {first_depth 3}} {
   global block tree_order tree_depth tree_children
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set changed {}
 
   # taps
-  clock_tree_walk
+  clock_tree_walk $root
   set taps {}
   foreach name $tree_order {
     if {$tree_depth($name) == 2 && ![string match clk_trim_* $name]} { lappend taps [$block findInst $name] }
@@ -180,6 +180,7 @@ proc balance_round {round} {
     foreach tap $taps { set ::tap_aim [expr {max($::tap_aim, [arrival_of $tap])}] }
   }
   set latest $::tap_aim
+  if {!$trim_taps} { set taps {} }
   foreach tap $taps {
     set best_master [[$tap getMaster] getName]
     set best_error [expr {abs([arrival_of $tap] - $latest)}]
@@ -209,17 +210,21 @@ proc balance_round {round} {
   }
 
   # below the taps
-  clock_tree_walk
-  set all [registers_below clk_tree_1]
+  clock_tree_walk $root
+  set all [registers_below $root]
   lassign [arrivals $all] late early
-  if {![info exists ::late_aim]} {
-    set ::late_aim [quantile_of $late $::env(CLOCK_BALANCE_AIM)]
-    set ::early_aim [quantile_of $early $::env(CLOCK_BALANCE_AIM)]
+  if {![info exists ::late_aims($root)]} {
+    set ::late_aims($root) [quantile_of $late $::env(CLOCK_BALANCE_AIM)]
+    set ::early_aims($root) [quantile_of $early $::env(CLOCK_BALANCE_AIM)]
   }
-  set late_aim $::late_aim
-  set early_aim $::early_aim
+  set late_aim $::late_aims($root)
+  set early_aim $::early_aims($root)
+  if {$root eq "clk_tree_1"} {
+    set ::late_aim $late_aim
+    set ::early_aim $early_aim
+  }
   foreach name $tree_order {
-    if {$tree_depth($name) < 3 || [string match clk_trim_* $name]} continue
+    if {$tree_depth($name) < $first_depth || [string match clk_trim_* $name]} continue
     set inst [$block findInst $name]
     set pins [registers_below $name]
     if {[llength $pins] == 0} continue
@@ -271,8 +276,9 @@ proc balance_round {round} {
 # The SRAMs' advance is set at fast, CLOCK_ADVANCE_SRAM_FAST, where their
 # inputs' hold need of about 0.33 ns lies; 1.0 ns at slow left some of them
 # only 0.13 ns ahead at fast. The summaries keep CLOCK_ADVANCE at slow.
-# Candidates are the buffer and delay cell outputs below their gate with
-# room for one more load, never the gate's own output.
+# Candidates are the gate's output and the buffer and delay cell outputs
+# below it with room for one more load. A pin on the gate's output slows
+# the gate's branch a little, which the next round evens out.
 proc advance_pins {} {
   global block
   set pins {}
@@ -317,7 +323,6 @@ proc advance_pins {} {
           lappend queue [[$load_inst findITerm X] getNet]
         }
       }
-      if {$driver eq $gate} continue
       if {$candidate ne $net && $loads >= 8} continue
       set error [expr {abs([get_property [get_pins [pin_name [output_of $driver]]] $property] - $target)}]
       if {$error < $best_error} {
@@ -360,19 +365,25 @@ proc dump_registers {file} {
   close $out
 }
 
-proc clock_spread {label} {
-  clock_tree_walk
-  lassign [arrivals [registers_below clk_tree_1]] late early
+proc clock_spread {label {root clk_tree_1}} {
+  clock_tree_walk $root
+  lassign [arrivals [registers_below $root]] late early
   set late_spread [spread_of $late]
   set early_spread [spread_of $early]
-  puts [format "balance: %s, %d registers, slow mean %.3f spread %.3f, fast mean %.3f spread %.3f" $label \
+  puts [format "balance: %s, %s, %d registers, slow mean %.3f spread %.3f, fast mean %.3f spread %.3f" $label $root \
     [llength $late] [mean_of $late] $late_spread [mean_of $early] $early_spread]
   # the spreads at both corners in one figure, weighed as in the cost
   return [expr {$late_spread + $::env(CLOCK_BALANCE_FAST_WEIGHT) * $early_spread}]
 }
 
+# the ring's registers, behind its clock mux, on the tree builder's tree
+set ring_root u_core.u_ring.u_ring_clock_mux.u_mux
+proc spread_all {label} {
+  return [expr {[clock_spread $label] + [clock_spread $label $::ring_root]}]
+}
+
 extract_for_timing 5_0_balance
-set spread [clock_spread "routed"]
+set spread [spread_all "routed"]
 if {[info exists ::env(CLOCK_BALANCE_DRY)]} {
   set resized [balance_round 1]
   clock_spread "sized, on the routed wires before routing again ([llength $resized] resized)"
@@ -417,12 +428,12 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set before [cell_snapshot]
   set ::round_trims {}
   set ::round_pins {}
-  set resized [balance_round $round]
+  set resized [concat [balance_round $round] [balance_round $round $ring_root 0 1]]
   set moved_nets [advance_pins]
   puts "balance: round $round, [llength $resized] cells resized or new, [llength $moved_nets] nets of early clock pins changed"
   if {[llength $resized] == 0 && [llength $moved_nets] == 0} break
   reroute $before $resized $moved_nets
-  set new_spread [clock_spread "round $round"]
+  set new_spread [spread_all "round $round"]
   if {$new_spread < $spread} {
     set spread $new_spread
     continue
@@ -455,7 +466,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
   }
   reroute $changed $restored $nets
-  clock_spread "round $round taken back"
+  spread_all "round $round taken back"
   break
 }
 
