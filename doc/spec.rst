@@ -210,9 +210,13 @@ the registers behind the root buffer's tree. The pins clocked early on
 purpose are left out of its aims and errors: the SRAMs and the fail log's
 summary gates are hung again at their advance after each round (the
 summaries 0.25 ns ahead of the aim at slow, the SRAMs 0.4 ns ahead at fast,
-``CLOCK_ADVANCE_SRAM_FAST``, where their inputs' hold need lies), the status
+``CLOCK_ADVANCE_SRAM_FAST``, where their inputs' hold need lies), on their
+gate's output or a buffer below it, since the next round evens out the
+little that such a pin slows its branch, the status
 flops stay on the root buffer, and the ring clock mux keeps the point that
-the tree stage chose for it. Each round does the following:
+the tree stage chose for it. The ring's own tree behind that mux, which the
+tree builder makes, is balanced in the same rounds toward the median of
+its 56 registers, without taps. Each round does the following:
 
 - The taps are trimmed to the latest tap's arrival at slow in the first
   round, within ``CLOCK_TAP_WINDOW`` (30 ps), by the tap's size
@@ -236,8 +240,8 @@ the tree stage chose for it. Each round does the following:
 - Only the resized and new cells are legalized, the nets on their pins are
   routed again, and the layout is extracted anew.
 
-A round whose spread at slow plus 1.67 times the spread at fast does not
-shrink is taken back (sizes, delay cells and early pins as they were, the
+A round whose spread at slow plus 1.67 times the spread at fast, summed
+over both trees, does not shrink is taken back (sizes, delay cells and early pins as they were, the
 same nets routed again) and ends the stage. The skew between joined registers (at most 0.15 ns) is
 not among the stage's aims. It follows from the spread and is measured over
 every setup path at slow and hold path at fast by ``make clock_tree``. The parent
