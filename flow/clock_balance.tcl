@@ -233,6 +233,8 @@ proc balance_round {round {root clk_tree_1} {trim_taps 1} {first_depth 3}} {
     set index [lsearch -exact $sizes $master]
     if {$index >= 0} {
       set best_master $master
+      # a cell whose loads see too slow an edge must change, whatever the cost
+      if {[worst_load_slew $inst] > $::env(CLOCK_BALANCE_SLEW)} { set best_cost 1e9 }
       set largest [lsearch -exact $sizes $::env(CLOCK_BALANCE_LARGEST)]
       for {set trial 0} {$trial <= max($index, $largest)} {incr trial} {
         if {$trial == $index} continue
@@ -324,6 +326,8 @@ proc advance_pins {} {
         }
       }
       if {$candidate ne $net && $loads >= 8} continue
+      # a delay cell's output is too slow an edge for a clock pin
+      if {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} continue
       set error [expr {abs([get_property [get_pins [pin_name [output_of $driver]]] $property] - $target)}]
       if {$error < $best_error} {
         set best_error $error
@@ -336,6 +340,12 @@ proc advance_pins {} {
     $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $best
+    if {[get_property [get_pins [pin_name $iterm]] slew_max_rise] > $::env(CLOCK_BALANCE_SLEW)} {
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $keep
+      continue
+    }
     $inst setDoNotTouch $keep
     lappend ::round_pins $iterm $net
     lappend nets [$net getName] [$best getName]

@@ -71,13 +71,15 @@ export CLOCK_SLEW_TARGET ?= 0.15
 export CLOCK_LAYERS ?= Metal4-Metal5
 
 # balance on the routed wires: rounds, the share of registers below the
-# aim, the slew allowed on a resized buffer's loads (slow), the weight of
-# fast-corner errors (the ratio of the spread targets 0.25 and 0.15 ns), how
-# early a whole branch must be for a delay cell, the largest size a buffer
-# may grow to, and the window that the taps are trimmed to
+# aim, the slew allowed on a resized buffer's loads and on an early pin
+# (slow; sign-off's clock check allows 150 ps at typical, about 0.24 ns at
+# slow), the weight of fast-corner errors (the ratio of the spread targets
+# 0.25 and 0.15 ns), how early a whole branch must be for a delay cell, the
+# largest size a buffer may grow to, and the window that the taps are
+# trimmed to
 export CLOCK_BALANCE_ROUNDS ?= 3
 export CLOCK_BALANCE_AIM ?= 0.5
-export CLOCK_BALANCE_SLEW ?= 0.25
+export CLOCK_BALANCE_SLEW ?= 0.2
 export CLOCK_BALANCE_FAST_WEIGHT ?= 1.67
 export CLOCK_BALANCE_EARLY ?= 0.05
 export CLOCK_BALANCE_LARGEST ?= sg13g2_buf_8
