@@ -539,8 +539,14 @@ flow as built, and the cover.
    * - Slew is unchecked at a trimmed tap and at the cells put ahead of
        taps and branches.
      - minor
-     - Every resized tap and cell keeps its loads within 0.25 ns at slow; a
-       cell put ahead drives one clock input beside it.
+     - Every resized tap and cell keeps its loads within 0.2 ns at slow, an
+       early pin moves only where its slew stays within it and never onto a
+       delay cell's output, and a cell put ahead drives one clock input
+       beside it, and a cell whose loads already see more takes a larger
+       size. A first build with 0.25 ns failed sign-off's clock slew (52
+       register pins over 150 ps at typical) and the slew at a log SRAM's
+       clock (0.71 ns), which the tree stage had hung on a stand-in
+       ``sg13g2_buf_1`` that the balance left as it was.
      - Sign-off's ``electrical`` (slew).
    * - The SRAM advance of about 0.4 ns at fast leaves about 0.02 ns of
        their 0.33 ns hold need, so inputs from other branches need cells.

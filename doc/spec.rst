@@ -232,7 +232,10 @@ its 56 registers, without taps. Each round does the following:
   at slow plus 1.67 times its distance at fast (``CLOCK_BALANCE_FAST_WEIGHT``,
   the ratio of the two spread aims), squared, and a cell is judged by the
   mean and the worst over its registers. No resized buffer may give its
-  loads more than 0.25 ns of slew at slow (``CLOCK_BALANCE_SLEW``).
+  loads more than 0.2 ns of slew at slow (``CLOCK_BALANCE_SLEW``), which
+  keeps the registers within sign-off's 150 ps at the typical corner
+  (about 0.24 ns at slow), and a cell whose loads already see more takes
+  the size that brings them within it.
 - Where the latest register of a whole branch is still more than 50 ps
   (``CLOCK_BALANCE_EARLY``) ahead of the aim, a buffer or delay cell
   (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) goes ahead of the branch, when it
