@@ -11,7 +11,7 @@ COLUMNS = ["kind", "name", "master", "class", "size", "net", "driver", "clock", 
 INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 LOADS = [("register", "register clock pins"), ("sram", "SRAM clock pins"), ("cell", "clock-cell input pins"),
          ("other", "other pins"), ("wire", "wires")]
-CLASSES = {"buffer": "buffers", "inverter": "inverters", "delay": "strobe delay cells"}
+CLASSES = {"buffer": "buffers", "inverter": "inverters", "delay": "delay cells"}
 SINGLE = [("gate", "clock gates"), ("gate_copy", "clock gate copies"), ("mux", "clock muxes"),
           ("other", "other cells")]
 TOLERANCE = 0.005
@@ -51,10 +51,15 @@ def read_tsv(path):
         if row["kind"] == "cell":
             cells[row["name"]] = row
         elif row["kind"] == "net":
+            # the Liberty pin capacitance and the timer's differ by about
+            # 0.03 fF on a delay cell's input (rise against fall)
+            loads = sum(int(number(row, f"{key}_pins", where)) for key, _ in LOADS[:-1])
             for key in ["density", "total_ff"] + [f"{key}_ff" for key, _ in LOADS]:
                 row[key] = number(row, key, where)
-                if key != "density" and row[key] < -1e-3:
+                if key != "density" and row[key] < -max(1e-3, 0.05 * loads):
                     raise Failure(f"{where}: {key} is negative, the pin capacitances exceed the net's")
+                if key != "density" and row[key] < 0.0:
+                    row[key] = 0.0
             for key, _ in LOADS[:-1]:
                 row[f"{key}_pins"] = int(number(row, f"{key}_pins", where))
             nets.append(row)
