@@ -386,6 +386,17 @@ proc clock_spread {label {root clk_tree_1}} {
   return [expr {$late_spread + $::env(CLOCK_BALANCE_FAST_WEIGHT) * $early_spread}]
 }
 
+# The balance reads the kit's extraction rules, with the technology LEF's
+# cut resistances and the rules' own wire resistance, as sign-off extracts.
+# The flow's extraction (the platform's rules, wire resistance from the LEF)
+# reads the trunk's double-width arms faster: on the first candidate build
+# the taps it had trimmed to within 12 ps stood 0.18 ns apart at slow in
+# sign-off's parasitics.
+set ::extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # the ring's registers, behind its clock mux, on the tree builder's tree
 set ring_root u_core.u_ring.u_ring_clock_mux.u_mux
 proc spread_all {label} {

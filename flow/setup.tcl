@@ -122,15 +122,20 @@ foreach hook [expr {[info exists ::env(FLOW_TOOL_HOOKS)] ? $::env(FLOW_TOOL_HOOK
   source $hook
 }
 
-# Extraction for timing, as sign-off extracts: wire resistance from the
-# technology LEF, capacitance scaled by 1.12 at slow and 0.88 at fast, and
+# Extraction for timing: the platform's rules with wire resistance from the
+# technology LEF, or the rules that a stage names in ::extraction_rules,
+# capacitance scaled by 1.12 at slow and 0.88 at fast, and
 # the port nets left out. The extractor puts 1.5 pF of bond pad and pad pin
 # shapes on each port net, which sign-off does not count, and which added
 # 1.5 ns to the clock's insertion and 3 ns to the command inputs. The whole
 # extraction stays in NAME.spef, the timed one per corner in NAME_CORNER.spef.
 proc extract_for_timing {name args} {
   global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res {*}$args
+  if {[info exists ::extraction_rules]} {
+    extract_parasitics -ext_model_file $::extraction_rules {*}$args
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res {*}$args
+  }
   write_spef $build/$name.spef
   set block [ord::get_db_block]
   set port_nets {}
