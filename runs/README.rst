@@ -22,6 +22,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `idle clocks`_         ECO, GDS    +0.990     0.000       +0.096     147 edges        0      1,893,700 (47%)  5fc96f9
 `spare cells`_         ECO, GDS    +1.056     0.000       +0.087     122 edges        0      1,904,090 (47%)  8b5478a
 `metal patch`_         patch, GDS  +1.057     0.000       +0.087     none, 8 nets     0      1,904,090 (47%)  51615e0
+`tree by script`_      ECO, GDS    +0.841     0.000       +0.084     120 edges        0      1,901,308 (47%)  881d68b
+`balanced tree`_       ECO, GDS    +1.153     0.000       +0.124     128 edges        0      1,907,811 (48%)  351b664
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -36,6 +38,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _idle clocks: power_reports.rst
 .. _spare cells: spares.rst
 .. _metal patch: patch13.rst
+.. _tree by script: clock_tree.rst
+.. _balanced tree: clock_tree.rst
 .. _grid current: grid_em.rst
 .. _strict antennas: antenna_strict.rst
 

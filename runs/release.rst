@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.5 candidates
+----------------------
+
+Release 1.5 was to be made only if it is at least as good as release 1.4
+on setup, hold, hold cells, clock network power and total power. Two
+candidates were built in fresh clones with empty build folders, on one
+machine of 15 cores; neither was made a release (record Clock tree and hold
+repair, section Release 1.5). Release 1.4 stays the released layout.
+
+The first, commit 3bef765 (sign-off run ``candidate15e``), ran these
+commands, ``make patch`` and the antenna deck beside the main flow:
+
+=======================================================================  =======  ========
+command                                                                  result   time (s)
+=======================================================================  =======  ========
+``make build/flow/6_final.gds`` (4 threads)                              pass     1,292
+``make patch`` (4 threads), then ``cmp`` with release 1.3's DEF          pass     2,191
+``make signoff SIGNOFF_FLAGS=--record``                                  FAIL     1,511
+``make checks``                                                          pass     30
+``make clock_tree``, ``hold_cells``, ``power_reports``, ``ir_map``       pass     103
+``make views``, ``views_check``, ``timer_correlation``, ``port_timing``  pass     228
+``make spares_report``, ``clock_estimates``, ``layout_image``            pass     13
+``make clock_power``                                                     FAIL     45
+``make antenna_strict`` (beside the sign-off run)                        pass     2,571
+``make patch_signoff SIGNOFF_FLAGS=--record``, ``make test_patch``       pass     1,572
+``signoff run ... --release``                                            stopped  15
+=======================================================================  =======  ========
+
+Sign-off's verdict was SIGNOFF FAIL leveler (not signed off): 26 passed;
+failed: clocks, electrical; open: routing. The clock slew at 52 register
+pins and the slew at one log SRAM's clock pin failed; the balancing stage's
+slew limit was changed after it. ``make clock_power`` stopped on the
+balanced tree's delay cells, whose Liberty input capacitance differs from
+the timer's by 0.03 fF, and was fixed. The ``--release`` run was stopped,
+since the candidate was not to be released, and its runs/signoff.csv was
+not kept. Release 1.3's build in the same clone gave a DEF equal to release
+1.3's, SIGNOFF OPEN leveler_patch with 29 checks passed and the top-layer
+'tool:' row open, the copy's own floorplan check, power ratios and grid
+current check passing (worst grid ratio 0.221), and release 1.3's rows of
+runs/signoff.csv unchanged.
+
+The second, commit 351b664 (sign-off run ``candidate15``), with the
+balance's slew limit and extraction changed after the first, ran:
+
+============================================================  =======  ========
+command                                                       result   time (s)
+============================================================  =======  ========
+``make build/flow/6_final.gds`` (8 threads)                   pass     1,352
+``make signoff``                                              FAIL     1,974
+``make clock_tree``, ``hold_cells``, ``power_reports``        pass     136
+``make clock_power``, ``clock_estimates``, ``ir_map``         pass     63
+``make spares_report``, ``layout_image``                      pass     15
+``make signoff SIGNOFF_FLAGS=--record`` on the same build     pass     2,263
+============================================================  =======  ========
+
+The first sign-off run failed ``record`` alone, because runs/signoff.csv
+held release 1.4's figures and the candidate's setup slack (1.212 ns) lies
+more than 0.2 ns from release 1.4's (0.853 ns): SIGNOFF FAIL leveler (not
+signed off): 28 passed; failed: record; open: routing. The run with
+``--record`` wrote the candidate's figures to runs/signoff.csv: SIGNOFF
+OPEN leveler (not signed off): 28 passed; open: routing; not applicable:
+frozen, rebuilt, levels, faults, record. The project's checks after it
+passed (routed delay lines at slow and fast, power ratios, grid current
+density with a worst ratio of 0.202 on Metal1). Release 1.3 was not
+built again in this clone; its build at 3bef765 above stands, and its
+inputs (``eco/``, ``mk/patch.mk``, the patch stage's scripts and
+``signoff/leveler_patch.toml``) are the same at 351b664.
+
 Release 1.4
 -----------
 

@@ -2,20 +2,20 @@ name,figure,value
 leveler,bench_burst_cycles,12
 leveler,bench_traffic_from_ns,496400
 leveler,bench_traffic_to_ns,504080
-leveler,cell_area_um2,969503
+leveler,cell_area_um2,976006
 leveler,core_area_um2,4.01315e+06
 leveler,die_area_um2,7.43526e+06
 leveler,excepted_endpoints,6952
 leveler,exceptions,28
-leveler,hold_slack_ns,0.052687
+leveler,hold_slack_ns,0.065547
 leveler,max_delays_ns,75
 leveler,multicycles,3
 leveler,period_ns,10
-leveler,power_mw,24.5343
-leveler,setup_slack_ns,0.852899
+leveler,power_mw,24.604
+leveler,setup_slack_ns,1.21241
 leveler,synth_cells,39359
 leveler,timed_endpoints,53487
-leveler,wire_length_um,4.91488e+06
+leveler,wire_length_um,4.91587e+06
 leveler_patch,bench_burst_cycles,12
 leveler_patch,bench_traffic_from_ns,496400
 leveler_patch,bench_traffic_to_ns,504080
