@@ -565,3 +565,40 @@ flow as built, and the cover.
        repaired on the routed wires after balancing.
      - Sign-off's ``slack`` in ``shift``; ``make hold_cells`` (routed
        repair, shift).
+
+The aims that the candidate of release 1.5 (sign-off run ``candidate15``)
+misses stay open with their best figure and what limits them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - aim
+     - best figure
+     - limit
+   * - Spread at fast at most 0.15 ns; joined skew at most 0.15 ns
+     - 0.172 ns and 0.154 ns in ``candidate15``; 0.146 and 0.125 ns on
+       the flow's extraction in trial ``h``
+     - The balance's extraction still reads the trunk a little early at
+       fast, and the balance aims at the spread, not at joined pairs.
+   * - Taps within 30 ps of each other at slow
+     - 97 ps in ``candidate15`` (194 ps in release 1.4)
+     - The taps are trimmed in the first round on the stage's extraction;
+       the later rounds' resizing below them changes their load, and the
+       stage's extraction still reads the longest arm (tap 5) early.
+   * - Hold cells at most 585
+     - 844 in release 1.4; 1,012 to 1,089 with the balanced tree
+     - The SRAM inputs and the ring's registers took more in every
+       balanced trial, for a cause not found (record Clock tree and hold
+       repair, section Release 1.5).
+   * - Clock network power at most 5.2 mW, full load at most 23.3 mW
+     - 6.137 and 24.534 mW in release 1.4; 6.19 and 24.60 mW in
+       ``candidate15``
+     - The tree of ``clk``'s own cells and wires would have to fall by a
+       quarter; the pins, gates and strobe delay lines stay in any tree.
+   * - Estimates within 50 ps of the routed arrival
+     - -0.132 ns, correlation 0.990
+     - The trunk's vias, which the estimates do not price.
+   * - Setup in ``shift`` at least +4.383 ns
+     - +4.383 ns in release 1.4; +4.346 ns in ``candidate15``
+     - The DQ lines' 40 ns bound, set by the delay lines' placement.
