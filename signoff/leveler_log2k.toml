@@ -1,0 +1,32 @@
+include = ["signoff/leveler_log2k.limits.toml", "signoff/leveler.shared.toml"]
+design = "designs/leveler_log2k.json"
+
+# the derivative's own layout; -D flow=FOLDER judges another
+[vars]
+flow = "build/leveler_log2k"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"
+model = "tb/sram_macros.v"
+
+# the run with two devices' bursts overlapping on one strobe, as for the base
+[[extra_bench]]
+top = "leveler_tb"
+files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
+plusargs = ["+test=overlap"]
+timescale = "1ns/1ps"
+defines = { LEVELER_LOG_DEPTH = "2048" }
+
+# the log read's multicycle is the one constraint that differs from the base
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/log2k.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/func.sdc", "constraints/bist.sdc", "constraints/log2k.sdc"]
