@@ -10,7 +10,7 @@ EQUIV_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS    := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(EQUIV_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+                 $(EQUIV_KIT)/sg13g2_sram/lib/$(LOG_MACRO)_slow_1p08V_125C.lib
 EQUIV_RTL     := rtl/leveler.sv $(filter-out rtl/leveler.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The checker treats pads as boxes, so the scan enable is held by a plain
@@ -27,7 +27,7 @@ equivalence: $(EQUIV_DEF) $(EQUIV_FLOW)/synth/leveler.v
 	@set -e; real=$$(realpath $(EQUIV_DIR)); \
 	NETLIST_DEF=$(abspath $<) NETLIST_OUT=$$real/full/net.v openroad -no_init -exit scripts/def_netlist.tcl \
 	  > $$real/def_netlist.log 2>&1 || { tail -5 $$real/def_netlist.log; exit 1; }; \
-	gatesyn ref --top leveler -G TAPS=$(TAPS) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	gatesyn ref --top leveler -G TAPS=$(TAPS) $(addprefix -D ,$(SYNTH_DEFINES)) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out --findings $$real/ref.findings -o $$real/full/ref.v $(EQUIV_RTL) \
 	  > $$real/ref.log 2>&1 || { tail -20 $$real/ref.log; exit 1; }; \
 	mv $$real/full/ref.v.boxes $$real/in/; \

@@ -5,20 +5,25 @@ set out $::env(SYNTH_OUT)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/$::env(LOG_MACRO)_slow_1p08V_125C.lib
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$::env(LOG_MACRO).lef
 
 set_thread_count $::env(SYNTH_THREADS)
 
 # pads only where the top instantiates them
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
 
-read_rtl -top $::env(SYNTH_TOP) -parameter TAPS=$::env(TAPS) {*}$::env(SYNTH_RTL)
+# the configuration's defines, such as the log's depth
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(SYNTH_TOP) -parameter TAPS=$::env(TAPS) {*}$defines {*}$::env(SYNTH_RTL)
 
 # registers pair by name with the RTL for the sign-off check
 set_register_policy keep
