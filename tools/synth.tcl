@@ -35,7 +35,9 @@ if {$::env(SYNTH_CLOCK_GATE) ne ""} {
   set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 }
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Delay line taps stay unbuffered: a buffer or inverter pair on a tap would
 # change the load that sets the step, which the line is sized for.

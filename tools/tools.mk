@@ -8,7 +8,7 @@ LAYOUT_TOOL := laypnr
 define run_synthesis
 mkdir -p $(1)
 SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=leveler SYNTH_DEFINES="$(SYNTH_DEFINES)" \
-  SYNTH_RTL="$(abspath $(2))" SYNTH_SDC=$(abspath $(3)) \
+  SYNTH_RTL="$(abspath $(2))" SYNTH_SDC="$(abspath $(3))" \
   $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
