@@ -1,10 +1,19 @@
+# configuration: leveler (the 1,024-entry log) or leveler_log2k, each with
+# its own design file, settings and build folder
+CONFIG ?= leveler
+ifneq ($(CONFIG),leveler)
+include flow/$(CONFIG).mk
+endif
 include flow/settings.mk
+PYTHON ?= python3
+DESIGN_FILE ?= design.json
+SYNTH_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_FILE))
+export LOG_MACRO ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-BUILD := build/flow
+BUILD := $(if $(filter leveler,$(CONFIG)),build/flow,build/$(CONFIG))
 STAMPS := $(BUILD)/stamps
-PYTHON ?= python3
 
 RTL := rtl/leveler.sv $(filter-out rtl/leveler.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -20,14 +29,14 @@ all: place check_floorplan
 # each stage is redone when the content of its committed inputs or settings
 # changes; the files that earlier stages write count by date, as make counts them
 SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl
-SYNTH_SETTINGS := TAPS SYNTH_EFFORT SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_MIN_BITS
+SYNTH_SETTINGS := TAPS SYNTH_EFFORT SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_MIN_BITS SYNTH_DEFINES LOG_MACRO
 FIT_INPUTS := $(NETLIST) scripts/fit.py
-FIT_SETTINGS := CORE_UTILIZATION CORE_SIZE CORE_ASPECT CELL_GROWTH BAND_DEPTH MACRO_HALO CHANNEL_USAGE \
+FIT_SETTINGS := CORE_UTILIZATION CORE_SIZE CORE_ASPECT CELL_GROWTH BAND_DEPTH MACRO_HALO CHANNEL_USAGE LOG_MACRO LOG_STACK \
   CHANNEL_LENGTHWISE PITCH_VERTICAL PITCH_HORIZONTAL ROW_HEIGHT SITE_WIDTH CORE_TO_PADS IO_LENGTH \
   IO_BONDPAD_SIZE IO_SEALRING_OFFSET PADS_LEFT PADS_BOTTOM
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(BUILD)/fit/fit.tcl flow/setup.tcl flow/floorplan.tcl \
   flow/pads.tcl flow/macros.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl flow/checks.tcl
-FLOORPLAN_SETTINGS := FLOW_FREE_PORTS BAND_DEPTH BAND_LANE_DEPTH PADS_LEFT PADS_BOTTOM PADS_TOP PADS_RIGHT MACRO_HALO ROW_HEIGHT KEEP_MASTERS KEEP_NET_MASTERS IO_LENGTH \
+FLOORPLAN_SETTINGS := LOG_MACRO FLOW_FREE_PORTS BAND_DEPTH BAND_LANE_DEPTH PADS_LEFT PADS_BOTTOM PADS_TOP PADS_RIGHT MACRO_HALO ROW_HEIGHT KEEP_MASTERS KEEP_NET_MASTERS IO_LENGTH \
   IO_BONDPAD_SIZE IO_SEALRING_OFFSET
 PLACE_INPUTS := $(BUILD)/2_floorplan.def $(SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl
 PLACE_SETTINGS := PLACE_DENSITY SCAN_SYNC_FIRST SCAN_CHAIN_END SIGNAL_LAYERS FLOW_FREE_PORTS \
@@ -48,7 +57,7 @@ ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MA
 FINISH_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
 FINISH_SETTINGS := FLOW_FREE_PORTS
 GDS_INPUTS := scripts/gds.py scripts/fill.py
-GDS_SETTINGS :=
+GDS_SETTINGS := LOG_MACRO
 
 define stage_hash
 @mkdir -p $(@D)
@@ -117,9 +126,9 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 GDS_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
-  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/$(LOG_MACRO).lef
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/$(LOG_MACRO).gds
 
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/gds.hash $(BUILD)/6_final.def
@@ -141,8 +150,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash $(BUILD)/6_final.def
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/leveler.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/leveler
-	$(MAKE) checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/leveler
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
+	$(MAKE) checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/$(CONFIG)
 
 # the tree of clk by level, at slow and fast, on the final layout
 # (CLOCK_TREE_SPEF="SLOW FAST" for sign-off's parasitics)
@@ -173,7 +182,7 @@ doc/layout.png: $(BUILD)/6_final.def scripts/image.tcl scripts/image.py
 
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEF := $(foreach lef,sg13g2_stdcell/lef/sg13g2_stdcell.lef sg13g2_io/lef/sg13g2_io.lef \
-  sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef,--lef $(KIT_LEF)/$(lef))
+  sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef sg13g2_sram/lef/$(LOG_MACRO).lef,--lef $(KIT_LEF)/$(lef))
 
 check_floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --fit $(BUILD)/fit/fit.json \

@@ -23,7 +23,7 @@ foreach slot $fit_state {
 }
 
 # log SRAMs stacked, pins down
-set log [srams_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set log [srams_of $::env(LOG_MACRO)]
 if {[llength $log] != 2} {
   error "expected 2 log SRAMs, found [llength $log]"
 }

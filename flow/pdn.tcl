@@ -27,7 +27,7 @@ add_pdn_connect -grid state_sram -layers {Metal4 TopMetal1} -max_rows 1 -max_col
 add_pdn_connect -grid state_sram -layers {TopMetal1 TopMetal2}
 
 # log SRAMs: Metal5 straps across their upright Metal4 pins
-define_pdn_grid -name log_sram -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -halo 2.0 -grid_over_boundary
+define_pdn_grid -name log_sram -macro -cells $::env(LOG_MACRO) -halo 2.0 -grid_over_boundary
 add_pdn_stripe -grid log_sram -layer Metal5 -width 2.2 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid log_sram -layers {Metal4 Metal5}
 add_pdn_connect -grid log_sram -layers {Metal5 TopMetal1}

@@ -13,6 +13,8 @@ export CORE_UTILIZATION ?= 0.52
 export CORE_SIZE ?= 2089.92 1920.24
 export CORE_ASPECT ?= 1.09
 export CELL_GROWTH ?= 1.22
+# the log SRAMs stack beside the left groups (left) or beside the notch (notch)
+export LOG_STACK ?= left
 export BAND_DEPTH ?= 150
 export BAND_LANE_DEPTH ?= 100
 export MACRO_HALO ?= 10

@@ -9,7 +9,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$::env(LOG_MACRO).lef
 
 # The cells' Liberty is the platform's revision, which sign-off times with;
 # the kit's newer one reads about 30 ps less setup at slow.
@@ -17,11 +17,11 @@ define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/$::env(LOG_MACRO)_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/$::env(LOG_MACRO)_fast_1p32V_m55C.lib
 
 # design
 if {[info exists ::env(FLOW_INPUT_DB)]} {
@@ -45,7 +45,9 @@ proc read_constraints {} {
       return $found
     }]
   }
-  read_sdc $::env(FLOW_SDC)
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
   foreach query {get_ports get_pins get_nets get_cells get_clocks} {
     rename ::$query {}
     rename ::flow_$query ::$query

@@ -9,7 +9,7 @@ import sys
 UTILIZATION_TOLERANCE = 0.03
 CHAIN_BALANCE = 0.01
 STATE_SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-LOG_SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+LOG_SRAM = os.environ.get("LOG_MACRO", "RM_IHPSG13_1P_1024x64_c2_bm_bist")
 FLOP = re.compile(r"sg13g2_(s?dfrbpq?|sdfbbp)_\d")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 LOCKUP = "sg13g2_dllrq_1"

@@ -13,7 +13,7 @@ import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 STATE_SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-LOG_SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+LOG_SRAM = os.environ.get("LOG_MACRO", "RM_IHPSG13_1P_1024x64_c2_bm_bist")
 
 
 def setting(name, kind=float):
@@ -140,11 +140,28 @@ def layout(args, sizes, cell_area, pins_state, pins_log, aspect):
             x += state_channel
     left_end = left_x + pair_w
 
+    # log SRAMs stacked at the top of the left leg, pins down; the upper one's
+    # wires leave its channel on both ends and turn down beside the stack.
+    # Stacked beside the notch (LOG_STACK notch), the stack clears the left
+    # groups' logic, and group 3's columns move past it where they would meet.
+    side_channel = math.ceil(pins_log * pitch_v / (2 * usage) / 2)
+    if os.environ.get("LOG_STACK", "left") == "notch":
+        log_x = notch_x - halo - log_w
+        if log_x < left_end + 2 * halo + side_channel:
+            problems.append("log SRAMs beside the notch meet the left state columns")
+    else:
+        log_x = left_end + 2 * halo + side_channel
+    top_y = height - halo - log_h
+    low_y = top_y - log_channel - log_h
+
     # bottom groups: columns stand on the band at the end of their pads nearer
     # the left leg, pins toward the group logic above the rest of the band
     bottom_pads = pad_slots(len(args.pads_bottom), width)
     starts = {2: bottom_pads[1] - 40, 3: bottom_pads[11] - 40}
     starts[2] = max(starts[2], left_end + 2 * halo)
+    column_top = band + halo + state_h + 2 * halo
+    if low_y < column_top and starts[3] < log_x + log_w + 2 * halo and starts[3] + pair_w > log_x - side_channel:
+        starts[3] = log_x + log_w + 2 * halo
     if starts[3] < starts[2] + pair_w + 2 * halo:
         problems.append("bottom state columns of groups 2 and 3 meet")
     y = band + halo
@@ -161,20 +178,15 @@ def layout(args, sizes, cell_area, pins_state, pins_log, aspect):
     if y + state_h > notch_y and x > notch_x:
         problems.append("group 3 columns reach into the notch")
 
-    # log SRAMs stacked at the top of the left leg, pins down; the upper one's
-    # wires leave its channel on both ends and turn down beside the stack
-    side_channel = math.ceil(pins_log * pitch_v / (2 * usage) / 2)
-    log_x = left_end + 2 * halo + side_channel
-    top_y = height - halo - log_h
-    low_y = top_y - log_channel - log_h
     parts["log"] = [{"index": 1, "x": log_x, "y": top_y, "orient": "R0", "pins": "down"},
                     {"index": 0, "x": log_x, "y": low_y, "orient": "R0", "pins": "down"}]
     parts["channels"].append((log_x, low_y + log_h, log_x + log_w, top_y))
     parts["channels"].append((log_x - side_channel, low_y, log_x, top_y + log_h))
     if log_x + log_w > notch_x - halo:
         problems.append("log SRAMs reach into the notch")
-    if low_y < band + halo + state_h + 2 * halo and log_x < starts[3] + pair_w and log_x + log_w > starts[2]:
-        problems.append("log SRAMs meet the bottom state columns")
+    for group in (2, 3):
+        if low_y < column_top and log_x - side_channel < starts[group] + pair_w and log_x + log_w > starts[group]:
+            problems.append(f"log SRAMs meet group {group}'s state columns")
 
     parts["bands"] = [(0, 0, band, height), (0, 0, width, band)]
     return {
