@@ -7,7 +7,9 @@ receives their read bursts on four byte groups of eight DQ lanes and one strobe
 each, captures every DQ bit through its own trained delay, checks the data
 against a per-group PRBS, logs failing bursts, and keeps each bit centered in
 its eye while the devices drift. It is one flat level in IHP SG13G2 with its
-own pad ring of 74 pads and a 100 MHz core clock.
+own pad ring of 74 pads and a 100 MHz core clock. A derivative with a log of
+2,048 entries (``leveler_log2k``) is built from the same sources and differs
+only as described in `Derivative with a 2,048-entry log`_.
 
 The ports and the ring registers are listed in the interface specification
 (doc/interface.rst). This document describes the function, the clocking, the
@@ -367,7 +369,8 @@ unit                 count  function
 ``status_port``      1      status outputs, each value held at least two cycles
 ===================  =====  ==========================================================
 
-The wrappers are ``sram_state`` (64x64), ``sram_log`` (1024x64), ``clock_gate``,
+The wrappers are ``sram_state`` (64x64), ``sram_log`` (1024x64, or 2048x64 in the
+derivative), ``clock_gate``,
 ``clock_mux``, ``sync_2ff``, ``reset_sync`` and ``delay_cell``. Pads are
 instantiated in the top module ``leveler``; the core is ``leveler_core``.
 
@@ -621,12 +624,14 @@ Log
 A burst whose merged result has a failing lane, a missing strobe or a framing
 error in any enabled group writes one 128-bit entry: one 64-bit word in each
 log SRAM at the same address, the current log count. The fields are listed in
-the interface specification. The log holds 1,024 entries. When it is full,
+the interface specification. The log holds 1,024 entries (2,048 in the
+derivative). When it is full,
 further failing bursts are counted in ``LOG_DROPPED`` and set the sticky
 ``overflow`` alert. The ring reads entries by index and clears the log.
 
 The 1024x64 SRAM gives data 7.35 ns after its clock at the slow corner, so its
-output is registered at the macro before it reaches the ring.
+output is registered at the macro before it reaches the ring. The derivative's
+log read takes two cycles (`Log read in two cycles`_).
 
 Ring
 ~~~~
@@ -713,6 +718,8 @@ synchronizer first stages, ring frame  the same                                 
 and answer
 status outputs                         multicycle 2 (setup), 1 (hold)                each value is held two cycles, which a
                                                                                      bench assertion checks
+log SRAM data outputs to their output  multicycle 2 (setup), 1 (hold), in             no log SRAM access in the cycle after a
+registers (``leveler_log2k`` only)     ``constraints/log2k.sdc``                      read
 =====================================  ============================================  ==========================================
 
 Test mode is set by case analysis in every mode. BIST mode is set only in the
@@ -774,10 +781,10 @@ group's logic, and no horizontal row of macros stands between a capture band
 and its group's logic. The left groups' columns stand side by side along the
 left capture band, each pair spanning its group's 784 um of edge. The bottom
 groups' columns stand up from the bottom capture band at the inner end of each
-group's pads. The two log SRAMs are stacked at the top of the left leg with
-their pin edges down toward ``fail_log`` and a channel of about 100 um between
-them. The sequencer sits under the command pads, and the ring, BIST and status
-logic near the right side.
+group's pads. In the base configuration the two log SRAMs are stacked at the
+top of the left leg with their pin edges down toward ``fail_log`` and a channel
+of about 100 um between them. The sequencer sits under the command pads, and
+the ring, BIST and status logic near the right side.
 
 The power grid is on TopMetal1 and TopMetal2, fed from the ten core supply
 pads through the pad ring, with Metal5 straps over each SRAM to reach its
@@ -903,3 +910,152 @@ orientation, routing layers, chains
 scan shift through every chain, no unknown         own simulations
 control output after reset
 =================================================  ======================================
+
+Derivative with a 2,048-entry log
+---------------------------------
+
+Long burn-in runs fill the 1,024-entry log, so the derivative
+``leveler_log2k`` holds 2,048 entries. It is the same chip in every other
+respect, with the same top module ``leveler``, ports, pads and pad order,
+clocks, modes, resets, units, state SRAMs and targets. The log's depth, the log
+SRAMs, the log read's latency with its one timing exception, the BIST's length
+and the outline differ. The register values of each configuration are listed
+in the interface specification, section Configurations.
+
+=========================  ==========================================  ===========================================
+item                       ``leveler``                                 ``leveler_log2k``
+=========================  ==========================================  ===========================================
+design file                ``design.json``                             ``designs/leveler_log2k.json``
+log depth                  1,024 entries                               2,048 entries
+log SRAMs                  two ``RM_IHPSG13_1P_1024x64_c2_bm_bist``,   two ``RM_IHPSG13_1P_2048x64_c2_bm_bist``,
+                           784.48 x 336.46 um                          784.48 x 626.70 um
+log SRAM data after its    7.35 ns                                     8.99 ns
+clock, slow corner
+log read                   one cycle                                   two cycles
+constraint files           ``func.sdc``, ``shift.sdc``, ``bist.sdc``   the same, with ``log2k.sdc`` added in
+                                                                       ``func`` and ``bist``
+sign-off configuration     ``signoff/leveler.toml``                    ``signoff/leveler_log2k.toml``
+limits                     ``signoff/leveler.limits.toml``             ``signoff/leveler_log2k.limits.toml``, the
+                                                                       base's limits without the outline goal
+outline                    frozen, die 2,810 x 2,646 um                derived from the first synthesis, frozen at
+                                                                       the first full pass
+=========================  ==========================================  ===========================================
+
+Depth parameter
+~~~~~~~~~~~~~~~
+
+One set of sources builds both configurations. The log's depth is one RTL
+parameter, taken from the define ``LEVELER_LOG_DEPTH`` that each
+configuration's design file sets for synthesis and for the bench alike. The
+widths of ``LOG_COUNT`` and of the log address, the ``LOG`` window, the count
+at which the log is full, the low byte of ``ID`` and the log read's latency all
+follow from it. The latency is one cycle at 1,024 entries and two at 2,048.
+
+No RTL, bench or flow file is copied for the derivative. The flow takes the
+configuration as a make variable and builds each in its own folder, the
+derivative in ``build/leveler_log2k``. At 1,024 entries the base synthesizes
+to the same logic as before the parameter was introduced.
+
+Log read in two cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2048x64 SRAM gives its data 8.99 ns after its clock at the slow corner.
+With 5% OCV that leaves too little of a 10 ns cycle, after 0.3 ns of
+uncertainty, for the wire, the clock skew and the register's setup, so the
+derivative's log read takes two cycles. Let R be the rising edge of ``clk`` at
+which the log SRAMs take a read. The read's first cycle runs from R to R+1 and
+its second from R+1 to R+2.
+
+- The log SRAMs are enabled for edge R alone, and their address stays as it
+  was at R until R+2.
+- No log SRAM access, read or write, is made at R+1.
+- The output register of each log SRAM loads at R+2, and at no other edge for
+  that read.
+
+The data outputs therefore hold the read's word through the whole second
+cycle. Enabling the SRAMs at R+1 as well would start a new read whose data is
+due at R+2 after a single cycle, and the multicycle below would hide that
+path. Ring reads and the BIST's reads of the log SRAMs both use this read. Log
+writes stay one cycle.
+
+A log write that falls due at R takes the SRAMs first, as in the base, and the
+ring read is issued once no write is pending. A log write that falls due at
+R+1 waits one cycle and is made at R+2, the edge at which the register loads.
+A failing burst writes at most one entry every 12 cycles, so a waiting write
+never meets a second one. A ``LOG_CLEAR`` in the read's second cycle acts
+before the waiting write, which therefore goes to entry 0. The read answers
+the word as the SRAMs held it at R. The outcomes at the ring are tabled in the
+interface specification.
+
+The path from the log SRAMs' data outputs to their output registers, and no
+other, carries a multicycle of two for setup and one for hold. It stands in
+the derivative's own constraint file ``constraints/log2k.sdc`` with the reason
+"no log SRAM access in the cycle after a read", and sign-off reads that file
+in the derivative's ``func`` and ``bist`` modes. The base keeps its one-cycle
+read and its constraint files as they were, so this multicycle is the one
+constraint that differs between the two builds.
+
+A bench assertion keyed on the read latency checks every log read in both
+configurations. At a latency of two it requires that no log SRAM is enabled at
+R+1 and that the output register loads at R+2 alone. At a latency of one it
+requires the load at R+1.
+
+BIST length
+~~~~~~~~~~~
+
+The BIST runs March C- on all 2,048 words of each log SRAM, with an idle cycle
+after every read of a log SRAM, which is the cycle after a read above. Each
+word takes one cycle in the first element (write), three in each of the next
+four (read, idle cycle, write) and two in the last (read, idle cycle), so a
+log SRAM takes 2,048 x 15 = 30,720 cycles against 10,240 in the base. The
+state SRAMs keep their 640 cycles each. The whole BIST takes 8 x 640 +
+2 x 30,720 = 66,560 cycles (about 0.67 ms at 100 MHz) and a few cycles at each
+change of element and of SRAM, against about 25,600 cycles in the base.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The log SRAMs take 0.983 mm2 against the base's 0.528 mm2, so the ten macros
+take 1.387 mm2. A macro 627 um high does not fit the base's stack of two at
+the top of the left leg beside the notch, so the fit script places the log
+SRAMs again under the base's rules:
+
+- Both log SRAMs stand in one leg with their pin edges toward ``fail_log``.
+- No horizontal row of macros stands between a capture band and its group's
+  logic.
+- The notch stays a ninth of the new core at its top-right corner.
+
+The outline is derived from the count at the derivative's first synthesis, in
+this order:
+
+1. The synthesized standard-cell area is scaled by the growth that release 1.4
+   showed from its synthesized netlist to its final layout (clock tree,
+   repair, hold cells and spare cells). The two configurations differ in
+   standard cells only by the log's extra address and count bits and its read
+   control.
+2. The 1.387 mm2 of macros are added, and the sum at 52% utilization gives
+   the area of the L.
+3. The core is nine eighths of the L, at release 1.4's aspect ratio (a core
+   of 2,089.92 x 1,920.24 um) to begin with.
+4. The fit script places the macros, bands and channels into that L. If they
+   do not fit, the aspect ratio changes first, and the utilization stays at
+   52%.
+5. The die adds the pad ring and seal of release 1.4, about 720 um to the
+   width and 726 um to the height of the core.
+
+The figures are recorded with the derivative's first synthesis, and the
+outline is frozen at its first full pass, when the die area joins its limits.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs in both configurations, each with the define of its own design
+file, and the BIST runs of both must stay within the bench's 40 s together.
+The derivative adds a run that fills the log to 2,048 entries, drops further
+failing bursts and clears the log, and a run that meets a ring read of the log
+with a log write at R, R+1 and R+2 and with a ``LOG_CLEAR`` in the read's
+second cycle. The full-load power workload stays at 1,024 bursts at most,
+which fits either log. The equivalence checker proves the base's synthesized
+netlist equal before and after the depth parameter, so the released logic is
+unchanged. Sign-off times the base without the multicycle and the derivative
+with it.
