@@ -6,6 +6,11 @@ ports, the ring frame, the registers and the log entry, and the outcome
 wherever two requests meet on one address or resource. The function behind it
 is in the specification (doc/spec.rst).
 
+Two configurations are built from the same sources: ``leveler`` with a log of
+1,024 entries and ``leveler_log2k`` with 2,048. They have the same ports, pads
+and registers, and differ only in the values and outcomes listed under
+`Configurations`_.
+
 Ports
 -----
 
@@ -122,7 +127,8 @@ Fields not listed read 0.
 ==========  ================  ====  ==========================================================
 address     name              type  fields (reset value)
 ==========  ================  ====  ==========================================================
-``0x0000``  ``ID``            RO    ``31:0`` 0x4C45_0001
+``0x0000``  ``ID``            RO    ``31:0`` 0x4C45_00nn, where the low byte names the
+                                    configuration
 ``0x0001``  ``CTRL``          RW    ``3:0`` ``GROUP_EN`` (0), ``4`` ``TRAIN_EN`` (1),
                                     ``5`` ``TRACK_EN`` (1); write-one pulses that read 0:
                                     ``8`` ``LOG_CLEAR``, ``9`` ``ALERT_CLEAR``,
@@ -145,7 +151,8 @@ address     name              type  fields (reset value)
                                     ``11`` ``OVERFLOW``, ``15:12`` ``NO_STROBE`` per group,
                                     ``19:16`` ``FRAMING`` per group; ``20`` ``ALERT`` (OR of
                                     bits 8 to 11)
-``0x0011``  ``LOG_COUNT``     RO    ``10:0`` entries in the log (0 to 1024)
+``0x0011``  ``LOG_COUNT``     RO    entries in the log, 0 to the log's depth, in a field
+                                    as wide as the configuration needs (0)
 ``0x0012``  ``LOG_DROPPED``   RO    ``15:0`` failing bursts not logged because the log was
                                     full, saturating; cleared by ``LOG_CLEAR``
 ``0x0013``  ``TAG_LOW``       RO    ``31:0`` commands accepted since reset, bits 31:0
@@ -154,7 +161,8 @@ address     name              type  fields (reset value)
 ``0x0016``  ``BIST_RESULT``   RO    ``9:0`` fault found per SRAM (state SRAMs 0 to 7, log SRAMs
                                     8 and 9), ``16`` finished
 ``0x1000``  ``LOG``           RO    window onto the log: address ``0x1000 + 4 * index + w``
-                                    reads 32-bit word ``w`` of entry ``index`` (0 to 1023)
+                                    reads 32-bit word ``w`` of entry ``index`` (0 to the
+                                    log's depth less one)
 ``0x4000``  ``STATE``         RW    window onto the state SRAMs: address
                                     ``0x4000 + 512 * g + 64 * lane + pos`` holds lane ``lane``
                                     (0 to 7) of group ``g`` for position ``pos`` in bits 15:0
@@ -231,10 +239,12 @@ ring read of a state word during traffic               Returns the word as store
 ring read of the log while bursts are logged           The log write has priority and the read waits for a free
                                                        cycle, so each word read is a whole word of one entry. The
                                                        four words of an entry are four frames, and an entry
-                                                       rewritten after a clear between them can give a mix.
-log full                                               ``LOG_COUNT`` stays at 1024, ``LOG_FULL`` is set, further
-                                                       failing bursts count in ``LOG_DROPPED`` and set
-                                                       ``OVERFLOW``, and no entry is overwritten until
+                                                       rewritten after a clear between them can give a mix. The
+                                                       outcome at each edge of the read is listed under
+                                                       `Configurations`_.
+log full                                               ``LOG_COUNT`` stays at the log's depth, ``LOG_FULL`` is
+                                                       set, further failing bursts count in ``LOG_DROPPED`` and
+                                                       set ``OVERFLOW``, and no entry is overwritten until
                                                        ``LOG_CLEAR``.
 ring frame during core reset or SRAM clear             refused, answer bit 47 is 0
 ring write of ``GROUP_EN`` with bursts in flight       Those bursts keep the enables of their acceptance. A
@@ -252,3 +262,57 @@ fourth entry                                           opening goes to the next 
                                                        logged with no strobe or a framing error
 ring write of ``ARRIVAL`` or ``TRACK`` during traffic  takes effect from the next burst decision or update
 =====================================================  ==========================================================
+
+Configurations
+--------------
+
+The host tells the configurations apart by ``ID``. Every other register and
+field not listed here is the same in both.
+
+==============================  ===============================  ===============================
+item                            ``leveler``                      ``leveler_log2k``
+==============================  ===============================  ===============================
+``ID`` (``0x0000``)             0x4C45_0001                      0x4C45_0002
+log's depth                     1,024 entries                    2,048 entries
+``LOG_COUNT`` (``0x0011``)      ``10:0``, 0 to 1,024             ``11:0``, 0 to 2,048
+``LOG`` window                  ``0x1000`` to ``0x1FFF``,        ``0x1000`` to ``0x2FFF``,
+                                ``index`` 0 to 1,023             ``index`` 0 to 2,047
+unlisted, below ``STATE``       ``0x2000`` to ``0x3FFF``         ``0x3000`` to ``0x3FFF``
+log full, ``LOG_FULL`` set      ``LOG_COUNT`` = 1,024            ``LOG_COUNT`` = 2,048
+log read                        one cycle                        two cycles
+BIST length, ``clk`` cycles     about 25,600                     66,560 and a few at each change
+                                                                 of element and of SRAM
+==============================  ===============================  ===============================
+
+Log read against log writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R is the rising edge of ``clk`` at which the log SRAMs take a ring read, and
+the read's first cycle runs from R to R+1. In ``leveler`` the word is loaded
+for the answer at R+1. In ``leveler_log2k`` the read has a second cycle from
+R+1 to R+2, no log SRAM access is made at R+1, and the word is loaded at R+2.
+A failing burst writes at most one entry every 12 cycles, so at most one log
+write meets a read.
+
+==============================  ===============================  ===============================
+requests that meet              ``leveler``                      ``leveler_log2k``
+==============================  ===============================  ===============================
+log write and ring read due at  The write is made at that edge.  The same.
+the same edge (the read's       The read takes the next edge
+first cycle)                    with no write pending, which is
+                                then R, and answers the word as
+                                stored after the write.
+log write due at R+1            The write is made at R+1, the    The write waits one cycle and is
+                                edge at which the read's word    made at R+2, the edge at which
+                                is loaded. The read answers the  the read's word is loaded. The
+                                word as it was before the        read answers the word as it was
+                                write.                           before the write.
+log write due at R+2            no meeting                       The write is made at R+2. The
+                                                                 read answers the word as it was
+                                                                 before the write.
+``LOG_CLEAR`` in the read's     The read has no second cycle.    The clear acts first, so a write
+second cycle                    A clear leaves the read's word   waiting for R+2 goes to entry 0
+                                as the SRAMs held it at R.       and ``LOG_COUNT`` becomes 1. The
+                                                                 read answers the word as the
+                                                                 SRAMs held it at R.
+==============================  ===============================  ===============================
