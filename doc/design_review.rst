@@ -602,3 +602,64 @@ misses stay open with their best figure and what limits them:
    * - Setup in ``shift`` at least +4.383 ns
      - +4.383 ns in release 1.4; +4.346 ns in ``candidate15``
      - The DQ lines' 40 ns bound, set by the delay lines' placement.
+
+Review of the derivative with a 2,048-entry log
+-----------------------------------------------
+
+The section Derivative with a 2,048-entry log of the specification was read
+against the requirements by a reader who had no part in it and was given only
+the two documents. The reader worked from the kit's SRAM views, recomputed the
+log read's timing and the outline, and showed three faults. The rows give the
+fault as found, the fix in the specification, and the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the log SRAMs enabled through both cycles of the two-cycle read,
+       the second edge starts another read whose data is due one cycle
+       later, about 9.5 ns at slow with OCV, and the multicycle hides that
+       path. On a ring read of ``0x1000`` the register takes the second
+       read's word at the third edge with about 0.2 ns left for wire, skew
+       and setup, while sign-off shows 10 ns of slack.
+     - serious
+     - The SRAMs are enabled for the read's edge alone with the address
+       held, no log SRAM access is made at the next edge (a log write due
+       then waits one cycle), and the register loads two edges after the
+       read. The multicycle's reason states the rule (specification,
+       section Log read in two cycles).
+     - The bench assertion keyed on the read latency, in every run of the
+       derivative. The derivative's run that meets a ring read with a log
+       write at each edge of the read. Sign-off's timing of the derivative
+       (``signoff/leveler_log2k.toml``), with the multicycle of
+       ``constraints/log2k.sdc`` on the log SRAMs' path to their output
+       registers alone.
+   * - One constraint set and one bench cannot serve the base's one-cycle
+       read and the derivative's two-cycle read. The base's ring read loads
+       at the second edge, so a shared two-cycle assertion fails it, and a
+       shared multicycle would time the base's real 10 ns path against
+       20 ns.
+     - serious
+     - The read latency follows from the depth parameter, the multicycle
+       stands in a constraint file of the derivative's own, and the
+       assertion is keyed on the read latency (specification, section Depth
+       parameter).
+     - The bench runs of both configurations. Sign-off's timing of the base
+       (``signoff/leveler.toml``), whose constraint files carry no
+       multicycle on that path. The equivalence checker on the base's
+       synthesized netlist before and after the depth parameter, run record
+       ``runs/equiv_depth.rst``.
+   * - The derivative's outline did not follow from the plan's own early
+       estimates. With 0.7 mm2 of cells and a ring margin of 0.45 mm the die
+       comes near 7.2 mm2, not the 8.75 mm2 stated.
+     - minor
+     - The figures start from release 1.4 as measured (an L of 3.565 mm2 at
+       52%, with the pad ring and seal adding about 720 x 726 um), and the
+       outline is derived again from the derivative's first synthesis
+       (specification, section Floorplan and outline).
+     - The floorplan check of the L's utilization (``make check_floorplan``)
+       on the derivative's layout.
