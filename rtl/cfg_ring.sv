@@ -1,4 +1,6 @@
-module cfg_ring (
+module cfg_ring #(
+  parameter int LOG_DEPTH = 1024
+) (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         ring_en,
@@ -32,7 +34,7 @@ module cfg_ring (
   input  logic         bist_fail,
   input  logic [9:0]   bist_result,
   input  logic         log_full,
-  input  logic [10:0]  log_count,
+  input  logic [$clog2(LOG_DEPTH):0] log_count,
   input  logic [15:0]  log_dropped,
   input  logic [43:0]  tag_count,
   input  logic [15:0]  cmd_dropped,
@@ -65,7 +67,9 @@ module cfg_ring (
   localparam logic [14:0] ADDR_TAG_HIGH     = 15'h0014;
   localparam logic [14:0] ADDR_CMD_DROPPED  = 15'h0015;
   localparam logic [14:0] ADDR_BIST_RESULT  = 15'h0016;
-  localparam logic [31:0] CHIP_ID           = 32'h4C45_0001;
+
+  // the low byte names the configuration, 1 for 1,024 log entries and 2 for 2,048
+  localparam logic [31:0] CHIP_ID           = 32'h4C45_0000 | 32'($clog2(LOG_DEPTH) - 9);
 
   // ring clock root and reset
 
@@ -185,6 +189,7 @@ module cfg_ring (
   logic [14:0] request_address;
   logic [31:0] request_data;
   logic        window_hit;
+  logic        log_hit;
   logic        state_hit;
   logic        answer_enable;
   logic        answer_clock;
@@ -215,7 +220,8 @@ module cfg_ring (
   assign request_data    = request_frame[31:0];
 
   assign state_hit  = request_address[14:11] == 4'b1000;
-  assign window_hit = (request_address[14:12] == 3'b001) | state_hit;
+  assign log_hit    = (request_address[14:12] == 3'b001) | ((LOG_DEPTH > 1024) & (request_address[14:12] == 3'b010));
+  assign window_hit = log_hit | state_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -493,7 +499,7 @@ module cfg_ring (
       15'h000A:          read_data = {1'b0, seed[92:62]};
       15'h000B:          read_data = {1'b0, seed[123:93]};
       ADDR_STATUS:       read_data = {11'h0, alert, sticky, 4'h0, log_full, bist_fail, bist_done, core_ready};
-      ADDR_LOG_COUNT:    read_data = {21'h0, log_count};
+      ADDR_LOG_COUNT:    read_data = 32'(log_count);
       ADDR_LOG_DROPPED:  read_data = {16'h0, log_dropped};
       ADDR_TAG_LOW:      read_data = tag_count[31:0];
       ADDR_TAG_HIGH:     read_data = {20'h0, tag_count[43:32]};

@@ -1,4 +1,6 @@
-module fail_log (
+module fail_log #(
+  parameter int LOG_DEPTH = 1024
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -16,10 +18,10 @@ module fail_log (
   input  logic [255:0] result_centers,
   input  logic log_clear,
   input  logic window_request,
-  input  logic [11:0] window_address,
+  input  logic [$clog2(LOG_DEPTH)+1:0] window_address,
   output logic window_done,
   output logic [31:0] window_rdata,
-  output logic [10:0] log_count,
+  output logic [$clog2(LOG_DEPTH):0] log_count,
   output logic log_full,
   output logic [15:0] log_dropped,
   output logic event_overflow,
@@ -27,12 +29,17 @@ module fail_log (
   input  logic bist_men,
   input  logic bist_wen,
   input  logic bist_ren,
-  input  logic [9:0] bist_addr,
+  input  logic [$clog2(LOG_DEPTH)-1:0] bist_addr,
   input  logic [63:0] bist_din,
   output logic [127:0] bist_dout
 );
 
+  localparam int INDEX_BITS = $clog2(LOG_DEPTH);
+  localparam int LOG_READ_LATENCY = LOG_DEPTH > 1024 ? 2 : 1;
+
   logic busy;
+  logic access_hold;
+  logic write_wait;
   logic unit_clock;
 
   clock_gate u_unit_gate (
@@ -105,7 +112,7 @@ module fail_log (
   logic [2:0] first_beat;
   logic [127:0] entry;
 
-  assign merge = slot_full & ((slot_framed & ~summary_ready) == 4'd0);
+  assign merge = slot_full & ((slot_framed & ~summary_ready) == 4'd0) & ~write_wait;
 
   always_comb begin
     first_beat = 3'd7;
@@ -155,23 +162,25 @@ module fail_log (
         slot_full <= 1'b0;
       end
       summary_ready <= (summary_ready & ~({4{merge}} & slot_framed)) | result_valid;
-      write_pending <= merge & failing;
+      write_pending <= (merge & failing) | write_wait;
     end
   end
 
   // count, full and dropped
   // A clear in the cycle of a write acts first, so the write lands in entry 0.
+  // A write held behind a read neither stores nor counts as lost until it goes.
   logic full;
   logic store;
   logic lost;
-  logic [10:0] write_index;
+  logic [INDEX_BITS:0] write_index;
   logic count_clock;
   logic dropped_clock;
 
-  assign full = log_count[10];
-  assign store = write_pending & (~full | log_clear);
-  assign lost = write_pending & full & ~log_clear;
-  assign write_index = log_clear ? 11'd0 : log_count;
+  assign write_wait = write_pending & access_hold;
+  assign full = log_count[INDEX_BITS];
+  assign store = write_pending & ~write_wait & (~full | log_clear);
+  assign lost = write_pending & ~write_wait & full & ~log_clear;
+  assign write_index = log_clear ? '0 : log_count;
 
   clock_gate u_count_gate (
     .clk(clk),
@@ -182,9 +191,9 @@ module fail_log (
 
   always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
-      log_count <= 11'd0;
+      log_count <= '0;
     end else begin
-      log_count <= write_index + 11'(store);
+      log_count <= write_index + (INDEX_BITS+1)'(store);
     end
   end
 
@@ -213,26 +222,30 @@ module fail_log (
   logic [1:0] access_men;
   logic access_wen;
   logic access_ren;
-  logic [9:0] access_addr;
-  logic [1:0] read_stage;
+  logic [INDEX_BITS-1:0] access_addr;
+  logic [LOG_READ_LATENCY:0] read_stage;
   logic [1:0] read_word;
   logic address_clock;
 
-  assign ring_issue = window_request & ~window_active & ~write_pending;
+  assign ring_issue = window_request & ~window_active & ~write_pending & ~access_hold;
+
+  // With the two-cycle read the SRAMs stay idle in the cycle after a read,
+  // so that their outputs hold the word until the output register loads.
+  assign access_hold = (LOG_READ_LATENCY > 1) & access_ren;
 
   always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       access_men <= 2'b00;
       access_wen <= 1'b0;
       access_ren <= 1'b0;
-      read_stage <= 2'b00;
+      read_stage <= '0;
       window_active <= 1'b0;
       event_overflow <= 1'b0;
     end else begin
       access_men <= {2{store}} | ({2{ring_issue}} & {window_address[1], ~window_address[1]});
       access_wen <= store;
       access_ren <= ring_issue;
-      read_stage <= {read_stage[0], ring_issue};
+      read_stage <= {read_stage[LOG_READ_LATENCY-1:0], ring_issue};
       if (ring_issue) begin
         window_active <= 1'b1;
       end else if (window_done) begin
@@ -250,13 +263,15 @@ module fail_log (
   );
 
   always_ff @(posedge address_clock) begin
-    access_addr <= store ? write_index[9:0] : window_address[11:2];
+    access_addr <= store ? write_index[INDEX_BITS-1:0] : window_address[INDEX_BITS+1:2];
     read_word <= window_address[1:0];
   end
 
   logic [127:0] dout;
 
-  sram_log u_log0 (
+  sram_log #(
+    .LOG_DEPTH(LOG_DEPTH)
+  ) u_log0 (
     .clk(unit_clock),
     .scan_en(scan_en),
     .men(access_men[0]),
@@ -274,7 +289,9 @@ module fail_log (
     .bist_dout(bist_dout[63:0])
   );
 
-  sram_log u_log1 (
+  sram_log #(
+    .LOG_DEPTH(LOG_DEPTH)
+  ) u_log1 (
     .clk(unit_clock),
     .scan_en(scan_en),
     .men(access_men[1]),
@@ -292,14 +309,14 @@ module fail_log (
     .bist_dout(bist_dout[127:64])
   );
 
-  // the output register of the log sram is loaded in the cycle after the read
+  // window data one cycle after the output register loads
   logic read_done;
 
   always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= read_stage[1];
+      read_done <= read_stage[LOG_READ_LATENCY];
     end
   end
 

@@ -1,5 +1,10 @@
+`ifndef LEVELER_LOG_DEPTH
+`define LEVELER_LOG_DEPTH 1024
+`endif
+
 module leveler #(
-  parameter int TAPS = 77
+  parameter int TAPS = 77,
+  parameter int LOG_DEPTH = `LEVELER_LOG_DEPTH
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -137,7 +142,8 @@ module leveler #(
   (* keep *) sg13g2_IOPadIOVss   u_pad_iovss_r0 ();
 
   leveler_core #(
-    .TAPS(TAPS)
+    .TAPS(TAPS),
+    .LOG_DEPTH(LOG_DEPTH)
   ) u_core (
     .clk        (clk_core),
     .rst_n      (rst_n_core),

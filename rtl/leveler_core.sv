@@ -1,6 +1,7 @@
 module leveler_core #(
   parameter int TAPS = 77,
-  parameter int STROBE_TAPS = 76
+  parameter int STROBE_TAPS = 76,
+  parameter int LOG_DEPTH = 1024
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -31,6 +32,9 @@ module leveler_core #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0] scan_out
 );
+
+  localparam int LOG_INDEX_BITS = $clog2(LOG_DEPTH);
+  localparam int LOG_WINDOW_BITS = LOG_INDEX_BITS + 2;
 
   logic core_rst_n;
   logic core_ready;
@@ -71,7 +75,7 @@ module leveler_core #(
   logic bist_fail;
   logic [9:0] bist_result;
   logic log_full;
-  logic [10:0] log_count;
+  logic [LOG_INDEX_BITS:0] log_count;
   logic [15:0] log_dropped;
   logic [43:0] tag_count;
   logic [15:0] cmd_dropped;
@@ -92,7 +96,9 @@ module leveler_core #(
   logic window_done;
   logic [31:0] window_rdata;
 
-  cfg_ring u_ring (
+  cfg_ring #(
+    .LOG_DEPTH(LOG_DEPTH)
+  ) u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_en(ring_en),
@@ -156,9 +162,13 @@ module leveler_core #(
   logic [63:0] state_rdata;
   logic log_done;
   logic [31:0] log_rdata;
+  logic [LOG_WINDOW_BITS-1:0] log_offset;
 
   assign state_window = window_address[14:11] == 4'b1000;
-  assign log_window = window_address[14:12] == 3'b001;
+  assign log_window = (window_address[14:12] == 3'b001) | ((LOG_DEPTH > 1024) & (window_address[14:12] == 3'b010));
+
+  // the window starts at 0x1000, so this subtracts its start
+  assign log_offset = window_address[LOG_WINDOW_BITS-1:0] ^ LOG_WINDOW_BITS'(15'h1000);
 
   always_comb begin
     window_rdata = log_done ? log_rdata : 32'd0;
@@ -247,7 +257,7 @@ module leveler_core #(
   logic bist_men;
   logic bist_wen;
   logic bist_ren;
-  logic [9:0] bist_addr;
+  logic [LOG_INDEX_BITS-1:0] bist_addr;
   logic [63:0] bist_din;
   logic [639:0] sram_dout;
 
@@ -403,7 +413,9 @@ module leveler_core #(
   end
 
   // log
-  fail_log u_fail_log (
+  fail_log #(
+    .LOG_DEPTH(LOG_DEPTH)
+  ) u_fail_log (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -421,7 +433,7 @@ module leveler_core #(
     .result_centers(result_centers),
     .log_clear(log_clear),
     .window_request(window_request & log_window),
-    .window_address(window_address[11:0]),
+    .window_address(log_offset),
     .window_done(log_done),
     .window_rdata(log_rdata),
     .log_count(log_count),
@@ -438,7 +450,9 @@ module leveler_core #(
   );
 
   // sram test and status pins
-  sram_bist u_bist (
+  sram_bist #(
+    .LOG_DEPTH(LOG_DEPTH)
+  ) u_bist (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -462,7 +476,7 @@ module leveler_core #(
     .ready(core_ready),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .log_nonempty((log_count != 11'd0) | (log_dropped != 16'd0)),
+    .log_nonempty((log_count != '0) | (log_dropped != 16'd0)),
     .alert(alert),
     .sts_done(sts_done),
     .sts_fail(sts_fail),

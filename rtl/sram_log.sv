@@ -1,26 +1,44 @@
-module sram_log (
+`ifndef LEVELER_LOG_DEPTH
+`define LEVELER_LOG_DEPTH 1024
+`endif
+
+`define LEVELER_LOG_SRAM(depth) RM_IHPSG13_1P_``depth``x64_c2_bm_bist
+
+module sram_log #(
+  parameter int LOG_DEPTH = 1024
+) (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
-  input  logic [9:0]  addr,
+  input  logic [$clog2(LOG_DEPTH)-1:0] addr,
   input  logic [63:0] din,
   output logic [63:0] dout,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
-  input  logic [9:0]  bist_addr,
+  input  logic [$clog2(LOG_DEPTH)-1:0] bist_addr,
   input  logic [63:0] bist_din,
   output logic [63:0] bist_dout
 );
 
+  localparam int LOG_READ_LATENCY = LOG_DEPTH > 1024 ? 2 : 1;
+
+  // The macro is named from the depth define and not chosen in a generate
+  // block, because a block would add a level to its instance name, which the
+  // base layout and the log read's multicycle name as u_log*.u_macro.
+  if (LOG_DEPTH != `LEVELER_LOG_DEPTH || (LOG_DEPTH != 1024 && LOG_DEPTH != 2048)) begin : g_depth_check
+    $error("sram_log: LOG_DEPTH %0d against LEVELER_LOG_DEPTH %0d, 1024 or 2048 only", LOG_DEPTH, `LEVELER_LOG_DEPTH);
+  end
+
   logic [63:0] macro_dout;
   logic        read_done;
+  logic        load;
   logic        dout_clk;
 
-  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+  `LEVELER_LOG_SRAM(`LEVELER_LOG_DEPTH) u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
     .A_WEN       (wen),
@@ -40,16 +58,30 @@ module sram_log (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  assign bist_dout = macro_dout;
+  // output register, a full cycle after the 7.35 ns access of the 1024x64,
+  // two cycles after the 8.99 ns access of the 2048x64
+  if (LOG_READ_LATENCY > 1) begin : g_two_cycle
+    logic read_wait;
 
-  // output register, a full cycle after the 7.35 ns access
-  always_ff @(posedge clk) begin
-    read_done <= men & ren;
+    always_ff @(posedge clk) begin
+      read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
+      read_wait <= read_done;
+    end
+
+    assign load = read_wait;
+    assign bist_dout = dout;
+  end else begin : g_one_cycle
+    always_ff @(posedge clk) begin
+      read_done <= men & ren;
+    end
+
+    assign load = read_done;
+    assign bist_dout = macro_dout;
   end
 
   clock_gate u_dout_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (dout_clk)
   );
