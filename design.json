@@ -95,7 +95,10 @@
       "+test=bist",
       "+test=bist_fault"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {
+      "LEVELER_LOG_DEPTH": "1024"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/leveler_model.py",
@@ -117,5 +120,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "LEVELER_LOG_DEPTH": "1024"
   }
 }
