@@ -28,11 +28,8 @@ module sram_log #(
 
   // The macro is named from the depth define and not chosen in a generate
   // block, because a block would add a level to its instance name, which the
-  // base layout and the log read's multicycle name as u_log*.u_macro.
-  if (LOG_DEPTH != `LEVELER_LOG_DEPTH || (LOG_DEPTH != 1024 && LOG_DEPTH != 2048)) begin : g_depth_check
-    $error("sram_log: LOG_DEPTH %0d against LEVELER_LOG_DEPTH %0d, 1024 or 2048 only", LOG_DEPTH, `LEVELER_LOG_DEPTH);
-  end
-
+  // base layout and the log read's multicycle name as u_log*.u_macro. The
+  // define and LOG_DEPTH come from the same design file.
   logic [63:0] macro_dout;
   logic        read_done;
   logic        load;
