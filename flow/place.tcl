@@ -16,8 +16,23 @@ write_def $build/3_1_place_global.def
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [expr {round($::env(ROW_HEIGHT) * [$block getDbUnitsPerMicron])}]
+# Repair in a larger die can put inverter pairs between them, which move too.
 foreach {port pad flop} [status_flops] {
-  $flop setLocation [expr {[[$pad getBBox] xCenter]}] [expr {[$core yMax] - 2 * $row_height}]
+  set x [[$pad getBBox] xCenter]
+  set y [expr {[$core yMax] - 2 * $row_height}]
+  $flop setLocation $x $y
+  set net [[$pad findITerm c2p] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $driver eq $flop} break
+    $driver setLocation $x $y
+    set net [[$driver findITerm A] getNet]
+  }
   puts "place: [$flop getName] below the pad of $port"
 }
 

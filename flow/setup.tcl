@@ -82,7 +82,7 @@ proc pad_net {port pin} {
   error "no pad carries $port"
 }
 
-# status ports: port, pad and the flop behind any buffers
+# status ports: port, pad and the flop behind any buffers or inverter pairs
 proc status_flops {} {
   set block [ord::get_db_block]
   set found {}
@@ -108,7 +108,7 @@ proc status_flops {} {
       set master [[$driver getMaster] getName]
       if {[string match sg13g2_sdf* $master]} {
         set flop $driver
-      } elseif {[string match sg13g2_buf* $master]} {
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
         set net [[$driver findITerm A] getNet]
       } else {
         error "$master drives the pad of $port"
