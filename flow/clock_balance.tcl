@@ -403,7 +403,8 @@ proc spread_all {label} {
   return [expr {[clock_spread $label] + [clock_spread $label $::ring_root]}]
 }
 
-extract_for_timing 5_0_balance
+# The router can leave a few markers here too, which the ECO stage clears.
+extract_for_timing 5_0_balance -allow_connection_faults
 set spread [spread_all "routed"]
 if {[info exists ::env(CLOCK_BALANCE_DRY)]} {
   set resized [balance_round 1]
