@@ -22,12 +22,14 @@ switch $corner {
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$cells.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$cells.lib
+read_liberty $kit/sg13g2_sram/lib/$::env(LOG_MACRO)_$cells.lib
 
 # final netlist with its parasitics
 read_verilog $::env(POWER_NETLIST)
 link_design leveler
-read_sdc $::env(POWER_SDC)
+foreach sdc $::env(POWER_SDC) {
+  read_sdc $sdc
+}
 read_spef $::env(POWER_SPEF)
 
 # The timer counts every pin of a clock network at its clock's rate, over

@@ -18,7 +18,7 @@ proc corner_libraries {corner {cells platform}} {
   return [list $cell_folder/sg13g2_stdcell_$cell_suffix.lib \
     $kit/sg13g2_io/lib/sg13g2_io_$pad_suffix.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_suffix.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib]
+    $kit/sg13g2_sram/lib/$::env(LOG_MACRO)_$sram_suffix.lib]
 }
 
 proc read_corner_libraries {corner {cells platform}} {
