@@ -4,8 +4,13 @@
 
 include tools/sim.mk
 
-CHECKS_DIR     ?= build/checks
-CHECKS_FLOW    := build/flow
+# The Makefile sets BUILD only after reading mk/, while the rules here need
+# the layout folder at once, so it is worked out here in the same way.
+# Another configuration's outputs take the tail of its name (build/checks_log2k
+# for leveler_log2k).
+CONFIG_FLOW    := $(or $(BUILD),$(if $(filter leveler,$(CONFIG)),build/flow,build/$(CONFIG)))
+CHECKS_DIR     ?= build/checks$(CONFIG:leveler%=%)
+CHECKS_FLOW    := $(CONFIG_FLOW)
 CHECKS_NETLIST := $(CHECKS_FLOW)/synth/leveler.v
 CHECKS_PLACED  := $(CHECKS_FLOW)/3_place.def
 DELAY_DEF      ?= $(CHECKS_PLACED)
@@ -17,8 +22,9 @@ CHECKS_MODELS  := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-                  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+                  $(CHECKS_KIT)/sg13g2_sram/verilog/$(LOG_MACRO).v
 CHECKS_RTL     := $(sort $(wildcard rtl/*.sv))
+CHECKS_DEFINES := $(addprefix +define+,$(SYNTH_DEFINES))
 
 .PHONY: checks test_checks gating_share test_gating_share delay_line delay_line_routed test_delay_line reset_x reset_x_placed test_reset_x \
   scan_shift test_scan_shift
@@ -83,18 +89,18 @@ endef
 
 reset_x: $(CHECKS_NETLIST)
 	mkdir -p $(CHECKS_DIR)
-	$(call reset_run,reset_x_rtl,$(SIM_RTL_FLAGS) tests/reset_x_tb.sv $(CHECKS_RTL) $(CHECKS_MODELS))
-	$(call reset_run,reset_x_synth,$(SIM_NETLIST_FLAGS) tests/reset_x_tb.sv $(CHECKS_NETLIST) $(CHECKS_MODELS))
+	$(call reset_run,reset_x_rtl,$(SIM_RTL_FLAGS) $(CHECKS_DEFINES) tests/reset_x_tb.sv $(CHECKS_RTL) $(CHECKS_MODELS))
+	$(call reset_run,reset_x_synth,$(SIM_NETLIST_FLAGS) $(CHECKS_DEFINES) tests/reset_x_tb.sv $(CHECKS_NETLIST) $(CHECKS_MODELS))
 
 # the placed netlist, where the scan chains end on the scan outputs
 reset_x_placed: $(CHECKS_DIR)/3_place.v
-	$(call reset_run,reset_x_placed,$(SIM_NETLIST_FLAGS) tests/reset_x_tb.sv $(CHECKS_DIR)/3_place.v $(CHECKS_MODELS))
+	$(call reset_run,reset_x_placed,$(SIM_NETLIST_FLAGS) $(CHECKS_DEFINES) tests/reset_x_tb.sv $(CHECKS_DIR)/3_place.v $(CHECKS_MODELS))
 
 # the status port without its reset
 test_reset_x:
 	mkdir -p $(CHECKS_DIR)/tests
 	patch -s -o - rtl/status_port.sv tests/cases/reset_x/status_no_reset.patch > $(CHECKS_DIR)/tests/status_port.sv
-	@$(call expect_failure,reset_x,$(call run_sim,reset_x_tb,$(SIM_RTL_FLAGS) tests/reset_x_tb.sv \
+	@$(call expect_failure,reset_x,$(call run_sim,reset_x_tb,$(SIM_RTL_FLAGS) $(CHECKS_DEFINES) tests/reset_x_tb.sv \
 	  $(filter-out rtl/status_port.sv,$(CHECKS_RTL)) $(CHECKS_DIR)/tests/status_port.sv $(CHECKS_MODELS),$(CHECKS_DIR)/tests/reset_x.log))
 
 # scan shift on the placed netlist, with the chain lengths traced in it
@@ -164,12 +170,14 @@ test_group_clock: $(BENCH_KIT)
 
 # standard-cell power of the full_load, idle and one_group runs on the final
 # netlist, each over a window of steady traffic or idle time
-POWER_FLOW  ?= build/flow
+POWER_FLOW  ?= $(CONFIG_FLOW)
 POWER_DIR   ?= $(CHECKS_DIR)/power
 POWER_JOBS  ?= 3
 POWER_RUNS  := full_load idle one_group
 POWER_INPUTS = $(POWER_FLOW)/6_final.v $(POWER_FLOW)/6_final.spef
-POWER_TB    := tb/sg13g2_dlygate4sd2_1.v $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_TB    := tb/sg13g2_dlygate4sd2_1.v $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+POWER_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"+define+{k}={v}" for k, v in \
+  (json.load(open("$(DESIGN_FILE)"))["bench"].get("defines") or {}).items()))')
 POWER_MODELS := $(BENCH_DIR)/kit/sg13g2_stdcell.v $(filter-out %/sg13g2_stdcell.v,$(CHECKS_MODELS))
 power_fail   = { echo "power: $(1)"; echo "POWER_RATIO FAIL"; exit 1; }
 
@@ -196,7 +204,7 @@ $(POWER_DIR)/%.window: tests/cases/%/header.hex tests/cases/%/cmd.hex tests/case
 # its mismatch lines up to there are checked here.
 $(POWER_DIR)/%.saif: $(POWER_DIR)/leveler.v $(POWER_DIR)/%.window $(POWER_TB) $(POWER_MODELS) scripts/power_ratio.py
 	set -- $$(cat $(POWER_DIR)/$*.window); \
-	$(call run_activity,leveler_tb,leveler,leveler_tb.dut,+define+FUNCTIONAL $(POWER_TB) $< $(POWER_MODELS) \
+	$(call run_activity,leveler_tb,leveler,leveler_tb.dut,+define+FUNCTIONAL $(POWER_DEFINES) $(POWER_TB) $< $(POWER_MODELS) \
 	  +test=$* +period_ns=10,$$1,$$2,$(POWER_DIR)/$*.sim.saif,$(POWER_DIR)/$*.sim.log) \
 	  || { tail -5 $(POWER_DIR)/$*.sim.log; $(call power_fail,the $* run did not reach its window's end); }
 	! grep -m5 'mismatch' $(POWER_DIR)/$*.sim.log || $(call power_fail,the $* run went wrong before its window's end)
@@ -205,7 +213,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/leveler.v $(POWER_DIR)/%.window $(POWER_TB) $(
 	mv $@.new $@
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif scripts/power.tcl $(SDC)
-	POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC=$(SDC) POWER_ACTIVITY=$< \
+	POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC="$(SDC)" POWER_ACTIVITY=$< \
 	  sta -no_init -exit scripts/power.tcl > $@.new 2>&1 || { tail -5 $@.new; $(call power_fail,timing session for $* failed); }
 	mv $@.new $@
 
@@ -219,7 +227,7 @@ power_ratio:
 test_power_ratio: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
 	mkdir -p $(CHECKS_DIR)/tests/power
 	for pair in full_load:idle idle:full_load; do \
-	  POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC=$(SDC) \
+	  POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$(POWER_FLOW)/6_final.spef POWER_SDC="$(SDC)" \
 	  POWER_ACTIVITY=$(POWER_DIR)/$${pair#*:}.saif sta -no_init -exit scripts/power.tcl \
 	    > $(CHECKS_DIR)/tests/power/$${pair%:*}.power 2>&1 || exit 1; \
 	done

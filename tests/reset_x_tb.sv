@@ -8,7 +8,13 @@ module reset_x_tb;
   localparam real RESET_START = 50.0;
   localparam real RESET_LENGTH = 400.0;
   localparam int FRAME_BITS = 48;
-  localparam logic [47:0] ID_ANSWER = {1'b1, 15'h0000, 32'h4C45_0001};
+`ifdef LEVELER_LOG_DEPTH
+  localparam int LOG_DEPTH = `LEVELER_LOG_DEPTH;
+`else
+  localparam int LOG_DEPTH = 1024;
+`endif
+  localparam logic [31:0] CHIP_ID = LOG_DEPTH == 2048 ? 32'h4C45_0002 : 32'h4C45_0001;
+  localparam logic [47:0] ID_ANSWER = {1'b1, 15'h0000, CHIP_ID};
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
