@@ -8,7 +8,7 @@ POWER_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY    := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                     $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
-                    $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+                    $(POWER_KIT)/sg13g2_sram/lib/$(LOG_MACRO)_typ_1p20V_25C.lib
 report_fail       = { echo "power_report: $(1)"; echo "POWER_REPORT FAIL"; exit 1; }
 
 # sign-off's parasitics of the corner, else the flow's one extraction
@@ -29,7 +29,7 @@ $(POWER_REPORT_DIR)/%.parasitics: FORCE
 define power_corner
 $(POWER_REPORT_DIR)/%.$(1).power: $(POWER_DIR)/%.saif $(POWER_REPORT_DIR)/$(1).parasitics scripts/power.tcl
 	@test -s $$< || $$(call report_fail,$$< is empty)
-	POWER_CORNER=$(1) POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$$(call power_spef,$(1)) POWER_SDC=$$(SDC) \
+	POWER_CORNER=$(1) POWER_NETLIST=$(POWER_DIR)/leveler.v POWER_SPEF=$$(call power_spef,$(1)) POWER_SDC="$$(SDC)" \
 	  POWER_ACTIVITY=$$< POWER_INSTANCES=$$(@:.power=.instances) sta -no_init -exit scripts/power.tcl > $$@.new 2>&1 \
 	  || { tail -5 $$@.new; $$(call report_fail,timing session for $$* at $(1) failed); }
 	mv $$@.new $$@
@@ -56,7 +56,7 @@ test_power_reports:
 
 # static drop of VDD and VSS over the die, from sign-off's per-segment
 # voltages scaled to 1.25 times its full-load power
-IR_MAP_PNG ?= doc/ir_map.png
+IR_MAP_PNG ?= doc/ir_map$(CONFIG:leveler%=%).png
 ir_map_fail = { echo "ir_map: $(1)"; echo "IR_MAP FAIL"; exit 1; }
 
 ir_map:
@@ -81,7 +81,7 @@ GRID_EM_TECH   := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 GRID_EM_LEF    := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(POWER_KIT)/sg13g2_io/lef/sg13g2_io.lef \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
                   $(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-                  $(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+                  $(POWER_KIT)/sg13g2_sram/lef/$(LOG_MACRO).lef
 grid_em_run     = $(PYTHON) scripts/grid_em.py --ir $(1) --def $(2) --tech-lef $(GRID_EM_TECH) --lef $(GRID_EM_LEF)
 grid_em_fail    = { echo "grid_em: $(1)"; echo "GRID_EM FAIL"; exit 1; }
 
