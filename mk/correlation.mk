@@ -3,8 +3,8 @@
 
 # mk/views.mk sets the layout folder too, but is read after this file, whose
 # rules need it at once
-VIEWS_FLOW   ?= build/flow
-CORR_DIR     ?= build/correlation
+VIEWS_FLOW   ?= $(CONFIG_FLOW)
+CORR_DIR     ?= build/correlation$(CONFIG:leveler%=%)
 CORR_NETLIST = $(VIEWS_DIR)/leveler.v
 CORR_FLOW_SPEF = $(VIEWS_FLOW)/6_final.spef
 CORR_SESSIONS = $(foreach mode,$(VIEWS_MODES),flow_$(mode) $(foreach corner,slow fast,signoff_$(mode)_$(corner))) \
@@ -20,7 +20,10 @@ timer_correlation:
 	-$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).log)
 	$(PYTHON) scripts/timer_correlation.py $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).log)
 
-corr_mode_sdc = $(if $(filter bist,$(1)),constraints/func.sdc constraints/bist.sdc,constraints/$(1).sdc)
+# each mode's constraints as sign-off reads them: the configuration's own
+# files beside func.sdc join the functional and BIST modes
+corr_mode_sdc = $(strip $(if $(filter shift,$(1)),constraints/shift.sdc,constraints/func.sdc $(if $(filter bist,$(1)),constraints/bist.sdc) \
+  $(filter-out constraints/func.sdc,$(SDC))))
 corr_run = CORR_NAME=$(1) CORR_NETLIST=$(CORR_NETLIST) $(2) sta -threads 1 -no_init -exit scripts/timer_correlation.tcl > $(CORR_DIR)/$(1).log 2>&1
 
 # The flow's own reading: the platform's Liberty, both corners in one
@@ -44,19 +47,19 @@ $(CORR_DIR)/signoff_%.log:
 # platform's, then without the port nets' capacitance, then on sign-off's
 # typical extraction, whose capacitance the slow and fast corners scale
 $(CORR_DIR)/settings_%.log:
-	$(call corr_run,settings_$*,CORR_CELLS=kit CORR_CORNERS=$* CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC=constraints/func.sdc)
+	$(call corr_run,settings_$*,CORR_CELLS=kit CORR_CORNERS=$* CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC="$(call corr_mode_sdc,func)")
 
 $(CORR_DIR)/library_%.log:
-	$(call corr_run,library_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC=constraints/func.sdc)
+	$(call corr_run,library_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$(CORR_FLOW_SPEF) CORR_SDC="$(call corr_mode_sdc,func)")
 
 $(CORR_DIR)/flow_without_ports.spef: $(CORR_FLOW_SPEF) scripts/spef_without_ports.py
 	$(PYTHON) scripts/spef_without_ports.py $< --out $@
 
 $(CORR_DIR)/pads_%.log: $(CORR_DIR)/flow_without_ports.spef
-	$(call corr_run,pads_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$< CORR_SDC=constraints/func.sdc)
+	$(call corr_run,pads_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$< CORR_SDC="$(call corr_mode_sdc,func)")
 
 $(CORR_DIR)/typical_%.log:
-	$(call corr_run,typical_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$(call views_signoff_spef,typ) CORR_SDC=constraints/func.sdc)
+	$(call corr_run,typical_$*,CORR_CELLS=platform CORR_CORNERS=$* CORR_SPEF=$(call views_signoff_spef,typ) CORR_SDC="$(call corr_mode_sdc,func)")
 
 # Hold at the fast corner endpoint by endpoint, on the same netlist: the
 # flow's final extraction, and the estimates of the tree and global route
@@ -105,7 +108,7 @@ $(HOLD_CORR_DIR)/signoff_%.tsv:
 	  || $(call hold_corr_fail,signoff_$*)
 
 # the stages' own estimates, on their databases as written
-hold_stage_run = FLOW_INPUT_DB=$(abspath $(HOLD_STAGE_FLOW)/$(2).odb) FLOW_SDC=$(abspath constraints/func.sdc) FLOW_FREE_PORTS= \
+hold_stage_run = FLOW_INPUT_DB=$(abspath $(HOLD_STAGE_FLOW)/$(2).odb) FLOW_SDC="$(abspath $(call corr_mode_sdc,func))" FLOW_FREE_PORTS= \
   FLOW_BUILD=$(abspath $(HOLD_CORR_DIR)/work) HOLD_STAGE_ESTIMATE=$(3) HOLD_STAGE_OUT=$(abspath $@) \
   HOLD_STAGE_NETLIST=$(abspath $(HOLD_CORR_DIR)/$(1).v) \
   $(LAYOUT_TOOL) -threads 1 -exit -no_init scripts/hold_stage.tcl > $(HOLD_CORR_DIR)/$(1).log 2>&1 || $(call hold_corr_fail,$(1))
@@ -117,7 +120,7 @@ $(HOLD_CORR_DIR)/route_func.tsv:
 	$(call hold_stage_run,route,5_route,global_routing)
 
 hold_margins:
-	$(PYTHON) scripts/hold_margins.py --gaps $(HOLD_GAPS) --run "$(HOLD_RUN)" --out flow/hold_margins.mk
+	$(PYTHON) scripts/hold_margins.py --gaps $(HOLD_GAPS) --run "$(HOLD_RUN)" --out flow/hold_margins$(CONFIG:leveler%=%).mk
 
 # a gap table whose global route row was cut off
 test_hold_margins:

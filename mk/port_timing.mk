@@ -2,7 +2,7 @@
 # final netlist, for the integration notes:
 #   make port_timing VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
 
-PORT_DIR      ?= build/port_timing
+PORT_DIR      ?= build/port_timing$(CONFIG:leveler%=%)
 PORT_NETLIST  ?= $(VIEWS_DIR)/leveler.v
 PORT_RUN      ?= $(notdir $(VIEWS_SIGNOFF))
 PORT_MODES    ?= func bist shift

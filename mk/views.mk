@@ -4,10 +4,10 @@
 #   make views_check VIEWS_FLOW=LAYOUT VIEWS_SIGNOFF=SIGNOFF_RUN
 # (VIEWS_DB=build/patch/flow/6_final.odb for the patched layout)
 
-VIEWS_FLOW    ?= build/flow
+VIEWS_FLOW    ?= $(CONFIG_FLOW)
 VIEWS_DB      ?= $(VIEWS_FLOW)/5_2_eco.odb
 VIEWS_SIGNOFF ?=
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= build/views$(CONFIG:leveler%=%)
 VIEWS_JOBS    ?= 3
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_CORNERS := slow typ fast
@@ -65,20 +65,20 @@ $(VIEWS_DIR)/leveler_%.spef: $(VIEWS_WORK)/typical.spef
 endif
 
 # constraints of each mode as sign-off and the layout read them
-$(VIEWS_DIR)/leveler_func.sdc: constraints/func.sdc
-	cp $< $@
-$(VIEWS_DIR)/leveler_shift.sdc: constraints/shift.sdc
-	cp $< $@
-$(VIEWS_DIR)/leveler_bist.sdc: constraints/func.sdc constraints/bist.sdc
+$(VIEWS_DIR)/leveler_func.sdc: $(call corr_mode_sdc,func)
+	cat $^ > $@
+$(VIEWS_DIR)/leveler_shift.sdc: $(call corr_mode_sdc,shift)
+	cat $^ > $@
+$(VIEWS_DIR)/leveler_bist.sdc: $(call corr_mode_sdc,bist)
 	cat $^ > $@
 
 # Liberty of the functional mode. The board's drivers and loads stay out of
 # the model, since with a driving cell on the clock port every arc would
 # carry it. The model takes no derate either, so the derates go too, and so
-# does the one bound that names inner cells, which a top cannot see.
-$(VIEWS_WORK)/model.sdc: constraints/func.sdc
+# do the bounds that name inner cells or pins, which a top cannot see.
+$(VIEWS_WORK)/model.sdc: $(call corr_mode_sdc,func)
 	@mkdir -p $(@D)
-	grep -v -E '^set_(driving_cell|load|timing_derate) |get_cells' $< > $@
+	grep -h -v -E '^set_(driving_cell|load|timing_derate) |get_cells|get_pins' $^ > $@
 
 $(VIEWS_DIR)/leveler_%.lib: $(VIEWS_DIR)/leveler.v $(VIEWS_DIR)/leveler_%.spef $(VIEWS_WORK)/model.sdc \
   scripts/views.tcl scripts/views_corners.tcl
@@ -140,4 +140,4 @@ test_views_check:
 # the pad table of the integration notes, from a layout's DEF
 .PHONY: pad_table
 pad_table:
-	$(PYTHON) scripts/pad_table.py $(VIEWS_FLOW)/6_final.def --out doc/pads.rst
+	$(PYTHON) scripts/pad_table.py $(VIEWS_FLOW)/6_final.def --out doc/pads$(CONFIG:leveler%=%).rst
