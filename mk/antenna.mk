@@ -3,17 +3,17 @@
 # It takes over half an hour on the whole die, so CI leaves it out, and
 # test_antenna_strict below with it.
 
-ANTENNA_GDS     ?= build/flow/6_final.gds
+ANTENNA_GDS     ?= $(BUILD)/6_final.gds
 ANTENNA_DEF     ?= $(patsubst %.gds,%.def,$(ANTENNA_GDS))
 ANTENNA_TOP     ?= leveler
-ANTENNA_DIR     ?= build/antenna/$(basename $(notdir $(ANTENNA_GDS)))
+ANTENNA_DIR     ?= build/antenna/$(basename $(notdir $(ANTENNA_GDS)))$(CONFIG:leveler%=%)
 ANTENNA_THREADS ?= 3
 ANTENNA_LIMIT   ?= 220
 ANTENNA_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK    := build/antenna/antenna_strict.drc
 ANTENNA_LEF     ?= $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   sg13g2_io/lef/sg13g2_io.lef sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-  sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  sg13g2_sram/lef/$(LOG_MACRO).lef) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 # The kit's deck takes a net as protected when any diffusion joins it, even
 # one that only a higher metal reaches, and it then applies the ratio of

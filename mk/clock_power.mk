@@ -4,7 +4,7 @@
 
 CLOCK_POWER_RUN  ?=
 CLOCK_POWER_NAME ?= $(notdir $(CLOCK_POWER_RUN))
-CLOCK_POWER_DIR  ?= build/clock_power
+CLOCK_POWER_DIR  ?= build/clock_power$(CONFIG:leveler%=%)
 CLOCK_POWER_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CLOCK_POWER_INPUTS := power/instances.tsv power/ports.sdc power/mode.sdc layout/final.odb \
   parasitics/typ_1p20V_25C.spef activity/activity.tcl report.json

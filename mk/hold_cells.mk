@@ -1,7 +1,7 @@
 # hold cells of a routed flow folder by stage, mode, endpoint class and clock
 # branch pair: make hold_cells HOLD_FLOW=... (HOLD_REPORTS for a folder that
 # must stay untouched)
-HOLD_FLOW    ?= build/flow
+HOLD_FLOW    ?= $(CONFIG_FLOW)
 HOLD_DB      ?= $(HOLD_FLOW)/5_2_eco.odb
 HOLD_SPEF    ?= $(HOLD_FLOW)/5_2_eco_fast.spef
 HOLD_REPORTS ?= $(HOLD_FLOW)/reports
@@ -12,7 +12,7 @@ HOLD_WORK    := $(HOLD_REPORTS)/hold_cells
 
 # hold_trace: mode, constraints, free ports
 define hold_trace
-FLOW_INPUT_DB=$(abspath $(HOLD_DB)) FLOW_SDC=$(abspath $(2)) FLOW_FREE_PORTS="$(3)" FLOW_BUILD=$(abspath $(HOLD_WORK)) \
+FLOW_INPUT_DB=$(abspath $(HOLD_DB)) FLOW_SDC="$(abspath $(2))" FLOW_FREE_PORTS="$(3)" FLOW_BUILD=$(abspath $(HOLD_WORK)) \
   HOLD_CELLS_LIST=$(abspath $(HOLD_WORK)/cells.tsv) HOLD_CELLS_MODE=$(1) HOLD_CELLS_SPEF=$(abspath $(HOLD_SPEF)) \
   HOLD_CELLS_OUT=$(abspath $(HOLD_WORK)/$(1).tsv) $(call run_layout,scripts/hold_cells.tcl,$(HOLD_WORK)/$(1).log)
 endef
@@ -22,7 +22,7 @@ endef
 hold_cells:
 	@mkdir -p $(HOLD_WORK)
 	$(PYTHON) scripts/hold_cells.py stages --flow $(HOLD_FLOW) --out $(HOLD_WORK)/cells.tsv
-	$(call hold_trace,func,constraints/func.sdc,$(FLOW_FREE_PORTS))
+	$(call hold_trace,func,$(SDC),$(FLOW_FREE_PORTS))
 	$(call hold_trace,shift,constraints/shift.sdc,)
 	$(PYTHON) scripts/hold_cells.py report --flow $(HOLD_FLOW) --cells $(HOLD_WORK)/cells.tsv \
 	  --traced $(HOLD_WORK)/func.tsv --traced $(HOLD_WORK)/shift.tsv --top $(HOLD_TOP) --out $(HOLD_REPORTS)/hold_cells.rpt
