@@ -170,9 +170,11 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/image.tcl
 
 # the final layout's picture for the documents, small enough to commit: the
 # die drawn with and without its nets, blended, with the macros, the notch and
-# the clock trunk marked on it
-layout_image: doc/layout.png
-doc/layout.png: $(BUILD)/6_final.def scripts/image.tcl scripts/image.py
+# the clock trunk marked on it; another configuration's picture takes the tail
+# of its name (doc/layout_log2k.png)
+LAYOUT_IMAGE := doc/layout$(CONFIG:leveler%=%).png
+layout_image: $(LAYOUT_IMAGE)
+$(LAYOUT_IMAGE): $(BUILD)/6_final.def scripts/image.tcl scripts/image.py
 	mkdir -p $(BUILD)/image
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $(BUILD))/image/full.png \
 	  IMAGE_BARE=$(abspath $(BUILD))/image/bare.png IMAGE_RESOLUTION=2.5 \
