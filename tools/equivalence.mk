@@ -1,9 +1,9 @@
 # equivalence of a placed netlist with the RTL: make equivalence EQUIV_FLOW=build/flow;
 # EQUIV_DEF=$(EQUIV_FLOW)/6_final.def checks the routed one, with the clock tree's gate copies
 
-EQUIV_FLOW    ?= build/flow
+EQUIV_FLOW    ?= $(CONFIG_FLOW)
 EQUIV_DEF     ?= $(EQUIV_FLOW)/3_place.def
-EQUIV_DIR     ?= build/equiv
+EQUIV_DIR     ?= build/equiv$(CONFIG:leveler%=%)
 EQUIV_THREADS ?= 8
 EQUIV_WALL    ?= 1200
 EQUIV_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
