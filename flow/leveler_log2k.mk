@@ -8,3 +8,7 @@ SDC := constraints/func.sdc constraints/log2k.sdc
 # base's utilization; the 627 um log SRAMs stand beside the notch
 CORE_SIZE :=
 LOG_STACK := notch
+
+# hold margins from the derivative's own timer correlation, once make
+# hold_margins has written them; the base's apply until then
+-include flow/hold_margins_log2k.mk
