@@ -41,8 +41,9 @@ def ring_gap(period):
 
 
 class Builder:
-    def __init__(self, corner, seed, ring_period=20):
+    def __init__(self, corner, seed, ring_period=20, log_depth=model.LOG_DEPTH):
         self.corner = corner
+        self.log_depth = log_depth
         self.ring_period = ring_period
         self.ring_gap = ring_gap(ring_period)
         self.entry_words = 0xF
@@ -118,7 +119,7 @@ class Builder:
             self.read(address)
         self.end_cycle = self.frames[-1].cycle + 100
         return Stimulus(self.corner, self.commands, self.drives, self.skew, self.frames, self.resets,
-                        self.bist_mode, self.end_cycle, self.ring_period, self.entry_words)
+                        self.bist_mode, self.end_cycle, self.ring_period, self.entry_words, self.log_depth)
 
 
 def model_runs(stim):
@@ -154,11 +155,11 @@ def configure(builder, enables, ctrl_bits=TRAIN_ON, timing=12, track=None, seeds
 
 
 # runs
-def run_full_load():
+def run_full_load(depth=model.LOG_DEPTH):
     # every burst logs for the power workload, and the tags and fail masks are read back;
     # the ring runs at its specified 100 ns, since power is signed off at the modes' periods,
     # so each burst's readback takes two 6.7 us frames and the run keeps to 64 bursts
-    builder = Builder("fast", 1, ring_period=100)
+    builder = Builder("fast", 1, ring_period=100, log_depth=depth)
     builder.entry_words = 0b0101
     configure(builder, 0xF)
     builder.preload(range(4), (0, 1))
@@ -166,29 +167,29 @@ def run_full_load():
     return builder.finish(end)
 
 
-def run_idle():
-    builder = Builder("fast", 2)
+def run_idle(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 2, log_depth=depth)
     configure(builder, 0xF)
     return builder.finish(builder.cursor + 300 * BURST_CYCLES)
 
 
-def run_one_group():
-    builder = Builder("fast", 3)
+def run_one_group(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 3, log_depth=depth)
     configure(builder, 0x1)
     builder.preload((0,), (0, 1))
     end = traffic(builder, builder.cursor, 300, (0, 1), groups=(0,), error_every=5)
     return builder.finish(end)
 
 
-def run_train(corner, seed):
-    builder = Builder(corner, seed)
+def run_train(corner, seed, depth=model.LOG_DEPTH):
+    builder = Builder(corner, seed, log_depth=depth)
     configure(builder, 0xF)
     end = traffic(builder, builder.cursor, 3 * 76, (3, 17, 42), errors=False)
     return builder.finish(end)
 
 
-def run_framing():
-    builder = Builder("slow", 6)
+def run_framing(depth=model.LOG_DEPTH):
+    builder = Builder("slow", 6, log_depth=depth)
     configure(builder, 0xF)
     builder.preload(range(4), (9,))
     cycle = builder.cursor
@@ -378,8 +379,8 @@ def check_entry_errors(stim, lost):
         raise ValueError("some queue entry never holds a flag of some group")
 
 
-def run_commands():
-    builder = Builder("fast", 7)
+def run_commands(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 7, log_depth=depth)
     for cycle in (20, 60, 65, 66, 77):
         builder.commands.append((cycle, 0))
     configure(builder, 0xF, timing=12 | 0 << 8 | 1 << 10 | 2 << 12 | 3 << 14)
@@ -761,18 +762,24 @@ def check_update_holds(stim, frames):
                     raise ValueError(f"update timing {UPDATE_TIMINGS[number]} group {group}: writes do not straddle the update")
 
 
-def run_log():
-    builder = Builder("fast", 8)
+def run_log(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 8, log_depth=depth)
     configure(builder, 0x1)
     builder.preload((0,), (11,))
     start = builder.cursor
-    end = traffic(builder, start, 1040, (11,), groups=(0,))
+    end = traffic(builder, start, depth + 16, (11,), groups=(0,))
     for index in (3, 200):
         for word in range(4):
             builder.read(ADDR_LOG + 4 * index + word)
     builder.read(ADDR_LOG_COUNT, max(builder.cursor, end + SETTLE))
     builder.read(ADDR_LOG_DROPPED)
     builder.read(ADDR_STATUS)
+    if depth > model.LOG_DEPTH:
+        # the top of the larger window and the unlisted words above it
+        for word in range(4):
+            builder.read(ADDR_LOG + 4 * (depth - 1) + word)
+        builder.read(ADDR_LOG + 4 * depth)
+        builder.read(0x3FFF)
     start = builder.cursor
     end = traffic(builder, start, 40, (11,), groups=(0,))
     clear = Frame(start + 8 * BURST_CYCLES, True, ADDR_CTRL, TRAIN_ON | 0x1 | 1 << 8)
@@ -788,6 +795,26 @@ def run_log():
         after.cycle = max(after.cycle, before.cycle + builder.ring_gap)
     stim.end_cycle = stim.frames[-1].cycle + 100
     return stim
+
+
+def run_log_reads(depth=model.LOG_DEPTH):
+    """Log reads that meet log writes in every cycle of the read.
+
+    Every burst fails, so a log write comes every 12 cycles. The reads follow one
+    another by the ring gap, 143 cycles at a 20 ns ring clock, which is 11 modulo
+    12, so 24 of them step twice through every phase of the writes.
+    """
+    builder = Builder("fast", 13, log_depth=depth)
+    configure(builder, 0x1)
+    builder.preload((0,), (11,))
+    start = builder.cursor
+    end = traffic(builder, start, 320, (11,), groups=(0,))
+    builder.read(ADDR_LOG, start + 40 * BURST_CYCLES)
+    for index in range(1, 2 * BURST_CYCLES):
+        builder.read(ADDR_LOG + 4 * index + index % 4)
+    builder.read(ADDR_LOG_COUNT, max(builder.cursor, end + SETTLE))
+    builder.read(ADDR_LOG_DROPPED)
+    return builder.finish(end)
 
 
 def write_sweep(builder, group, pos, sign, votes, bursts):
@@ -814,8 +841,8 @@ def write_sweep(builder, group, pos, sign, votes, bursts):
     return end
 
 
-def run_ring_state():
-    builder = Builder("fast", 9)
+def run_ring_state(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 9, log_depth=depth)
     configure(builder, 0x1)
     builder.preload((0,), (7,))
     end = write_sweep(builder, 0, 7, 1, lambda number: number, 8)
@@ -888,8 +915,8 @@ FIFO_TRANSFER_CYCLES = 21
 LOST_ANSWER_CARE = 0x7FFF << 32
 
 
-def run_resets():
-    builder = Builder("fast", 10)
+def run_resets(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 10, log_depth=depth)
     ring_transfer_resets(builder)
 
     configure(builder, 0x3)
@@ -926,9 +953,9 @@ def run_resets():
     return stim
 
 
-def run_ring_transfer_resets(ring_period, transfer_cycles):
+def run_ring_transfer_resets(ring_period, transfer_cycles, depth=model.LOG_DEPTH):
     """The ring transfer part of the resets run alone, at another ring clock."""
-    builder = Builder("fast", 10, ring_period=ring_period)
+    builder = Builder("fast", 10, ring_period=ring_period, log_depth=depth)
     ring_transfer_resets(builder, transfer_cycles)
     stim = builder.finish(builder.cursor)
     stim.lost_answers = builder.lost_answers
@@ -997,8 +1024,8 @@ def fifo_transfer_resets(builder, cycle):
     return cycle
 
 
-def run_bist():
-    builder = Builder("fast", 11, ring_period=100)
+def run_bist(depth=model.LOG_DEPTH):
+    builder = Builder("fast", 11, ring_period=100, log_depth=depth)
     builder.bist_mode = True
 
     # READY comes at edge 2, long before the march can end, and the SRAM windows stay refused
@@ -1007,10 +1034,11 @@ def run_bist():
     builder.read(ADDR_LOG)
     builder.write(state_address(0, 0, 0), 0x80 | 30)
     builder.write(ADDR_STATUS, 0xFFFF_FFFF)
-    builder.read(ADDR_BIST_RESULT, model.BIST_CYCLES + 2000)
+    builder.read(ADDR_BIST_RESULT, model.bist_cycles(depth) + 2000)
     builder.read(ADDR_STATUS)
     builder.read(ADDR_ID)
-    stim = Stimulus("fast", [], {}, builder.skew, builder.frames, [], True, builder.cursor + 100, builder.ring_period)
+    stim = Stimulus("fast", [], {}, builder.skew, builder.frames, [], True, builder.cursor + 100, builder.ring_period,
+                    log_depth=depth)
     stim.end_cycle = builder.frames[-1].cycle + 100
     return stim
 
@@ -1019,16 +1047,25 @@ RUNS = {
     "full_load": run_full_load,
     "idle": run_idle,
     "one_group": run_one_group,
-    "train_fast": lambda: run_train("fast", 4),
-    "train_slow": lambda: run_train("slow", 5),
+    "train_fast": lambda depth: run_train("fast", 4, depth),
+    "train_slow": lambda depth: run_train("slow", 5, depth),
     "framing": run_framing,
     "commands": run_commands,
     "log": run_log,
     "ring_state": run_ring_state,
     "resets": run_resets,
-    "resets_ring100": lambda: run_ring_transfer_resets(100, RING100_TRANSFER_CYCLES),
+    "resets_ring100": lambda depth: run_ring_transfer_resets(100, RING100_TRANSFER_CYCLES, depth),
     "bist": run_bist,
 }
+
+# runs of the two-cycle log read, made only for a log that has it
+LATENCY_RUNS = {
+    "log_reads": run_log_reads,
+}
+
+
+def runs_for(depth):
+    return {**RUNS, **(LATENCY_RUNS if model.log_read_latency(depth) > 1 else {})}
 
 
 # output
@@ -1115,14 +1152,24 @@ def check(name, stim, prediction):
     return problems
 
 
+# the committed cases are the base's, so another depth must name its own folder
+def check_out(parser, args):
+    default = pathlib.Path(parser.get_default("out")).resolve()
+    if args.depth != model.LOG_DEPTH and pathlib.Path(args.out).resolve() == default:
+        parser.error(f"--depth {args.depth} needs --out, since {default} holds the cases of {model.LOG_DEPTH} entries")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--depth", type=int, choices=model.LOG_DEPTHS, default=model.LOG_DEPTH)
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
+    check_out(parser, args)
+    runs = runs_for(args.depth)
     failed = False
-    for name in args.runs or RUNS:
-        stim = RUNS[name]()
+    for name in args.runs or runs:
+        stim = runs[name](args.depth)
         prediction = model.predict(stim)
         problems = check(name, stim, prediction)
         for problem in problems:

@@ -44,13 +44,31 @@ BIST_READY_EDGE = 2
 COMMAND_SPACING = 12
 QUEUE_DEPTH = 6
 MAX_ACCOUNTED_DROPS = 3
-LOG_ENTRIES = 1024
 MAX_STATES = 512
 
-# march c- makes ten accesses to every word, so the bist cannot end sooner, and
-# with a few cycles between SRAMs it must have ended within a further 4,400
-BIST_MIN_CYCLES = 10 * (8 * 64 + 2 * 1024)
-BIST_CYCLES = 30_000
+# log depths: the base's 1,024 entries and the derivative's 2,048
+LOG_DEPTH = 1024
+LOG_DEPTHS = (1024, 2048)
+
+
+def log_read_latency(depth):
+    return 2 if depth > 1024 else 1
+
+
+def id_value(depth):
+    # the low byte names the configuration: 1 at 1,024 entries, 2 at 2,048
+    return 0x4C45_0000 | depth.bit_length() - 10
+
+
+# March C- makes ten accesses to every word, and the two-cycle log read adds an
+# idle cycle after each of the five reads of a log word, so the BIST cannot end
+# sooner. With a few cycles between SRAMs it must have ended within a further 4,400.
+def bist_min_cycles(depth):
+    return 10 * 8 * 64 + (10 + 5 * (log_read_latency(depth) - 1)) * 2 * depth
+
+
+def bist_cycles(depth):
+    return bist_min_cycles(depth) + 4_400
 
 
 @dataclass(frozen=True)
@@ -69,7 +87,6 @@ SCENARIOS = (
 )
 
 # registers
-ID_VALUE = 0x4C45_0001
 ADDR_ID = 0x0000
 ADDR_CTRL = 0x0001
 ADDR_TIMING = 0x0002
@@ -211,6 +228,7 @@ class Stimulus:
     end_cycle: int = 0
     ring_period: int = 100
     entry_words: int = 0xF
+    log_depth: int = LOG_DEPTH
 
 
 @dataclass
@@ -289,6 +307,7 @@ class ScenarioRun:
         self.stim = stimulus
         self.scenario = scenario
         self.corner = stimulus.corner
+        self.log_depth = stimulus.log_depth
         self.strobe_ps = strobe_delay_ps(stimulus.corner)
         self.ambiguities = []
         self.schedule = []
@@ -950,8 +969,8 @@ class ScenarioRun:
 
     def store_entry(self, entry):
         low, high = self.log_count
-        if high >= LOG_ENTRIES:
-            if low < LOG_ENTRIES:
+        if high >= self.log_depth:
+            if low < self.log_depth:
                 self.flag("log fills while its count is uncertain")
             if not entry.optional:
                 self.log_dropped = min(self.log_dropped + 1, 0xFFFF)
@@ -980,7 +999,7 @@ class ScenarioRun:
         frame = self.stim.frames[index]
         address = frame.address & 0x7FFF
         header = address << 32
-        sram_window = address >= ADDR_LOG
+        sram_window = self.log_window(address) or ADDR_STATE <= address < ADDR_STATE + 2048
         if not self.ring_ready(cycle) or self.stim.bist_mode and sram_window:
             self.answers[index] = (header, MASK48)
             return
@@ -1047,9 +1066,9 @@ class ScenarioRun:
             value |= STATUS_BIST_DONE if done else 0
             care &= ~(0 if known else STATUS_BIST_DONE)
         low, high = self.log_count
-        if low == high == LOG_ENTRIES:
+        if low == high == self.log_depth:
             value |= STATUS_LOG_FULL
-        elif high == LOG_ENTRIES:
+        elif high == self.log_depth:
             care &= ~STATUS_LOG_FULL
         if self.sticky & 0xF00:
             value |= STATUS_ALERT
@@ -1061,13 +1080,16 @@ class ScenarioRun:
         if not self.stim.bist_mode:
             return False, True
         elapsed = cycle - self.release_edge
-        if elapsed >= BIST_CYCLES:
+        if elapsed >= bist_cycles(self.log_depth):
             return True, True
-        return False, elapsed < BIST_MIN_CYCLES
+        return False, elapsed < bist_min_cycles(self.log_depth)
+
+    def log_window(self, address):
+        return ADDR_LOG <= address < ADDR_LOG + 4 * self.log_depth
 
     def register_read(self, cycle, address):
         if address == ADDR_ID:
-            return ID_VALUE, MASK32
+            return id_value(self.log_depth), MASK32
         if address == ADDR_CTRL:
             return self.ctrl, MASK32
         if address == ADDR_TIMING:
@@ -1096,7 +1118,7 @@ class ScenarioRun:
         if address == ADDR_BIST_RESULT:
             done, known = self.bist_done(cycle)
             return done << 16, MASK32 if known else MASK32 & ~(1 << 16)
-        if ADDR_LOG <= address < ADDR_LOG + 4 * LOG_ENTRIES:
+        if self.log_window(address):
             index, word = (address - ADDR_LOG) // 4, (address - ADDR_LOG) % 4
             if self.log_unknown_from is not None and index >= self.log_unknown_from or index not in self.log_sram:
                 return 0, 0

@@ -19,8 +19,8 @@ def locked_words(group, pos, tap, cycle):
     return [Frame(cycle + 700 * lane, True, model.state_address(group, lane, pos), 0x80 | tap) for lane in range(8)]
 
 
-def stimulus(commands, drives, frames, end, corner="fast", skew=None):
-    return Stimulus(corner, commands, drives, skew or flat_skew(), frames, end_cycle=end)
+def stimulus(commands, drives, frames, end, corner="fast", skew=None, depth=model.LOG_DEPTH):
+    return Stimulus(corner, commands, drives, skew or flat_skew(), frames, end_cycle=end, log_depth=depth)
 
 
 def answer(prediction, index):
@@ -185,17 +185,31 @@ def test_failing_bit_is_logged_with_mask_and_beat():
     assert entry.value >> 50 & 7 == 5
 
 
-def test_log_full_counts_dropped_entries():
+@pytest.mark.parametrize("depth", model.LOG_DEPTHS)
+def test_log_full_counts_dropped_entries(depth):
     frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
-    commands, drives = clean_traffic(1030, 7000, errors=1)
-    end = 7000 + 12 * 1030 + 100
+    commands, drives = clean_traffic(depth + 6, 7000, errors=1)
+    end = 7000 + 12 * (depth + 6) + 100
     frames += [Frame(end, False, ADDR_LOG_COUNT), Frame(end + 700, False, ADDR_LOG_DROPPED),
-               Frame(end + 1400, False, ADDR_STATUS)]
-    prediction = model.predict(stimulus(commands, drives, frames, end + 1500), QUICK[:1])
-    assert answer(prediction, len(frames) - 3) == 1024
-    assert answer(prediction, len(frames) - 2) == 6
-    status = answer(prediction, len(frames) - 1)
+               Frame(end + 1400, False, ADDR_STATUS), Frame(end + 2100, False, model.ADDR_LOG + 4 * (depth - 1))]
+    prediction = model.predict(stimulus(commands, drives, frames, end + 2200, depth=depth), QUICK[:1])
+    assert answer(prediction, len(frames) - 4) == depth
+    assert answer(prediction, len(frames) - 3) == 6
+    status = answer(prediction, len(frames) - 2)
     assert status & model.STATUS_LOG_FULL and status & model.ALERT_OVERFLOW
+    assert answer(prediction, len(frames) - 1) == depth - 1
+
+
+def test_log_one_short_of_full_is_not_full():
+    depth = 2048
+    frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)
+    commands, drives = clean_traffic(depth - 1, 7000, errors=1)
+    end = 7000 + 12 * (depth - 1) + 100
+    frames += frames_at(end, (False, ADDR_LOG_COUNT, 0), (False, ADDR_STATUS, 0), (False, ADDR_LOG_DROPPED, 0))
+    prediction = model.predict(stimulus(commands, drives, frames, end + 1500, depth=depth), QUICK[:1])
+    assert answer(prediction, len(frames) - 3) == depth - 1
+    assert not answer(prediction, len(frames) - 2) & (model.STATUS_LOG_FULL | model.ALERT_OVERFLOW)
+    assert answer(prediction, len(frames) - 1) == 0
 
 
 def test_missing_strobe_is_flagged_and_next_burst_recovers():
@@ -489,6 +503,51 @@ def test_log_clear_also_clears_the_dropped_count():
     frames += frames_at(end, (True, ADDR_CTRL, 0x31 | 1 << 8), (False, ADDR_LOG_DROPPED, 0))
     prediction = model.predict(stimulus(commands, drives, frames, end + 800), QUICK[:1])
     assert answer(prediction, len(frames) - 1) == 0
+
+
+@pytest.mark.parametrize("depth, value", ((1024, 0x4C45_0001), (2048, 0x4C45_0002)))
+def test_id_names_the_log_depth(depth, value):
+    prediction = model.predict(stimulus([], {}, frames_at(100, (False, model.ADDR_ID, 0)), 900, depth=depth), QUICK)
+    assert answer(prediction, 0) == value
+
+
+@pytest.mark.parametrize("depth", model.LOG_DEPTHS)
+def test_log_window_ends_at_the_depth(depth):
+    top = model.ADDR_LOG + 4 * depth
+    frames = frames_at(100, (False, top - 1, 0), (False, top, 0), (True, top - 4, 0x1234), (False, 0x3FFF, 0))
+    prediction = model.predict(stimulus([], {}, frames, 3000, depth=depth), QUICK)
+    header = (1 << 47 | (top - 1) << 32)
+    assert prediction.answers[0] == (header, model.MASK48 & ~model.MASK32)
+    assert answer(prediction, 1) == 0
+    assert prediction.answers[2][1] & model.MASK32 == 0
+    assert answer(prediction, 3) == 0
+
+
+@pytest.mark.parametrize("depth", model.LOG_DEPTHS)
+def test_bist_mode_refuses_the_sram_windows_only(depth):
+    top = model.ADDR_LOG + 4 * depth
+    frames = frames_at(0, (False, top - 1, 0), (False, top, 0), (False, model.ADDR_STATE + 2047, 0),
+                       (False, model.ADDR_STATE + 2048, 0))
+    bist = stimulus([], {}, frames, 3000, depth=depth)
+    bist.bist_mode = True
+    prediction = model.predict(bist, QUICK)
+    assert prediction.answers[0] == ((top - 1) << 32, model.MASK48)
+    assert answer(prediction, 1) == 0
+    assert prediction.answers[2] == ((model.ADDR_STATE + 2047) << 32, model.MASK48)
+    assert answer(prediction, 3) == 0
+
+
+@pytest.mark.parametrize("depth, earliest, latest", ((1024, 25_600, 30_000), (2048, 66_560, 70_960)))
+def test_bist_ends_between_its_march_and_the_margin(depth, earliest, latest):
+    assert model.bist_min_cycles(depth) == earliest and model.bist_cycles(depth) == latest
+    frames = [Frame(earliest - 200, False, model.ADDR_BIST_RESULT), Frame(earliest + 600, False, model.ADDR_BIST_RESULT),
+              Frame(latest + 200, False, model.ADDR_BIST_RESULT)]
+    bist = stimulus([], {}, frames, latest + 400, depth=depth)
+    bist.bist_mode = True
+    prediction = model.predict(bist, QUICK[:1])
+    assert answer(prediction, 0) == 0
+    assert prediction.answers[1][1] & 1 << 16 == 0
+    assert answer(prediction, 2) == 1 << 16
 
 
 def test_bist_mode_is_ready_at_edge_two():
