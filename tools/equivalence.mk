@@ -42,3 +42,47 @@ equivalence: $(EQUIV_DEF) $(EQUIV_FLOW)/synth/leveler.v
 	cd $$real; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h 'Verdict:' run.log | sed 's/.*\] Verdict/Verdict/' | cut -c1-400; \
 	[ $$status -eq 0 ] || { echo "equivalence: eqcheck exit $$status, see $(EQUIV_DIR)/run.log"; exit 1; }
+
+# equivalence of the synthesized netlist with the one that an earlier commit
+# synthesizes, both netlists whole: make equivalence_commit EQUIV_COMMIT=68fa056
+EQUIV_COMMIT         ?=
+EQUIV_COMMIT_DIR     ?= build/equiv_commit
+EQUIV_COMMIT_THREADS ?= 4
+EQUIV_CANDIDATE      ?= $(EQUIV_FLOW)/synth/leveler.v
+EQUIV_CANDIDATE_EDIT ?=
+
+.PHONY: equivalence_commit test_equivalence_commit
+
+# The commit is exported and synthesized by its own make, in the same
+# configuration, with none of this make's variables passed down.
+equivalence_commit: $(EQUIV_CANDIDATE)
+	@[ -n "$(EQUIV_COMMIT)" ] || { echo "EQUIV_COMMIT FAIL: no commit given (EQUIV_COMMIT=)"; exit 1; }
+	@rm -rf $(EQUIV_COMMIT_DIR)
+	@mkdir -p $(EQUIV_COMMIT_DIR)/tree $(EQUIV_COMMIT_DIR)/in
+	@set -e; real=$$(realpath $(EQUIV_COMMIT_DIR)); \
+	git archive $(EQUIV_COMMIT) | tar -x -C $$real/tree \
+	  || { echo "EQUIV_COMMIT FAIL: no tree for commit $(EQUIV_COMMIT)"; exit 1; }; \
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $$real/tree synth CONFIG=$(CONFIG) SYNTH_THREADS=$(EQUIV_COMMIT_THREADS) \
+	  > $$real/golden_synth.log 2>&1 \
+	  || { tail -5 $$real/golden_synth.log; echo "EQUIV_COMMIT FAIL: synthesis of $(EQUIV_COMMIT)"; exit 1; }; \
+	golden=$$real/tree/$(EQUIV_FLOW)/synth/leveler.v; \
+	[ -s $$golden ] || { echo "EQUIV_COMMIT FAIL: $(EQUIV_COMMIT) wrote no $(EQUIV_FLOW)/synth/leveler.v"; exit 1; }; \
+	cp $$golden $$real/in/golden.v; \
+	sed -e '$(EQUIV_CANDIDATE_EDIT)' $(EQUIV_CANDIDATE) > $$real/in/candidate.v; \
+	grep -h 'Note: \[FLOW-040\]' $$real/golden_synth.log | sed 's/^/golden: /' | cut -c1-120; \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" \
+	  -e 's|@THREADS@|$(EQUIV_COMMIT_THREADS)|; s|@WALL@|$(EQUIV_WALL)|' \
+	  tools/equivalence_commit.yaml > $$real/job.yaml; \
+	cd $$real; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	grep -h 'Found difference for' run.log | head -4 | sed 's/.*\] //'; \
+	grep -h 'Verdict:' run.log | sed 's/.*\] Verdict/Verdict/' | cut -c1-400; \
+	[ $$status -eq 0 ] || { echo "EQUIV_COMMIT FAIL: eqcheck exit $$status against $(EQUIV_COMMIT), see $(EQUIV_COMMIT_DIR)/run.log"; exit 1; }; \
+	echo "EQUIV_COMMIT PASS: $(EQUIV_CANDIDATE) equals the netlist of $(EQUIV_COMMIT)"
+
+# the bad case: the netlist against itself at HEAD with the sts_fail and
+# sts_alert pads swapped
+EQUIV_SWAP := s/\.pad(sts_fail)/.pad(sts_swap)/; s/\.pad(sts_alert)/.pad(sts_fail)/; s/\.pad(sts_swap)/.pad(sts_alert)/
+
+test_equivalence_commit: $(EQUIV_CANDIDATE)
+	@$(call expect_failure,equivalence_commit,$(MAKE) --no-print-directory equivalence_commit EQUIV_COMMIT=HEAD \
+	  EQUIV_COMMIT_DIR=$(EQUIV_COMMIT_DIR)_test EQUIV_CANDIDATE_EDIT='$(EQUIV_SWAP)',difference for PO: sts_(fail|alert))
