@@ -162,7 +162,7 @@ module sram_bist #(
 
     assign check_word       = log_sram ? wait_read[1] : check_read;
     assign check_word_value = log_sram ? wait_value[1] : check_value;
-    assign drain_end        = ~(check_read | wait_read[0]);
+    assign drain_end        = ~(log_sram & (check_read | wait_read[0]));
   end else begin : g_log_direct
     assign rest             = 1'b0;
     assign check_word       = check_read;
