@@ -45,6 +45,7 @@ module sram_bist #(
   logic       log_sram;
   logic [ADDRESS_BITS-1:0] last_address;
   logic       rest;
+  logic       pause;
   logic       drain_end;
   logic       check_word;
   logic       check_word_value;
@@ -85,7 +86,7 @@ module sram_bist #(
           step    <= RUN;
         end
         RUN: begin
-          if (!rest) begin
+          if (!pause) begin
             if (two_ops && !second) begin
               second <= 1'b1;
             end else begin
@@ -141,9 +142,9 @@ module sram_bist #(
     end
   end
 
-  // The two-cycle log read leaves the log SRAM idle in the cycle after each
-  // read and gives its word from the output register, two cycles later than
-  // a state SRAM's.
+  // The two-cycle log read leaves the log SRAM idle, with its address held, in
+  // the cycle after each read and gives its word from the output register, two
+  // cycles later than a state SRAM's.
   if (LOG_READ_LATENCY > 1) begin : g_log_wait
     logic [1:0] wait_read;
     logic [1:0] wait_value;
@@ -154,17 +155,19 @@ module sram_bist #(
         wait_read  <= 2'b00;
         wait_value <= 2'b00;
       end else begin
-        rest       <= bist_ren & log_sram;
+        rest       <= pause;
         wait_read  <= {wait_read[0], check_read & log_sram};
         wait_value <= {wait_value[0], check_value};
       end
     end
 
+    assign pause            = bist_ren & log_sram;
     assign check_word       = log_sram ? wait_read[1] : check_read;
     assign check_word_value = log_sram ? wait_value[1] : check_value;
     assign drain_end        = ~(log_sram & (check_read | wait_read[0]));
   end else begin : g_log_direct
     assign rest             = 1'b0;
+    assign pause            = 1'b0;
     assign check_word       = check_read;
     assign check_word_value = check_value;
     assign drain_end        = 1'b1;
