@@ -47,13 +47,13 @@ netlist                         cells     registers  log SRAMs           area (u
 ==============================  ========  =========  ==================  ==============
 base, 68fa056                   39,383    7,325      2 of 1024x64        2,751,920.7
 base, with ``LOG_DEPTH``        39,383    7,325      2 of 1024x64        2,751,920.7
-``leveler_log2k``               39,363    7,336      2 of 2048x64        3,208,000.0
+``leveler_log2k``               39,323    7,336      2 of 2048x64        3,207,253.0
 ==============================  ========  =========  ==================  ==============
 
 The derivative's 11 more registers are the count's and the addresses' upper
 bits (three), the fail log's longer read pipeline (one) and each log SRAM's
 second read stage (two), and the BIST's idle flag and its longer compare
-(five). Its cell count is 20 lower, a difference of mapping. In its
+(five). Its cell count is 60 lower, a difference of mapping. In its
 netlist the 128 data outputs of the two log SRAMs drive only the D pins of
 the ``dout`` registers in ``sram_log``, so the log read's multicycle covers
 every path that starts at them.
