@@ -97,7 +97,8 @@
     ],
     "timescale": "1ns/1ps",
     "defines": {
-      "LEVELER_LOG_DEPTH": "1024"
+      "LEVELER_LOG_DEPTH": "1024",
+      "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_1024x64_c2_bm_bist"
     }
   },
   "spec": "doc/spec.rst",
@@ -122,6 +123,7 @@
     "documents": []
   },
   "defines": {
-    "LEVELER_LOG_DEPTH": "1024"
+    "LEVELER_LOG_DEPTH": "1024",
+    "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   }
 }

@@ -97,7 +97,8 @@
     ],
     "timescale": "1ns/1ps",
     "defines": {
-      "LEVELER_LOG_DEPTH": "2048"
+      "LEVELER_LOG_DEPTH": "2048",
+      "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_2048x64_c2_bm_bist"
     }
   },
   "spec": "doc/spec.rst",
@@ -123,6 +124,7 @@
     "documents": []
   },
   "defines": {
-    "LEVELER_LOG_DEPTH": "2048"
+    "LEVELER_LOG_DEPTH": "2048",
+    "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_2048x64_c2_bm_bist"
   }
 }

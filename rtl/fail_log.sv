@@ -273,6 +273,7 @@ module fail_log #(
     .LOG_DEPTH(LOG_DEPTH)
   ) u_log0 (
     .clk(unit_clock),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .men(access_men[0]),
     .wen(access_wen),
@@ -293,6 +294,7 @@ module fail_log #(
     .LOG_DEPTH(LOG_DEPTH)
   ) u_log1 (
     .clk(unit_clock),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .men(access_men[1]),
     .wen(access_wen),

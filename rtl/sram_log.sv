@@ -2,12 +2,15 @@
 `define LEVELER_LOG_DEPTH 1024
 `endif
 
-`define LEVELER_LOG_SRAM(depth) RM_IHPSG13_1P_``depth``x64_c2_bm_bist
+`ifndef LEVELER_LOG_SRAM
+`define LEVELER_LOG_SRAM RM_IHPSG13_1P_1024x64_c2_bm_bist
+`endif
 
 module sram_log #(
   parameter int LOG_DEPTH = 1024
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
@@ -26,16 +29,16 @@ module sram_log #(
 
   localparam int LOG_READ_LATENCY = LOG_DEPTH > 1024 ? 2 : 1;
 
-  // The macro is named from the depth define and not chosen in a generate
-  // block, because a block would add a level to its instance name, which the
-  // base layout and the log read's multicycle name as u_log*.u_macro. The
-  // define and LOG_DEPTH come from the same design file.
+  // The macro is named by a define that the design file sets beside the
+  // depth, not chosen in a generate block, because a block would add a level
+  // to its instance name, which the base layout and the log read's multicycle
+  // name as u_log*.u_macro.
   logic [63:0] macro_dout;
   logic        read_done;
   logic        load;
   logic        dout_clk;
 
-  `LEVELER_LOG_SRAM(`LEVELER_LOG_DEPTH) u_macro (
+  `LEVELER_LOG_SRAM u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
     .A_WEN       (wen),
@@ -60,9 +63,16 @@ module sram_log #(
   if (LOG_READ_LATENCY > 1) begin : g_two_cycle
     logic read_wait;
 
-    always_ff @(posedge clk) begin
-      read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
-      read_wait <= read_done;
+    // A reset that cuts a read also ends its wait, so the register loads
+    // only for a read that completed.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done <= 1'b0;
+        read_wait <= 1'b0;
+      end else begin
+        read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
+        read_wait <= read_done;
+      end
     end
 
     assign load = read_wait;
