@@ -81,6 +81,26 @@ detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
 
+# A second round on the routed wires where hold is still short. The first
+# sizes its delay cells on estimates, and the derivative's log SRAM data
+# inputs, which need 1.05 ns of hold at slow behind a clock that could be
+# advanced only 0.12 ns, came out up to 0.56 ns short once routed.
+extract_for_timing 5_1_eco
+set hold_left [sta::worst_slack -min]
+puts "eco: hold after the first round [format %.3f $hold_left] ns"
+if {$hold_left < $::env(HOLD_SLACK_MARGIN)} {
+  remove_fillers
+  set before [cell_snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+  puts "eco: second hold round, [unroute_changed $before] cells new, resized or moved"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  clear_markers $drc_report $::env(ECO_MARKER_ROUNDS)
+}
+
 global_connect
 source $flow_dir/checks.tcl
 
