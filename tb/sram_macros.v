@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Functional models of the two SRAM macros, as the kit's functional view
+// Functional models of the SRAM macros, as the kit's functional view
 // behaves: the BIST port takes over every pin while A_BIST_EN is high, a write
 // merges A_DIN under the bit mask, a read registers the word on the clock, and
 // a write with A_REN high also reads the merged word.
@@ -164,6 +164,50 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   sram_macro_model #(
     .WORDS(1024),
     .ADDRESS_BITS(10)
+  ) u_model (
+    .clk      (A_CLK),
+    .men      (A_MEN),
+    .wen      (A_WEN),
+    .ren      (A_REN),
+    .addr     (A_ADDR),
+    .din      (A_DIN),
+    .bm       (A_BM),
+    .dout     (A_DOUT),
+    .bist_clk (A_BIST_CLK),
+    .bist_en  (A_BIST_EN),
+    .bist_men (A_BIST_MEN),
+    .bist_wen (A_BIST_WEN),
+    .bist_ren (A_BIST_REN),
+    .bist_addr(A_BIST_ADDR),
+    .bist_din (A_BIST_DIN),
+    .bist_bm  (A_BIST_BM)
+  );
+
+endmodule
+
+module RM_IHPSG13_1P_2048x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [10:0] A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [10:0] A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  sram_macro_model #(
+    .WORDS(2048),
+    .ADDRESS_BITS(11)
   ) u_model (
     .clk      (A_CLK),
     .men      (A_MEN),
