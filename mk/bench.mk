@@ -1,21 +1,29 @@
-# testbench in Verilator, outside sign-off: make bench, make bench RUN=full_load
+# testbench in Verilator, outside sign-off: make bench, make bench RUN=full_load,
+# make bench CONFIG=leveler_log2k for the derivative
 
+CONFIG      ?= leveler
+ifeq ($(CONFIG),leveler)
 BENCH_DIR   ?= build/bench
+else
+BENCH_DIR   ?= build/bench_$(CONFIG)
+endif
 BENCH_JOBS  ?= 4
 KIT_REF     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RUN         ?=
 
-# the runs of design.json, then those of the extra benches in the sign-off configuration
-BENCH_LIST  := python3 -c 'import json, tomllib; \
-  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  runs += [p for b in tomllib.load(open("signoff/leveler.design.toml", "rb")).get("extra_bench", []) for p in b["plusargs"]]; \
-  print("\n".join(runs))'
+# the configuration's design file, its bench runs and those of its extra
+# benches, and the defines that the design and the bench receive, all read
+# from signoff/$(CONFIG).toml and the files that it includes
+BENCH_CONFIG := signoff/$(CONFIG).toml
+BENCH_QUERY := python3 tests/bench_config.py $(BENCH_CONFIG)
+BENCH_DESIGN := $(shell $(BENCH_QUERY) design)
+BENCH_LIST  := $(BENCH_QUERY) runs
 BENCH_RUNS  := $(shell $(BENCH_LIST) | sed 's/^+test=\([^ ]*\).*/\1/')
 BENCH_BIN   := $(BENCH_DIR)/obj/Vleveler_tb
 BENCH_RTL   := $(wildcard rtl/*.sv)
 BENCH_BINDS := tb/sram_state_props.sv tb/sram_log_props.sv tb/vote_tap_check.sv tb/group_clock_check.sv tb/dut_checks.sv \
                tb/sram_binds.sv
-BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v tb/sram_macros.v $(BENCH_BINDS) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TB    := tb/sg13g2_dlygate4sd2_1.v tb/sram_macros.v $(BENCH_BINDS) $(shell $(BENCH_QUERY) files)
 
 # kit models; the delay cell and the SRAMs are left out, since tb/ models
 # them, the SRAMs with an optional stuck cell
@@ -24,7 +32,7 @@ BENCH_KIT   := $(BENCH_DIR)/kit/sg13g2_stdcell.v \
                $(BENCH_DIR)/kit/sg13g2_io.v
 
 BENCH_FLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-               +define+FUNCTIONAL --top-module leveler_tb -j $(BENCH_JOBS)
+               +define+FUNCTIONAL $(shell $(BENCH_QUERY) defines) --top-module leveler_tb -j $(BENCH_JOBS)
 
 .PHONY: bench
 
@@ -39,7 +47,7 @@ $(BENCH_DIR)/kit/sg13g2_stdcell.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdc
 	mkdir -p $(dir $@)
 	awk '/^module sg13g2_dlygate4sd2_1 /{skip=1} !skip{print} skip&&/^endmodule/{skip=0}' $< > $@
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) $(BENCH_DESIGN) $(BENCH_CONFIG)
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT)
 
 # bench_runs: binary, runs, log folder, extra run arguments; each run with its
@@ -79,7 +87,7 @@ SEED        ?= 1
 
 .PHONY: bench_random
 
-$(RANDOM_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) design.json
+$(RANDOM_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) $(BENCH_DESIGN) $(BENCH_CONFIG)
 	mkdir -p $(RANDOM_DIR)
 	verilator $(BENCH_FLAGS) --x-initial unique --Mdir $(RANDOM_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) \
 	  > $(RANDOM_DIR).log 2>&1 || { tail -20 $(RANDOM_DIR).log; exit 1; }

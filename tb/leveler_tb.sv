@@ -11,7 +11,14 @@ module leveler_tb;
   localparam int BURST_MAX = 4096;
   localparam int RING_MAX = 1024;
   localparam int RESET_MAX = 256;
-  localparam int LOG_MAX = 2048;
+  // the log's depth, as the design file defines it for both the design and the bench
+`ifdef LEVELER_LOG_DEPTH
+  localparam int LOG_DEPTH = `LEVELER_LOG_DEPTH;
+`else
+  localparam int LOG_DEPTH = 1024;
+`endif
+  localparam int LOG_COUNT_BITS = $clog2(LOG_DEPTH) + 1;
+  localparam int LOG_MAX = LOG_DEPTH + 16;
   localparam int STATE_MAX = 2048;
 
   localparam real COMMAND_DELAY_NS = 2.5;
@@ -126,6 +133,10 @@ module leveler_tb;
   logic [31:0] final_log_dropped;
   logic [127:0] got_entry [LOG_MAX];
   logic [15:0]  got_state [STATE_MAX];
+
+  function automatic int count_field(input logic [31:0] value);
+    return int'(value & ((32'd1 << LOG_COUNT_BITS) - 1));
+  endfunction
 
   function automatic real cycle_time(input longint n);
     return (reset_cycles + n) * period_ns;
@@ -278,7 +289,7 @@ module leveler_tb;
     if (header[4] != STROBE_TAPS || header[5] != TAPS)
       $fatal(1, "%s assumes STROBE_TAPS %0d and TAPS %0d", case_dir, header[4], header[5]);
     if (command_count > CMD_MAX || frame_count > RING_MAX || reset_count > RESET_MAX ||
-        log_count > LOG_MAX || state_count > STATE_MAX)
+        log_count > LOG_DEPTH || state_count > STATE_MAX)
       $fatal(1, "%s is larger than the bench's tables", case_dir);
     for (int g = 0; g < 4; g++)
       if (burst_count[g] > BURST_MAX)
@@ -581,7 +592,7 @@ module leveler_tb;
           ADDR_LOG_DROPPED: final_log_dropped = answer[31:0];
           ADDR_STATUS: final_status = answer[31:0];
           default: begin
-            if (last_request[46:32] >= ADDR_LOG && last_request[46:32] < ADDR_LOG + 4096) begin
+            if (last_request[46:32] >= ADDR_LOG && last_request[46:32] < ADDR_LOG + 4 * LOG_DEPTH) begin
               int index;
               int word;
               index = (last_request[46:32] - ADDR_LOG) / 4;
@@ -600,7 +611,7 @@ module leveler_tb;
 
       // once the count is in, queue the entries and the state words
       if (entries < 0 && next_frame == 2) begin
-        entries = final_log_count[10:0];
+        entries = count_field(final_log_count);
         if (entries > log_count + 16) begin
           fail($sformatf("LOG_COUNT %0d against %0d expected entries, reading %0d", entries, log_count,
                          log_count + 16));
@@ -626,7 +637,7 @@ module leveler_tb;
     int entries;
     logic [127:0] read_care;
 
-    entries = final_log_count[10:0];
+    entries = count_field(final_log_count);
     if (entries > log_count + 16)
       entries = log_count + 16;
     for (int word = 0; word < 4; word++)
@@ -679,7 +690,7 @@ module leveler_tb;
       alert = 1'b0;
     end else begin
       done = final_status[0];
-      failed = final_log_count[10:0] != 0 || final_log_dropped[15:0] != 0;
+      failed = count_field(final_log_count) != 0 || final_log_dropped[15:0] != 0;
       alert = final_status[20];
     end
     if (sts_done !== done || sts_fail !== failed || sts_alert !== alert)
@@ -693,7 +704,7 @@ module leveler_tb;
     real span;
     real bursts;
     span = cmd_line[command_count - 1][39:8] - cmd_line[0][39:8] + 12;
-    bursts = final_log_count[10:0];
+    bursts = count_field(final_log_count);
     if (bursts > command_count)
       bursts = command_count;
     if (bursts == 0)
