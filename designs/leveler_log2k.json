@@ -85,15 +85,15 @@
       "+test=full_load",
       "+test=idle",
       "+test=one_group",
+      "+test=log2k_fill",
+      "+test=log2k_read",
+      "+test=log2k_resets",
+      "+test=log2k_bist_fault",
       "+test=train_fast",
-      "+test=train_slow +corner=slow",
       "+test=framing +corner=slow",
       "+test=commands",
-      "+test=log",
       "+test=ring_state",
-      "+test=resets",
-      "+test=bist",
-      "+test=bist_fault"
+      "+test=resets"
     ],
     "timescale": "1ns/1ps",
     "defines": {

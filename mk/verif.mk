@@ -10,11 +10,13 @@ cases:
 	rm -rf $(CASES_BUILD)
 	$(PYTHON) model/gen_cases.py --out $(CASES_BUILD)
 	$(PYTHON) model/edge_cases.py --out $(CASES_BUILD)
+	$(PYTHON) tests/log2k_cases.py --out $(CASES_BUILD)
 	for run in $$(ls $(CASES_BUILD)); do diff -r $(CASES_DIR)/$$run $(CASES_BUILD)/$$run || exit 1; done
 else
 cases:
 	$(PYTHON) model/gen_cases.py --out $(CASES_DIR)
 	$(PYTHON) model/edge_cases.py --out $(CASES_DIR)
+	$(PYTHON) tests/log2k_cases.py --out $(CASES_DIR)
 endif
 
 model-test:
