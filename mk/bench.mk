@@ -124,3 +124,20 @@ test_delay_model: $(MODEL_BIN)
 	    echo "delay model: case $$name stopped for another reason"; tail -3 $(MODEL_DIR)/$$name.log; status=1; \
 	  fi; \
 	done; exit $$status
+
+# the derivative's bench on a copy of the RTL whose log SRAMs stay enabled in
+# the second cycle of a read, which only the read latency check sees
+LOG_READ_DIR   = $(CHECKS_DIR)/tests/log_read
+LOG_READ_FLAGS = $(filter-out +define+LEVELER_LOG_DEPTH=%,$(BENCH_FLAGS)) \
+                 $(shell python3 tests/bench_config.py signoff/leveler_log2k.toml defines)
+
+.PHONY: test_log_read
+
+test_log_read: $(BENCH_KIT)
+	mkdir -p $(LOG_READ_DIR)
+	patch -s -o - rtl/sram_log.sv tests/cases/log_read/enable_both_cycles.patch > $(LOG_READ_DIR)/sram_log.sv
+	verilator $(LOG_READ_FLAGS) --Mdir $(LOG_READ_DIR)/obj $(filter-out rtl/sram_log.sv,$(BENCH_RTL)) \
+	  $(LOG_READ_DIR)/sram_log.sv $(BENCH_TB) $(BENCH_KIT) > $(LOG_READ_DIR)/build.log 2>&1 \
+	  || { tail -5 $(LOG_READ_DIR)/build.log; exit 1; }
+	@$(call expect_failure,log_read,$(LOG_READ_DIR)/obj/Vleveler_tb +test=log2k_read +period_ns=10,\
+	  log SRAM enabled .* in the cycle after a read)

@@ -45,16 +45,43 @@ module dut_checks;
     );
   end
 
-  sram_log_props u_log0 (
-    .clk   (leveler_tb.dut.u_core.u_fail_log.u_log0.clk),
-    .men   (leveler_tb.dut.u_core.u_fail_log.u_log0.men),
-    .quiet (leveler_tb.bench_quiet)
+  // read latency from the depth: two cycles for the 2,048-entry log
+`ifdef LEVELER_LOG_DEPTH
+  localparam int LOG_READ_LATENCY = `LEVELER_LOG_DEPTH > 1024 ? 2 : 1;
+`else
+  localparam int LOG_READ_LATENCY = 1;
+`endif
+
+  sram_log_props #(
+    .READ_LATENCY(LOG_READ_LATENCY)
+  ) u_log0 (
+    .core_clk (leveler_tb.dut.u_core.u_fail_log.clk),
+    .rst_n    (leveler_tb.dut.u_core.u_fail_log.rst_n),
+    .clk      (leveler_tb.dut.u_core.u_fail_log.u_log0.clk),
+    .men      (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_MEN),
+    .wen      (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_WEN),
+    .ren      (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_REN),
+    .bist_en  (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_BIST_EN),
+    .bist_men (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_BIST_MEN),
+    .bist_ren (leveler_tb.dut.u_core.u_fail_log.u_log0.u_macro.A_BIST_REN),
+    .load_clk (leveler_tb.dut.u_core.u_fail_log.u_log0.dout_clk),
+    .quiet    (leveler_tb.bench_quiet)
   );
 
-  sram_log_props u_log1 (
-    .clk   (leveler_tb.dut.u_core.u_fail_log.u_log1.clk),
-    .men   (leveler_tb.dut.u_core.u_fail_log.u_log1.men),
-    .quiet (leveler_tb.bench_quiet)
+  sram_log_props #(
+    .READ_LATENCY(LOG_READ_LATENCY)
+  ) u_log1 (
+    .core_clk (leveler_tb.dut.u_core.u_fail_log.clk),
+    .rst_n    (leveler_tb.dut.u_core.u_fail_log.rst_n),
+    .clk      (leveler_tb.dut.u_core.u_fail_log.u_log1.clk),
+    .men      (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_MEN),
+    .wen      (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_WEN),
+    .ren      (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_REN),
+    .bist_en  (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_BIST_EN),
+    .bist_men (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_BIST_MEN),
+    .bist_ren (leveler_tb.dut.u_core.u_fail_log.u_log1.u_macro.A_BIST_REN),
+    .load_clk (leveler_tb.dut.u_core.u_fail_log.u_log1.dout_clk),
+    .quiet    (leveler_tb.bench_quiet)
   );
 
 endmodule
