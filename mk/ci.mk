@@ -7,6 +7,7 @@ CI_FLOW    := $(CI_DIR)/flow
 CI_PLACED  := $(CI_FLOW)/3_place.def
 CI_CORES   ?= 8
 CI_SIGNOFF := signoff run signoff/leveler.toml -j $(CI_CORES)
+CI_SIGNOFF_LOG2K := signoff run signoff/leveler_log2k.toml -j $(CI_CORES)
 CI_MAKE    := $(MAKE) --no-print-directory
 CI_SEEDS   := 1 2 3
 comma      := ,
@@ -36,11 +37,14 @@ ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)/logs; passed=0; failed=0; \
 	$(call ci_step,signoff_function,$(CI_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff \
 	  && $(call CI_VERDICT,signoff_function)) \
+	$(call ci_step,signoff_function_log2k,$(CI_SIGNOFF_LOG2K) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	  --out $(CI_DIR)/signoff_log2k && $(call CI_VERDICT,signoff_function_log2k)) \
 	$(call ci_step,bench_random,seeds=0; for seed in $(CI_SEEDS); do \
 	  $(CI_MAKE) bench_random SEED=$$seed RANDOM_DIR=$(CI_DIR)/bench_random BENCH_JOBS=$(CI_CORES) && seeds=$$((seeds + 1)); \
 	done; [ $$seeds -eq $(words $(CI_SEEDS)) ]) \
 	$(call ci_step,model_test,$(CI_MAKE) model-test) \
 	$(call ci_step,delay_model,$(CI_MAKE) delay_model test_delay_model BENCH_DIR=$(CI_DIR)/bench) \
+	$(call ci_step,test_log_read,$(CI_MAKE) test_log_read BENCH_DIR=$(CI_DIR)/bench CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_group_clock,$(CI_MAKE) test_group_clock BENCH_DIR=$(CI_DIR)/bench CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_def_splice,$(CI_MAKE) test_def_splice CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_hold_cells,$(CI_MAKE) test_hold_cells CHECKS_DIR=$(CI_DIR)/checks) \
