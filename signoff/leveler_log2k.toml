@@ -30,3 +30,9 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/func.sdc", "constraints/bist.sdc", "constraints/log2k.sdc"]
+
+# frozen outline: the die whose L-shaped core holds the cells and SRAMs at
+# 52% utilization, 3,054 x 2,870 um with its pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 8765000.0
