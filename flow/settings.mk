@@ -15,6 +15,8 @@ export CORE_ASPECT ?= 1.09
 export CELL_GROWTH ?= 1.22
 # the log SRAMs stack beside the left groups (left) or beside the notch (notch)
 export LOG_STACK ?= left
+# rows kept free above the log SRAMs, in um
+export LOG_TOP_GAP ?= 0
 export BAND_DEPTH ?= 150
 export BAND_LANE_DEPTH ?= 100
 export MACRO_HALO ?= 10
@@ -93,6 +95,9 @@ export CTS_MAX_SLEW ?= 0.2
 export CLOCK_ADVANCE ?= 0.25
 export CLOCK_ADVANCE_SRAM ?= 1.0
 export CLOCK_ADVANCE_SRAM_FAST ?= 0.4
+# how far, in um, the buffer that an advanced clock pin hangs on may stand
+# from it (empty: no bound)
+export CLOCK_ADVANCE_REACH ?=
 
 # hold margins of the repairs, from the timer correlation (make hold_margins)
 include flow/hold_margins.mk

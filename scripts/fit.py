@@ -144,6 +144,8 @@ def layout(args, sizes, cell_area, pins_state, pins_log, aspect):
     # wires leave its channel on both ends and turn down beside the stack.
     # Stacked beside the notch (LOG_STACK notch), the stack clears the left
     # groups' logic, and group 3's columns move past it where they would meet.
+    # LOG_TOP_GAP keeps rows above the stack for the clock's root buffer and
+    # the status flops, which stand below their pads.
     side_channel = math.ceil(pins_log * pitch_v / (2 * usage) / 2)
     if os.environ.get("LOG_STACK", "left") == "notch":
         log_x = notch_x - halo - log_w
@@ -151,7 +153,7 @@ def layout(args, sizes, cell_area, pins_state, pins_log, aspect):
             problems.append("log SRAMs beside the notch meet the left state columns")
     else:
         log_x = left_end + 2 * halo + side_channel
-    top_y = height - halo - log_h
+    top_y = height - halo - log_h - setting("LOG_TOP_GAP")
     low_y = top_y - log_channel - log_h
 
     # bottom groups: columns stand on the band at the end of their pads nearer
