@@ -328,6 +328,7 @@ proc advance_pins {} {
       if {$candidate ne $net && $loads >= 8} continue
       # a delay cell's output is too slow an edge for a clock pin
       if {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} continue
+      if {$candidate ne $net && ![within_reach $driver $iterm]} continue
       set error [expr {abs([get_property [get_pins [pin_name [output_of $driver]]] $property] - $target)}]
       if {$error < $best_error} {
         set best_error $error

@@ -172,6 +172,9 @@ puts [format "cts: ring mux takes clk from %s at %.3f ns, ring tree %.3f ns, cor
 # CLOCK_ADVANCE_SRAM or CLOCK_ADVANCE (slow corner) ahead of its own. The
 # SRAMs' read data and the summaries then leave that much earlier, and the
 # SRAMs' write inputs, with 5 ns to spare, arrive that much later against it.
+# A branch's buffer may stand far from the pin: a log SRAM's clock pin on
+# the far side of its macro, hung on a buf_1 in the channel above it, came to
+# a 1.66 ns slew at slow. CLOCK_ADVANCE_REACH bounds the distance.
 set advanced {}
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -211,7 +214,7 @@ foreach {clock_pin advance} $advanced {
     # would slow every register behind the gate
     if {$upstream eq "" || ![string match sg13g2_buf* [[[$upstream getInst] getMaster] getName]]} break
     set error [expr {abs([late_arrival $upstream] - $target)}]
-    if {$error < $best_error && [has_room $net]} {
+    if {$error < $best_error && [has_room $net] && [within_reach [$upstream getInst] $clock_pin]} {
       set best_error $error
       set best $net
     }

@@ -296,6 +296,18 @@ proc clear_markers {drc_report rounds} {
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_dlygate4sd2_1}
 
+# whether a clock pin may hang on a net driven from this cell: within
+# CLOCK_ADVANCE_REACH um of it, or anywhere when that is empty
+proc within_reach {driver clock_pin} {
+  if {$::env(CLOCK_ADVANCE_REACH) eq ""} {
+    return 1
+  }
+  set cell [$driver getBBox]
+  set pin [$clock_pin getBBox]
+  set distance [expr {abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])}]
+  return [expr {$distance <= $::env(CLOCK_ADVANCE_REACH) * 1000}]
+}
+
 # each cell's master and place, and the wires taken off every net of a cell
 # that is new, resized or moved since such a snapshot
 proc cell_snapshot {} {
