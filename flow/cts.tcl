@@ -59,8 +59,8 @@ clock_tree_synthesis -clk_nets $::trunk_builder_nets -root_buf sg13g2_buf_16 -bu
 set_propagated_clock [all_clocks]
 
 # The status outputs are due 11.7 ns after the clock pad's edge, and the
-# clock and output pads take 6.6 ns of it, so their flops are clocked from the
-# root buffer, about 2 ns ahead of the leaves.
+# clock and output pads take 6.6 ns of it, so their flops are clocked at the
+# root, about 2 ns ahead of the leaves.
 set root_buffer ""
 foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
   if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
@@ -68,12 +68,24 @@ foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
   }
 }
 set root_net [[$root_buffer findITerm X] getNet]
+
+# They take a buffer of their own beside the root, fed from the pad as the
+# root is: on the root's net, whose arms reach the hubs 1.4 mm away in the
+# derivative's die, a status flop's clock slew came to about 0.23 ns at slow.
+set status_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_CELL_STATUS)] clk_status]
+[$status_buffer findITerm A] connect [[$root_buffer findITerm A] getNet]
+set status_net [odb::dbNet_create $block clk_status_net]
+$status_net setSigType CLOCK
+[$status_buffer findITerm X] connect $status_net
+$status_buffer setLocation [[$root_buffer getBBox] xMin] [[$root_buffer getBBox] yMin]
+$status_buffer setPlacementStatus PLACED
 foreach {port pad flop} [status_flops] {
   set clock_pin [$flop findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $root_net
-  puts "cts: [$flop getName] on [$root_net getName]"
+  $clock_pin connect $status_net
+  puts "cts: [$flop getName] on [$status_net getName]"
 }
+detailed_placement
 
 # In scan shift the ring's registers take clk through the test clock mux,
 # behind the ring's own short tree, and capture from the core's registers

@@ -71,6 +71,7 @@ export CLOCK_CELL_LEAF ?= sg13g2_buf_4
 export CLOCK_LEAF_SPAN ?= 150
 export CLOCK_UPPER_SPAN ?= 400
 export CLOCK_CELL_PASS ?= sg13g2_buf_1
+export CLOCK_CELL_STATUS ?= sg13g2_buf_4
 export CLOCK_SLEW_TARGET ?= 0.15
 export CLOCK_LAYERS ?= Metal4-Metal5
 
