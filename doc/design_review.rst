@@ -606,11 +606,10 @@ misses stay open with their best figure and what limits them:
 Review of the derivative with a 2,048-entry log
 -----------------------------------------------
 
-The section Derivative with a 2,048-entry log of the specification was read
-against the requirements by a reader who had no part in it and was given only
-the two documents. The reader worked from the kit's SRAM views, recomputed the
-log read's timing and the outline, and showed three faults. The rows give the
-fault as found, the fix in the specification, and the cover.
+Three faults were found in the plan of the derivative before it was built,
+from the kit's SRAM views and a recomputation of the log read's timing and
+of the outline. The rows give the fault as found, the fix in the
+specification, and the cover.
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +632,13 @@ fault as found, the fix in the specification, and the cover.
        read. The multicycle's reason states the rule (specification,
        section Log read in two cycles).
      - The bench assertion keyed on the read latency, in every run of the
-       derivative. The derivative's run that meets a ring read with a log
-       write at each edge of the read. Sign-off's timing of the derivative
-       (``signoff/leveler_log2k.toml``), with the multicycle of
-       ``constraints/log2k.sdc`` on the log SRAMs' path to their output
-       registers alone.
+       derivative in the project's own bench (``make bench
+       CONFIG=leveler_log2k``), seen to fail on RTL that keeps the enables
+       high for both cycles (``make test_log_read``). The run
+       ``log2k_read``, which meets ring reads with log writes at each edge
+       of the read. Sign-off's timing of the derivative (run ``release20``),
+       with the multicycle of ``constraints/log2k.sdc`` on the log SRAMs'
+       path to their output registers alone.
    * - One constraint set and one bench cannot serve the base's one-cycle
        read and the derivative's two-cycle read. The base's ring read loads
        at the second edge, so a shared two-cycle assertion fails it, and a
@@ -651,8 +652,8 @@ fault as found, the fix in the specification, and the cover.
      - The bench runs of both configurations. Sign-off's timing of the base
        (``signoff/leveler.toml``), whose constraint files carry no
        multicycle on that path. The equivalence checker on the base's
-       synthesized netlist before and after the depth parameter, run record
-       ``runs/equiv_depth.rst``.
+       synthesized netlist before and after the depth parameter (run record
+       Base logic across the log depth parameter).
    * - The derivative's outline did not follow from the plan's own early
        estimates. With 0.7 mm2 of cells and a ring margin of 0.45 mm the die
        comes near 7.2 mm2, not the 8.75 mm2 stated.
@@ -661,5 +662,6 @@ fault as found, the fix in the specification, and the cover.
        52%, with the pad ring and seal adding about 720 x 726 um), and the
        outline is derived again from the derivative's first synthesis
        (specification, section Floorplan and outline).
-     - The floorplan check of the L's utilization (``make check_floorplan``)
-       on the derivative's layout.
+     - The floorplan check of the L's utilization (``make check_floorplan
+       CONFIG=leveler_log2k``) on the derivative's layout, and the outline's
+       derivation in run record Derivative leveler_log2k.

@@ -280,8 +280,7 @@ log's depth                     1,024 entries                    2,048 entries
 unlisted, below ``STATE``       ``0x2000`` to ``0x3FFF``         ``0x3000`` to ``0x3FFF``
 log full, ``LOG_FULL`` set      ``LOG_COUNT`` = 1,024            ``LOG_COUNT`` = 2,048
 log read                        one cycle                        two cycles
-BIST length, ``clk`` cycles     about 25,600                     66,560 and a few at each change
-                                                                 of element and of SRAM
+BIST length, ``clk`` cycles     25,627                           66,589
 ==============================  ===============================  ===============================
 
 Log read against log writes
@@ -316,3 +315,7 @@ second cycle                    A clear leaves the read's word   waiting for R+2
                                                                  read answers the word as the
                                                                  SRAMs held it at R.
 ==============================  ===============================  ===============================
+
+A ``LOG_CLEAR`` comes from a ``CTRL`` write, and the ring carries one frame
+at a time, so a host cannot place one in the second cycle of its own log
+read. The last row is the logic's rule, which no bench run reaches.

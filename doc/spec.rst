@@ -1010,7 +1010,8 @@ four (read, idle cycle, write) and two in the last (read, idle cycle), so a
 log SRAM takes 2,048 x 15 = 30,720 cycles against 10,240 in the base. The
 state SRAMs keep their 640 cycles each. The whole BIST takes 8 x 640 +
 2 x 30,720 = 66,560 cycles (about 0.67 ms at 100 MHz) and a few cycles at each
-change of element and of SRAM, against about 25,600 cycles in the base.
+change of element and of SRAM: 66,589 cycles from the reset's release to done,
+against 25,627 in the base.
 
 Floorplan and outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1045,6 +1046,10 @@ this order:
 
 The figures are recorded with the derivative's first synthesis, and the
 outline is frozen at its first full pass, when the die area joins its limits.
+The fit places the stack against the notch's left edge, 40 um below the
+core's top edge so that the clock's root buffer and the status flops keep
+their places below their pads, and moves group 3's columns to the stack's
+right where they would meet it.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1053,8 +1058,9 @@ The bench runs in both configurations, each with the define of its own design
 file, and the BIST runs of both must stay within the bench's 40 s together.
 The derivative adds a run that fills the log to 2,048 entries, drops further
 failing bursts and clears the log, and a run that meets a ring read of the log
-with a log write at R, R+1 and R+2 and with a ``LOG_CLEAR`` in the read's
-second cycle. The full-load power workload stays at 1,024 bursts at most,
+with a log write at R, R+1 and R+2. A ``LOG_CLEAR`` cannot reach the log in a
+read's second cycle, because it comes from a ``CTRL`` write and the ring
+carries one frame at a time, so no run makes one there. The full-load power workload stays at 1,024 bursts at most,
 which fits either log. The equivalence checker proves the base's synthesized
 netlist equal before and after the depth parameter, so the released logic is
 unchanged. Sign-off times the base without the multicycle and the derivative
