@@ -97,8 +97,7 @@
     ],
     "timescale": "1ns/1ps",
     "defines": {
-      "LEVELER_LOG_DEPTH": "1024",
-      "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+      "LEVELER_LOG_DEPTH": "1024"
     }
   },
   "spec": "doc/spec.rst",
@@ -123,7 +122,6 @@
     "documents": []
   },
   "defines": {
-    "LEVELER_LOG_DEPTH": "1024",
-    "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    "LEVELER_LOG_DEPTH": "1024"
   }
 }

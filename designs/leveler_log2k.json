@@ -98,7 +98,7 @@
     "timescale": "1ns/1ps",
     "defines": {
       "LEVELER_LOG_DEPTH": "2048",
-      "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+      "LEVELER_LOG_2048": "1"
     }
   },
   "spec": "doc/spec.rst",
@@ -125,6 +125,6 @@
   },
   "defines": {
     "LEVELER_LOG_DEPTH": "2048",
-    "LEVELER_LOG_SRAM": "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+    "LEVELER_LOG_2048": "1"
   }
 }

@@ -2,10 +2,6 @@
 `define LEVELER_LOG_DEPTH 1024
 `endif
 
-`ifndef LEVELER_LOG_SRAM
-`define LEVELER_LOG_SRAM RM_IHPSG13_1P_1024x64_c2_bm_bist
-`endif
-
 module sram_log #(
   parameter int LOG_DEPTH = 1024
 ) (
@@ -29,16 +25,20 @@ module sram_log #(
 
   localparam int LOG_READ_LATENCY = LOG_DEPTH > 1024 ? 2 : 1;
 
-  // The macro is named by a define that the design file sets beside the
-  // depth, not chosen in a generate block, because a block would add a level
-  // to its instance name, which the base layout and the log read's multicycle
-  // name as u_log*.u_macro.
+  // The macro is chosen by the define that the derivative's design file sets
+  // beside its depth, not in a generate block, because a block would add a
+  // level to its instance name, which the base layout and the log read's
+  // multicycle name as u_log*.u_macro.
   logic [63:0] macro_dout;
   logic        read_done;
   logic        load;
   logic        dout_clk;
 
-  `LEVELER_LOG_SRAM u_macro (
+`ifdef LEVELER_LOG_2048
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+`else
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (men),
     .A_WEN       (wen),

@@ -16,7 +16,7 @@ top = "leveler_tb"
 files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
 plusargs = ["+test=overlap"]
 timescale = "1ns/1ps"
-defines = { LEVELER_LOG_DEPTH = "2048", LEVELER_LOG_SRAM = "RM_IHPSG13_1P_2048x64_c2_bm_bist" }
+defines = { LEVELER_LOG_DEPTH = "2048", LEVELER_LOG_2048 = "1" }
 
 # the log read's multicycle is the one constraint that differs from the base
 [[mode]]
