@@ -158,6 +158,7 @@ interp alias constraints get_ports {} constraint_ports
 interp alias constraints all_inputs {} constraint_inputs
 interp alias constraints get_clocks {} constraint_objects clock
 interp alias constraints get_cells {} constraint_objects cell
+interp alias constraints get_pins {} constraint_objects pin
 foreach sdc $::env(PORT_SDC) {
   constraints eval [list source $sdc]
 }
