@@ -665,3 +665,26 @@ specification, and the cover.
      - The floorplan check of the L's utilization (``make check_floorplan
        CONFIG=leveler_log2k``) on the derivative's layout, and the outline's
        derivation in run record Derivative leveler_log2k.
+
+After release 2.0 (run ``release20``), these stand open for the derivative,
+with the best figure and what limits it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - figure
+     - limit
+   * - Spare clusters, 20 in the base
+     - 19 clusters, 627 cells (0.84% of cell area)
+     - The grid rule finds two free points, since the log SRAM stack covers
+       the third; an added cluster would need a rule of the derivative's own.
+   * - Hold cells, 844 in release 1.4
+     - 1,834, of which 786 on SRAM inputs
+     - The log SRAMs' clocks are not advanced, as no buffer of their branch
+       stands within 300 um of their pins, so their 1.05 ns of hold at slow
+       is met by delay cells.
+   * - Top-layer routing row
+     - 60 pad nets counted on TopMetal2
+     - Sign-off counts bond pads as wiring ('tool:' row, as for the base).

@@ -1049,7 +1049,9 @@ outline is frozen at its first full pass, when the die area joins its limits.
 The fit places the stack against the notch's left edge, 40 um below the
 core's top edge so that the clock's root buffer and the status flops keep
 their places below their pads, and moves group 3's columns to the stack's
-right where they would meet it.
+right where they would meet it. The spare cells' rule gives 19 clusters in
+that floorplan, one fewer than the base's, because the stack covers one of
+the grid points.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

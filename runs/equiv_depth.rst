@@ -63,3 +63,20 @@ Not checked
 
 The derivative has no earlier netlist to be compared with, so its logic rests
 on the bench. Neither configuration was placed or timed in layout here.
+
+Release build
+-------------
+
+In the release build of 2.0 (commit 6270a6b, fresh clone), the same check ran
+against commit 44ad98b, the tree before any change for the derivative, whose
+RTL, constraints and synthesis script are those of 68fa056::
+
+  make equivalence_commit EQUIV_COMMIT=44ad98b
+
+and ended with ``EQUIV_COMMIT PASS: build/flow/synth/leveler.v equals the
+netlist of 44ad98b`` (39,383 cells, 7,325 registers). The base's netlist at
+6270a6b is also equal to the byte to release 1.4's synthesized netlist. The
+derivative's wrapper now names both log SRAMs in its code, the 2048x64 under
+the ``LEVELER_LOG_2048`` define, and its read wait clears on the core reset;
+the derivative synthesizes to 39,323 cells and 7,336 registers.
+
