@@ -422,3 +422,60 @@ Other limitations:
   the largest skew between two registers that a path joins is 0.26 ns
   (release 1.2, ``make clock_tree``; record Clock tree and hold repair), so an ECO that adds a path between two
   branches must be timed flat.
+
+Derivative ``leveler_log2k``
+----------------------------
+
+The derivative is delivered as a die of 3,054 x 2,870 um, with the core's
+lower-left corner at (360.00, 362.88) um and a core of 2,333.28 x 2,143.26
+um whose top-right ninth (778.08 x 714.42 um) is the notch. Its ring holds
+the same 74 pads in the same order on the same sides, spread over the larger
+edges, and its seal ring stands on the die's edge as the base's does. A host
+tells it from the base by ``ID``, which reads 0x4C45_0002 (0x4C45_0001 in
+the base). Every other register, port and timing rule is the base's, apart
+from the log's depth, window and count (interface specification, section
+Configurations).
+
+``make views CONFIG=leveler_log2k`` writes its views to
+``build/views_log2k/`` with the same six kinds of file and their manifest,
+and ``make views_check CONFIG=leveler_log2k`` reads them back as for the
+base. Its constraints add ``constraints/log2k.sdc`` to ``func`` and
+``bist``: a multicycle of two for setup and one for hold from the log SRAMs'
+data outputs to their output registers, which lies inside the die and leaves
+every arc at the pins as it is.
+
+Its bond pads' centres, from the die's lower-left corner, are written by
+``make pad_table CONFIG=leveler_log2k`` from its final DEF:
+
+.. include:: pads_log2k.rst
+
+In ``func`` and ``bist``, the worst slack of each port's paths at slow and
+fast on sign-off's extraction of release 2.0 (commit 6270a6b, run
+``release20``), written by ``make port_timing CONFIG=leveler_log2k``; a
+bound port's setup is its slack against the bound. The budgets are the
+base's.
+
+
+=================  ===  ============  ============  ========  =======  =================  ================
+port               dir  clock         max (ns)      min (ns)  load     setup slow / fast  hold slow / fast
+=================  ===  ============  ============  ========  =======  =================  ================
+``cmd_valid``      in   ``clk``       4.5           1.0                +3.056 / +4.479    +1.603 / +1.085
+``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.134 / +4.480    +0.890 / +0.877
+``ring_en``        in   ``ring_clk``  40.0          0.0                +49.331 / +53.875  +2.113 / +0.870
+``ring_in``        in   ``ring_clk``  40.0          0.0                +52.854 / +55.290  +2.251 / +0.964
+``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +2.713 / +7.999    +7.520 / +2.869
+``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +2.846 / +8.097    +7.353 / +2.772
+``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +4.525 / +8.849    +5.699 / +2.056
+``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +48.950 / +53.703  +6.613 / +2.485
+``scan_in[1:0]``   in   ``clk``       5.0           1.0                +2.959 / +4.154    +1.170 / +0.881
+``scan_out[1:0]``  out  ``clk``       5.0           0.0       2.0 pF   false path         false path
+``scan_en``        in   ``clk``       5.0           1.0                held at 0          held at 0
+``bist_mode``      in                 20.0 (bound)                     +7.002 / +12.155   bound
+``rst_n``          in                 20.0 (bound)                     +18.300 / +19.306  bound
+``ring_rst_n``     in                 20.0 (bound)                     +18.606 / +19.432  bound
+``dq0..3[7:0]``    in                 40.0 (bound)                     +3.475 / +24.714   bound
+``test_mode``      in                                                  held at 0          held at 0
+=================  ===  ============  ============  ========  =======  =================  ================
+
+The status outputs keep their early clock from a buffer of their own beside
+the root. ``shift`` keeps the base's budgets.

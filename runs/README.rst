@@ -24,6 +24,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `metal patch`_         patch, GDS  +1.057     0.000       +0.087     none, 8 nets     0      1,904,090 (47%)  51615e0
 `tree by script`_      ECO, GDS    +0.841     0.000       +0.084     120 edges        0      1,901,308 (47%)  881d68b
 `balanced tree`_       ECO, GDS    +1.153     0.000       +0.124     128 edges        0      1,907,811 (48%)  351b664
+`log2k first pass`_    ECO, GDS    +0.808     0.000       -0.101     219 edges        0      2,374,564 (47%)  26b1c51
+`log2k release`_       ECO, GDS    +1.761     0.000       +0.124     171 edges        0      2,367,397 (47%)  6270a6b
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -38,6 +40,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _idle clocks: power_reports.rst
 .. _spare cells: spares.rst
 .. _metal patch: patch13.rst
+.. _log2k first pass: log2k.rst
+.. _log2k release: log2k.rst
 .. _tree by script: clock_tree.rst
 .. _balanced tree: clock_tree.rst
 .. _grid current: grid_em.rst
