@@ -950,6 +950,10 @@ configuration's design file sets for synthesis and for the bench alike. The
 widths of ``LOG_COUNT`` and of the log address, the ``LOG`` window, the count
 at which the log is full, the low byte of ``ID`` and the log read's latency all
 follow from it. The latency is one cycle at 1,024 entries and two at 2,048.
+The log SRAM wrapper names both macros and takes the 2048x64 where the design
+file also sets ``LEVELER_LOG_2048``, as the derivative's does, so that the
+macro's instance keeps the base's name (``u_log0.u_macro``) and the RTL
+names every macro that it can hold.
 
 No RTL, bench or flow file is copied for the derivative. The flow takes the
 configuration as a make variable and builds each in its own folder, the

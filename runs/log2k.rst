@@ -11,7 +11,7 @@ Count at the first synthesis
 ----------------------------
 
 The first synthesis of the derivative (``make synth CONFIG=leveler_log2k``,
-RTL of commit 1d8b291 with its design file's defines and both constraint
+RTL of commit 80211e0 with its design file's defines and both constraint
 files) gave 39,380 cells, 7,336 of them registers, with 0.28 ns to spare on
 synthesis's own estimate. The RTL changes after it (the BIST's held address,
 the read wait's reset) give 39,323 cells and the same 7,336 registers.
