@@ -87,7 +87,9 @@ hold, every mode, slow     log SRAM 0's data inputs need 1.05 ns of     a second
 electrical, slew           log SRAM 0's clock pin hung on a buf_1 in    an advanced clock pin hangs only on a buffer
 (1.658 ns at slow)         the channel, on the far side of its macro    within 300 um (``CLOCK_ADVANCE_REACH``)
 clocks, slew               status flop 2 legalized into the channel,    40 um of rows above the stack
-(330 ps at typical)        far from the root buffer                     (``LOG_TOP_GAP``)
+(330 ps at typical)        far from the root buffer; on the root's net  (``LOG_TOP_GAP``), and the status flops on a
+                           it still read 0.23 ns at slow                buffer of their own beside the root
+                                                                        (``CLOCK_CELL_STATUS``)
 =========================  ===========================================  ==============================================
 
 Excerpts of ``first2k``::
@@ -107,8 +109,10 @@ assertion covers.
 Release build
 -------------
 
-The fixes above went into commits 250847d to 6270a6b. A first clone build
-at a4d9dc6 (run ``candidate20``) passed electrical, slack and clocks and
+The fixes above went into commits 250847d to 6270a6b. Two clone builds
+(250847d and c18c413) were stopped before sign-off when the working build
+showed the clock slew faults above. A clone build at a4d9dc6 (run
+``candidate20``) passed electrical, slack and clocks and
 failed ``mutants`` and ``rtl``, which could not read the RTL: sign-off takes
 its macro boxes from the macro names that stand in the RTL, and the log
 wrapper then named its macro only through a define. The wrapper now names
@@ -131,6 +135,21 @@ The log SRAMs' clock pins are not advanced in the derivative (no buffer of
 their branch stands within 300 um of them), so their inputs' hold, 1.05 ns at
 slow, is met by delay cells: the ECO's first hold round left +0.124 ns and
 the second round was not needed. That costs hold cells (below).
+
+Excerpts of ``release20``::
+
+  PASS  electrical   28 of 28 items passed
+  PASS  slack        57 of 57 items passed
+        setup/func/slow_1p08V_125C: 1.8319 ns (at least 0), u_core.u_ring.request_frame[40]$_DFF_P_/Q to u_core.u_ring.answer[7]$_DFF_P_/D
+        setup/shift/slow_1p08V_125C: 3.4747 ns (at least 0), dq1[7] to u_core.group[1].u_fifo.slot[3].data[45]$_DFF_P_/D
+        hold/func/fast_1p32V_m40C: 0.066296 ns (at least 0), u_core.group[1].u_tracker.read_position[1]$_DFFE_PP_/Q to u_core.group[1].u_tracker.slot[2].position_q[1]$_DFF_P_/D
+  PASS  clocks       21 of 21 items passed
+  OPEN  routing      5 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          25 of 25 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        2 of 2 items passed
+  SIGNOFF OPEN leveler_log2k (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 Against release 1.4
 -------------------

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the derivative ``leveler_log2k``, commit 6270a6b, built in a
+fresh clone of that commit with an empty build folder on one machine of 15
+cores (sign-off run ``release20``). The derivative's steps ran in this
+order, the base's beside them from the first sign-off's end:
+
+=====================================================================  =======  ========
+command                                                                result   time (s)
+=====================================================================  =======  ========
+``make equivalence_commit EQUIV_COMMIT=44ad98b`` (the base)            pass     17
+``make gds CONFIG=leveler_log2k`` (8 threads)                          pass     2,512
+``make signoff CONFIG=leveler_log2k SIGNOFF_FLAGS=--record``           pass     2,540
+``make clock_tree``, ``hold_cells``, ``power_reports``, ``ir_map``     pass     95
+``make views``, ``views_check``                                        pass     107
+``make port_timing``                                                   FAIL     10
+``make spares_report``, ``clock_power``, ``layout_image``              pass     65
+``make build/flow/6_final.def`` (the base, 4 threads)                  pass     1,294
+``make patch`` (4 threads), then ``cmp`` with release 1.3's DEF        pass     2,350
+sign-off's function checks of the base (``--only``, 6 jobs)            pass     874
+``make antenna_strict CONFIG=leveler_log2k`` (beside sign-off)         pass     4,252
+``signoff run signoff/leveler_log2k.toml --release``                   FAIL     2,633
+=====================================================================  =======  ========
+
+Each derivative step ran with ``CONFIG=leveler_log2k``, and those after
+sign-off on its run's parasitics. ``make signoff`` gave SIGNOFF OPEN
+leveler_log2k (not signed off): 28 passed; open: routing (the top-layer
+'tool:' row); not applicable: frozen, rebuilt, levels, faults, record. It
+then ran the project's checks, the routed delay lines, the power ratios and
+the grid current check, all passing, and wrote the derivative's rows of
+runs/signoff.csv. ``make port_timing`` stopped on the derivative's
+constraint file, whose multicycle names pins, which the port timing's
+reading of constraints did not take; the script was mended in commit 12474e3
+and run again on this build with that one file changed, and its tables are
+equal to those of the candidate build at a4d9dc6. ``make pad_table`` wrote
+doc/pads_log2k.rst from the same build. The ``--release`` run gave SIGNOFF
+FAIL leveler_log2k (not signed off): 29 passed; failed: routing, the
+top-layer 'tool:' row, which a release run may not leave open; ``record``
+passed against the rows that the first run wrote. The strict antenna deck ran beside
+sign-off: 0 markers on 0 gates, none beyond a ratio of 220.
+
+For the base at the same commit, sign-off's function checks passed on the
+base's synthesized netlist and on the layout that the clone's base flow
+made (SIGNOFF PARTIAL leveler, 5 passed: design, bench with 12 of 12 runs
+and the extra one, gate level 24 of 24, coverage 98.1% of lines and 97.8%
+of branches, mutants 28 of 30 and 17 of 20). ``make patch`` gave release
+1.3's patched DEF equal to the byte.
+
+The clone's DEF and synthesized netlist are equal to the byte to those of
+the candidate build at commit a4d9dc6 (run ``candidate20``), whose sign-off
+failed only ``mutants`` and ``rtl`` (runs/log2k.rst).
+
 Release 1.5 candidates
 ----------------------
 
