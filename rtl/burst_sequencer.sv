@@ -11,6 +11,7 @@ module burst_sequencer (
   input  logic [7:0] group_adjust,
   input  logic [1:0] hold_release,
   input  logic [3:0] seed_write,
+  input  logic [123:0] seed,
   input  logic [15:0] arrival_wdata,
   input  logic arrival_write,
   input  logic [3:0] force_hold,
@@ -28,9 +29,11 @@ module burst_sequencer (
   output logic [3:0] tap_read,
   output logic [23:0] tap_position,
   output logic [3:0] frame_open,
+  output logic [11:0] first_entry,
   output logic [3:0] skip,
   output logic [7:0] drops,
   output logic [3:0] seeded,
+  output logic [123:0] start_seed,
   output logic [3:0] decision,
   output logic [3:0] framed,
   output logic retire,
@@ -354,6 +357,7 @@ module burst_sequencer (
       end
     end
 
+    assign first_entry[3*g+:3] = count_snapshot;
     assign arm[g] = arm_q;
     assign hold[g] = hold_q;
     assign counted[g] = count_done;
@@ -418,10 +422,14 @@ module burst_sequencer (
   logic tag_carry;
   logic retire_carry;
 
+  // A burst's seed is fixed at its window event, the cycle in which the
+  // sequencer sees its toggle or the end of its window: a seed write that
+  // arrives in that cycle or before marks the burst, and the value is taken in
+  // that cycle. A later write goes to a later burst.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       drops_next[2*g+:2] = entry_drops[window_index[g]];
-      seeded_next[g] = entry_seeded[window_index[g]][g];
+      seeded_next[g] = entry_seeded[window_index[g]][g] | (seed_write[g] & seed_hit[g][window_index[g]]);
     end
   end
 
@@ -449,6 +457,24 @@ module burst_sequencer (
       tag_carry <= &tag_count[21:0];
       retire_carry <= &retire_tag[21:0];
     end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : seed_slot
+    logic seed_clock;
+    logic [30:0] value;
+
+    clock_gate u_seed_gate (
+      .clk(clk),
+      .enable(window_event[g] & seeded_next[g]),
+      .test_enable(scan_en),
+      .gated_clk(seed_clock)
+    );
+
+    always_ff @(posedge seed_clock) begin
+      value <= seed[31*g+:31];
+    end
+
+    assign start_seed[31*g+:31] = value;
   end
 
   for (genvar g = 0; g < 4; g++) begin : tap_slot

@@ -7,10 +7,11 @@ module group_checker (
   output logic read_half,
   input  logic [23:0] read_data,
   input  logic frame_open,
+  input  logic [2:0] first_entry,
   input  logic skip,
   input  logic [1:0] drops,
   input  logic seeded,
-  input  logic [30:0] seed,
+  input  logic [30:0] start_seed,
   input  logic decision,
   input  logic framed,
   output logic state_read,
@@ -39,9 +40,17 @@ module group_checker (
 
   // read pointer, one beat a cycle
   logic [2:0] read_pointer;
+  logic filled;
+  logic held;
   logic available;
 
-  assign available = read_pointer != written;
+  // A burst starts at the entry that the sequencer counted first, which it
+  // names with frame_open. That entry may already be there in the cycle of
+  // frame_open, before the burst is pending here, so it waits a cycle rather
+  // than be read for an earlier burst or discarded.
+  assign filled = read_pointer != written;
+  assign held = frame_open & ~read_half & (read_pointer == first_entry);
+  assign available = filled & ~held;
   assign read_entry = read_pointer[1:0];
 
   // burst context
@@ -95,7 +104,7 @@ module group_checker (
       end
       if (frame_open) begin
         pending <= 1'b1;
-        boundary <= written;
+        boundary <= first_entry;
         pending_drops <= drops;
         pending_seeded <= seeded;
       end
@@ -131,9 +140,10 @@ module group_checker (
   logic next_clock;
   logic running_clock;
 
-  assign start_state = pending_seeded ? seed : next_state;
+  // The seed is the value that the sequencer took with the burst's flag.
+  assign start_state = pending_seeded ? start_seed : next_state;
   assign jump = starts | to_pending | skip;
-  assign jump_source = skip ? (seeded ? seed : next_state) : start_state;
+  assign jump_source = skip ? (seeded ? start_seed : next_state) : start_state;
   assign jump_drops = skip ? drops : pending_drops;
 
   // 64 steps per burst and per dropped command before the next
@@ -265,6 +275,6 @@ module group_checker (
   assign result_first = first_fail;
   assign result_vote = votes;
 
-  assign busy = available | read_half | pending | active | beat_valid | beat_last | result_valid;
+  assign busy = filled | read_half | pending | active | beat_valid | beat_last | result_valid;
 
 endmodule

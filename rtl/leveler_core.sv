@@ -190,9 +190,11 @@ module leveler_core #(
   logic [3:0] tap_read;
   logic [23:0] tap_position;
   logic [3:0] frame_open;
+  logic [11:0] first_entry;
   logic [3:0] skip;
   logic [7:0] drops;
   logic [3:0] seeded;
+  logic [123:0] start_seed;
   logic [3:0] decision;
   logic [3:0] framed;
   logic retire;
@@ -216,6 +218,7 @@ module leveler_core #(
     .group_adjust(group_adjust),
     .hold_release(hold_release),
     .seed_write(seed_write),
+    .seed(seed),
     .arrival_wdata(arrival_wdata),
     .arrival_write(arrival_write),
     .force_hold(force_hold),
@@ -233,9 +236,11 @@ module leveler_core #(
     .tap_read(tap_read),
     .tap_position(tap_position),
     .frame_open(frame_open),
+    .first_entry(first_entry),
     .skip(skip),
     .drops(drops),
     .seeded(seeded),
+    .start_seed(start_seed),
     .decision(decision),
     .framed(framed),
     .retire(retire),
@@ -342,10 +347,11 @@ module leveler_core #(
       .read_half(read_half),
       .read_data(read_data),
       .frame_open(frame_open[g]),
+      .first_entry(first_entry[3*g+2:3*g]),
       .skip(skip[g]),
       .drops(drops[2*g+1:2*g]),
       .seeded(seeded[g]),
-      .seed(seed[31*g+30:31*g]),
+      .start_seed(start_seed[31*g+30:31*g]),
       .decision(decision[g]),
       .framed(framed[g]),
       .state_read(state_read),
