@@ -112,11 +112,13 @@ package delay_cell_pkg;
   class scheduler;
 
     // $realtime is taken into a real first, because Verilator rounds it to
-    // the time unit when it stands inside a wider expression
+    // the time unit when it stands inside a wider expression; the time in
+    // picoseconds is converted to 64 bits ($rtoi gives 32, which would wrap
+    // after 2.147 ms)
     static function automatic longint now_ps();
       real now_ns;
       now_ns = $realtime;
-      return $rtoi(now_ns * 1000.0 + 0.5);
+      return longint'($floor(now_ns * 1000.0 + 0.5));
     endfunction
 
     // the corner and the line kind set the delays
