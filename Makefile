@@ -23,7 +23,7 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_FIT := $(abspath $(BUILD)/fit/fit.tcl)
 
-.PHONY: all synth fit floorplan place cts route balance eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan test_check_floorplan clean FORCE
+.PHONY: all synth fit floorplan place cts route balance eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan check_routed test_check_floorplan clean FORCE
 all: place check_floorplan
 
 # each stage is redone when the content of its committed inputs or settings
@@ -151,7 +151,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
-	$(MAKE) checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/$(CONFIG)
+	$(MAKE) check_routed checks delay_line_routed power_ratio grid_em SIGNOFF_DIR=build/signoff/$(CONFIG)
 
 # the tree of clk by level, at slow and fast, on the final layout
 # (CLOCK_TREE_SPEF="SLOW FAST" for sign-off's parasitics)
@@ -190,12 +190,20 @@ check_floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --fit $(BUILD)/fit/fit.json \
 	  --settings flow/settings.mk $(CHECK_LEF)
 
-# the check must reject a placed design with a state SRAM turned to face away from its logic, and
-# one with a spare flop clocked off the scan chains
+# the final layout's signal wires on Metal1 to Metal5 and out of the notch; the
+# sign-off run's own top-layer item also counts the bond pads' pins
+check_routed: $(BUILD)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --wires --def $(BUILD)/6_final.def --fit $(BUILD)/fit/fit.json \
+	  --settings flow/settings.mk $(CHECK_LEF)
+
+# the check must reject a placed design with a state SRAM turned to face away from its logic,
+# one with a spare flop clocked off the scan chains, and one with a signal wire on TopMetal1
 test_check_floorplan: $(BUILD)/3_place.def
 	$(PYTHON) tests/cases/turned_macro.py --def $(BUILD)/3_place.def --out $(BUILD)/tests/turned_macro.def \
 	  --fit $(BUILD)/fit/fit.json --settings flow/settings.mk $(CHECK_LEF)
 	$(PYTHON) tests/cases/clocked_spare.py --def $(BUILD)/3_place.def --out $(BUILD)/tests/clocked_spare.def \
+	  --fit $(BUILD)/fit/fit.json --settings flow/settings.mk $(CHECK_LEF)
+	$(PYTHON) tests/cases/top_wire.py --def $(BUILD)/3_place.def --out $(BUILD)/tests/top_wire.def \
 	  --fit $(BUILD)/fit/fit.json --settings flow/settings.mk $(CHECK_LEF)
 
 clean:

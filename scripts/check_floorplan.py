@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--fit", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--wires", action="store_true",
+                        help="on a routed DEF, only the signal wires' layers and the notch")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -131,15 +133,42 @@ def main():
     def fail(text):
         failures.append(text)
 
+    def report():
+        for text in failures:
+            print(f"check_floorplan: FAIL {text}")
+        if failures:
+            sys.exit(1)
+        print("check_floorplan: pass")
+
+    # the notch
+    ox, oy = fit["core_origin"]
+    core = (ox, oy, ox + fit["width"], oy + fit["height"])
+    notch = (ox + fit["notch_x"], oy + fit["notch_y"], core[2], core[3])
+
+    # signal wires on Metal1 to Metal5, none through the notch
+    routed = 0
+    for name, paths in design["wires"].items():
+        routed += bool(paths)
+        bad = [layer for layer, _ in paths if layer not in SIGNAL_LAYERS]
+        if bad:
+            fail(f"net {name} is routed on {bad[0]}")
+        # a wire that ends on the notch's edge does not enter it
+        if any(overlaps((box[0], box[1], box[2] + 1e-3, box[3] + 1e-3), notch) for _, boxes in paths for box in boxes):
+            fail(f"net {name} is routed through the notch")
+    if args.wires:
+        print(f"check_floorplan: {routed} of {len(design['wires'])} nets have wires, "
+              f"layers {', '.join(sorted({layer for paths in design['wires'].values() for layer, _ in paths}))}")
+        if routed == 0:
+            fail("the DEF holds no routed signal wire")
+        report()
+        return
+
     # placed at all
     unplaced = [name for name, component in components.items() if component["status"] == "UNPLACED"]
     if unplaced:
         fail(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
 
-    # the L and its notch
-    ox, oy = fit["core_origin"]
-    core = (ox, oy, ox + fit["width"], oy + fit["height"])
-    notch = (ox + fit["notch_x"], oy + fit["notch_y"], core[2], core[3])
+    # the L
     l_area = (core[2] - core[0]) * (core[3] - core[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
     used = 0.0
     in_notch = []
@@ -158,13 +187,6 @@ def main():
         fail(f"utilization of the L is {utilization:.3f}")
     if in_notch:
         fail(f"{len(in_notch)} instances lie in the notch, such as {in_notch[0]}")
-    for name, paths in design["wires"].items():
-        bad = [layer for layer, _ in paths if layer not in SIGNAL_LAYERS]
-        if bad:
-            fail(f"net {name} is routed on {bad[0]}")
-        # a wire that ends on the notch's edge does not enter it
-        if any(overlaps((box[0], box[1], box[2] + 1e-3, box[3] + 1e-3), notch) for _, boxes in paths for box in boxes):
-            fail(f"net {name} is routed through the notch")
     blocked = re.findall(r"LAYER\s+(\w+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                          design["blockages"], re.S)
     units = design["units"]
@@ -318,11 +340,7 @@ def main():
         if abs(lengths[0] - lengths[1]) > max(2, CHAIN_BALANCE * sum(lengths)):
             fail(f"scan chains of {lengths[0]} and {lengths[1]} flops are not balanced")
 
-    for text in failures:
-        print(f"check_floorplan: FAIL {text}")
-    if failures:
-        sys.exit(1)
-    print("check_floorplan: pass")
+    report()
 
 
 if __name__ == "__main__":
