@@ -172,9 +172,9 @@ Writes are clamped where stated, and the answer of a write gives the stored
 value. A write to a read-only register changes nothing and answers with its
 value, and a write to the ``LOG`` window is answered as a read. ``sts_alert``
 follows ``ALERT``. A seed write sets the PRBS state used for the burst of the
-next command accepted after the write (or of a command accepted earlier whose
-first beat has not been checked yet); dropped commands in between do not step
-it.
+next command accepted after the write, or of a command accepted earlier whose
+toggle or window end the chip has not yet seen (specification, Expected
+data). Dropped commands in between do not step it.
 
 Log entry
 ~~~~~~~~~

@@ -78,10 +78,13 @@ burst carries the bits of steps ``8k`` to ``8k+7``, lane 0 first. A burst uses
 64 steps. The PRBS of every group advances by 64 steps for every accepted or
 dropped command, whether or not the group is enabled and whether or not data
 arrives. After reset, and after each seed write, the burst of the next
-accepted command starts from the seed. A seed written after a command was
-accepted but before its burst's ``Tpre`` applies to that burst as well, and one
-written from ``Tpre`` until the burst is decided can apply to that burst or to
-the next.
+accepted command starts from the seed. A seed write applies to the oldest
+burst of the group whose toggle or window end (see `Arming, hold and
+framing`_) has not arrived before the write's cycle, and the value is taken in
+the cycle of that toggle or window end. A seed written after a command was
+accepted but before its burst's ``Tpre`` therefore applies to that burst as
+well, and one written from ``Tpre`` until the burst is decided applies to that
+burst or to the next, and to no other.
 
 Board requirements
 ~~~~~~~~~~~~~~~~~~
@@ -536,7 +539,10 @@ Checking
 
 Each ``group_checker`` reads an entry as soon as the synchronized write pointer
 shows it, and processes one beat a cycle: the rising half (beat ``2j``) then
-the falling half (beat ``2j+1``) of entry ``j``. For each burst it gives:
+the falling half (beat ``2j+1``) of entry ``j``. A burst starts at the entry
+that the sequencer counted first, whose index comes with the toggle one cycle
+after the toggle's cycle. An entry at that index that could be read in that
+cycle waits one cycle. For each burst it gives:
 
 - the 8-bit fail mask (a lane's center sample differs from the PRBS in any
   beat),
