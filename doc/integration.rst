@@ -246,11 +246,18 @@ edge              event
 2 to 65           the state SRAMs are cleared, one address an edge
 65                ``READY`` is set; ``sts_done`` follows one or two cycles
                   later
-66 and later      commands are accepted; ring frames are applied
+66 and later      commands are accepted
+R4 and later      ring frames are applied, where R4 is the fourth rising edge
+                  of ``ring_clk`` after edge 66 (after edge 3 in BIST mode); a
+                  frame that ends at an earlier edge can be refused
 ================  ============================================================
 
 A command sampled before edge 66 is ignored, and a ring frame that arrives
-while the core is in reset or in its SRAM clear is refused. The ring needs
+while the core is in reset or in its SRAM clear is refused. The ring sees
+``READY`` through a register and its two-stage synchronizer on ``ring_clk``,
+so a frame whose ``ring_en`` is sampled low at the first, second or (with
+metastability) third rising edge of ``ring_clk`` after edge 66 is answered as
+refused. The ring needs
 ``ring_clk`` for at least 16 periods after ``ring_en`` falls. The host
 enables the groups over the ring (``GROUP_EN`` is 0 after reset) before it
 sends commands, which must be at least 12 core cycles apart.
@@ -332,7 +339,7 @@ Release 1.3
 Release 1.3 changes how a write of ``GROUP_EN`` acts on bursts in flight.
 Up to release 1.2 a clear of a group's bit held the group at once, and every
 burst of that group still in flight was logged with a framing error or no
-strobe, with the sticky flags and ``ALERT`` set. From release 1.3 a write of
+strobe, with the sticky flags set. From release 1.3 a write of
 ``GROUP_EN`` flags nothing by itself. A burst accepted before a disable is
 checked and logged in that group as if the group were still enabled, and one
 accepted after it is not checked there. An enable checks only the bursts

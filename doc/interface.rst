@@ -29,7 +29,8 @@ port                dir     clock         function
 ``sts_done``        out     ``clk``       functional: ready after the SRAM clear; BIST: finished
 ``sts_fail``        out     ``clk``       functional: the log holds an entry or has dropped one;
                                           BIST: a fault was found
-``sts_alert``       out     ``clk``       functional: any sticky alert is set; BIST: low
+``sts_alert``       out     ``clk``       functional: ``ALERT`` (``DROP``, ``SWEEP``, ``TRACK_END`` or
+                                          ``OVERFLOW`` is set); BIST: low
 ``ring_clk``        in                    ring clock, 10 MHz, runs at least while ``ring_en`` is
                                           high and for 16 periods after it falls
 ``ring_rst_n``      in      async         ring reset, low active, at least 400 ns
@@ -109,7 +110,8 @@ is high is not loaded.
 bits       answer
 =========  =================================================================
 ``47``     applied (1), or refused (0) because the core was in reset, in its
-           SRAM clear or in BIST mode for an SRAM window
+           SRAM clear or in BIST mode for an SRAM window, or its ready had not
+           yet reached the ring
 ``46:32``  the request's address
 ``31:0``   read data; for a write, the value as stored (after clamping); 0
            when refused
@@ -261,6 +263,11 @@ fourth entry                                           opening goes to the next 
                                                        burst armed after the write; bursts in between are
                                                        logged with no strobe or a framing error
 ring write of ``ARRIVAL`` or ``TRACK`` during traffic  takes effect from the next burst decision or update
+a burst's tap read and another burst's state read or   The tap read goes first and the other access waits a
+write-back in one cycle                                cycle, so the tap read sees the word before that
+                                                       write-back, and the later burst's update of a lane whose
+                                                       tap the write-back changed is dropped.
+``ALERT_CLEAR`` and a sticky event in the same cycle   The clear acts first, so the event's bit is set.
 =====================================================  ==========================================================
 
 Configurations
@@ -280,8 +287,12 @@ log's depth                     1,024 entries                    2,048 entries
 unlisted, below ``STATE``       ``0x2000`` to ``0x3FFF``         ``0x3000`` to ``0x3FFF``
 log full, ``LOG_FULL`` set      ``LOG_COUNT`` = 1,024            ``LOG_COUNT`` = 2,048
 log read                        one cycle                        two cycles
-BIST length, ``clk`` cycles     25,627                           66,589
+``BIST_DONE`` set at edge       25,622                           66,584
 ==============================  ===============================  ===============================
+
+The edge of ``BIST_DONE`` is counted as in the start table of the integration
+notes (section Resets and mode sequencing), from edge 0, the first that samples
+``rst_n`` high. ``sts_done`` follows one or two cycles later.
 
 Log read against log writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

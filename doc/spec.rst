@@ -96,7 +96,9 @@ The testbench models the board within these limits:
 - jitter of up to 100 ps on every edge;
 - every burst within 3 ns of its expected time after the group adjustment;
 - bit errors, dead devices (no strobe), short bursts (three strobe periods),
-  and spurious strobe edges, each of which the chip must report.
+  and spurious strobe edges, which the chip must report where they disturb a
+  burst (a framing error, or failing lanes on shifted samples); an edge while
+  the gate is closed and no burst is armed changes nothing.
 
 Clocks and resets
 -----------------
@@ -321,8 +323,9 @@ reset                   effect
                         queue and the in-flight bursts are discarded, every group is
                         held, the log count and counters are cleared, and the state
                         SRAMs are cleared (64 cycles) once the reset ends. No command
-                        is accepted and no ring frame is applied until the clear has
-                        ended. A ring request pending at the reset is dropped and
+                        is accepted until the clear has ended, and no ring frame is
+                        applied before the fourth rising edge of ``ring_clk`` after
+                        it (see below). A ring request pending at the reset is dropped and
                         answered as refused. The log SRAMs keep their contents.
 ``ring_rst_n`` alone    The ring's request is dropped without a spurious new one. A
                         frame that the core has already taken is applied in full, and
@@ -339,7 +342,11 @@ Count the rising edges of ``clk`` from edge 0, the first that samples
 ``rst_n`` high. The synchronized reset is released after edge 1, the clear
 writes addresses 0 to 63 of every state SRAM at edges 2 to 65 and sets
 ``READY`` at edge 65, and a command sampled at edge 66 or later is accepted.
-``sts_done`` follows ``READY`` one or two cycles later.
+``sts_done`` follows ``READY`` one or two cycles later. The ring sees ``READY``
+through a register and its two-stage synchronizer on ``ring_clk``, so ring
+frames are applied from the fourth rising edge of ``ring_clk`` after edge 66
+(after edge 3 in BIST mode), and a frame that ends at an earlier edge can be
+refused.
 
 Units
 -----
@@ -458,7 +465,9 @@ For each burst of an enabled group the sequencer:
    registers (center = stored tap, early = center - ``TAP_OFFSET``, late =
    center + ``TAP_OFFSET``, each clamped to 0 and ``TAPS-1``);
 2. raises ``arm`` at ``Tpre - 4``, and lowers it when the gate-opened toggle
-   of that burst arrives or when its window ends;
+   of that burst arrives or when its window ends. While two bursts of a group
+   are armed at once, ``arm`` stays high and a toggle is charged to the older
+   one;
 3. releases ``hold`` at ``Tpre + HOLD_RELEASE`` if ``hold`` was set before this
    burst was armed;
 4. decides whether the burst framed.
@@ -466,7 +475,8 @@ For each burst of an enabled group the sequencer:
 ``hold`` is set by reset, by a ring force-clear, by any framing error or
 missing strobe, and when a burst's decision leaves no later burst of the group
 queued. It is released only at the point in step 3 of the first burst that is
-armed after it was set. A framing error or missing strobe decided while the
+armed after it was set. A decision made in cycle D sets hold from cycle D+2,
+and only a burst whose arm rises after cycle D+2 releases it. A framing error or missing strobe decided while the
 group is already held keeps a release that is already scheduled, so that
 back-to-back traffic recovers after one lost burst. A force-clear cancels it.
 While ``hold`` is high the
@@ -488,7 +498,10 @@ write are not checked in it, and the first burst accepted after the write
 releases ``hold`` at its point in step 3. The write itself sets no sticky
 alert and leaves the other groups' traffic and log as they are.
 
-The gate-opened toggle and the write pointer are synchronized into ``clk``. For
+The gate-opened toggle and the write pointer are synchronized into ``clk``. A
+toggle or an entry arrives in the cycle that starts at the second rising edge
+of ``clk`` after its delayed strobe edge; ``LAST_ARRIVAL`` and ``A(g)`` count
+that cycle from ``Tpre``. For
 each group the sequencer keeps an arrival offset ``A(g)``, the cycle in which
 the toggle is expected, counted from ``Tpre``. A burst is framed when:
 
@@ -584,7 +597,8 @@ SRAM's word.
 After every reset the hardware clears all eight state SRAMs in parallel in 64
 cycles, and no command is accepted until that ends. A stored tap code at or
 beyond ``TAPS`` is read as ``TAPS-1``, for staging and for the comparison
-below.
+below, and an applied update writes back the captured tap, so such a code
+becomes ``TAPS-1``.
 
 Each framed burst makes three accesses to each of its group's SRAMs: the tap
 read at ``Tpre - 8``, a state read in the cycle after its last beat leaves the
@@ -617,9 +631,10 @@ and at ``-VOTE_THRESHOLD`` down by one, and the votes clear. A step beyond
 tap 0 or ``TAPS-1`` writes the lane's whole word as 0, which unlocks it and
 restarts its sweep, and sets the sticky ``track_end`` alert. The vote add, threshold compare and tap step take
 one cycle, from the SRAM read register to the tap register. With ``L`` the
-edge at which the last beat leaves the FIFO, the state read is at ``L+1``, the
-new tap is in the tap register at ``L+3``, within the required seven cycles,
-and the write-back is at ``L+4``.
+edge at which the last beat leaves the FIFO (two cycles after the fourth entry
+arrives), the state read is at ``L+1``, the new tap is in the tap register at
+``L+3``, within the required seven cycles, and the write-back is at ``L+4``
+(a cycle later when a tap read takes that cycle).
 
 With training and tracking both disabled a framed burst still makes its state
 read and write-back, which leave the word unchanged.
@@ -1020,8 +1035,9 @@ four (read, idle cycle, write) and two in the last (read, idle cycle), so a
 log SRAM takes 2,048 x 15 = 30,720 cycles against 10,240 in the base. The
 state SRAMs keep their 640 cycles each. The whole BIST takes 8 x 640 +
 2 x 30,720 = 66,560 cycles (about 0.67 ms at 100 MHz) and a few cycles at each
-change of element and of SRAM: 66,589 cycles from the reset's release to done,
-against 25,627 in the base.
+change of element and of SRAM. ``BIST_DONE`` is set at edge 66,584, against
+25,622 in the base, with edges counted as in `Resets`_ from the first that
+samples ``rst_n`` high, and ``sts_done`` follows one or two cycles later.
 
 Floorplan and outline
 ~~~~~~~~~~~~~~~~~~~~~
