@@ -46,10 +46,8 @@ ci:
 	$(call ci_step,delay_model,$(CI_MAKE) delay_model test_delay_model BENCH_DIR=$(CI_DIR)/bench) \
 	$(call ci_step,test_log_read,$(CI_MAKE) test_log_read BENCH_DIR=$(CI_DIR)/bench CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_group_clock,$(CI_MAKE) test_group_clock BENCH_DIR=$(CI_DIR)/bench CHECKS_DIR=$(CI_DIR)/checks) \
-	$(call ci_step,test_def_splice,$(CI_MAKE) test_def_splice CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_hold_cells,$(CI_MAKE) test_hold_cells CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_clock_estimates,$(CI_MAKE) test_clock_estimates CHECKS_DIR=$(CI_DIR)/checks) \
-	$(call ci_step,test_eco_apply,$(CI_MAKE) test_eco_apply CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_hold_margins,$(CI_MAKE) test_hold_margins CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_port_timing,$(CI_MAKE) test_port_timing CHECKS_DIR=$(CI_DIR)/checks) \
 	$(call ci_step,test_spares_report,$(CI_MAKE) test_spares_report CHECKS_DIR=$(CI_DIR)/checks) \

@@ -1,3 +1,6 @@
+# Kept outside the build and CI: release 1.3 is built with make -f Makefile -f eco/patch.mk
+# patch, and was last built at commit 6270a6b (runs/release.rst, Release 2.0).
+
 # Release 1.3 is release 1.2's layout with a patch in Metal1 to Metal5. The
 # base is built from release 1.2's own commit in a folder of its own, with a
 # clean environment, so that its cells, places, fill and wires are exactly
