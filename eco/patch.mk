@@ -1,5 +1,5 @@
-# Kept outside the build and CI: release 1.3 is built with make -f Makefile -f eco/patch.mk
-# patch, and was last built at commit 6270a6b (runs/release.rst, Release 2.0).
+# Kept outside the build and CI. Release 1.3 is built with make patch at commit
+# 6270a6b, where this file stood as mk/patch.mk (runs/release.rst, Release 2.0).
 
 # Release 1.3 is release 1.2's layout with a patch in Metal1 to Metal5. The
 # base is built from release 1.2's own commit in a folder of its own, with a
