@@ -96,10 +96,11 @@ bench_random: $(RANDOM_BIN)
 	@echo "random start, seed $(SEED)"; \
 	$(call bench_runs,$(RANDOM_BIN),$(if $(RUN),$(RUN),$(RANDOM_RUNS)),$(RANDOM_DIR)/seed$(SEED),+verilator+rand+reset+2 +verilator+seed+$(SEED))
 
-# the delay cell model's own checks: timing of a small line, and a stop on
-# each of its three structural faults
+# the delay cell model's own checks: timing of a small line, at the start
+# and past 2^31 ps, and a stop on each of its three structural faults
 MODEL_DIR := $(BENCH_DIR)/model
 MODEL_BIN := $(MODEL_DIR)/obj/Vdelay_model_tb
+MODEL_GOOD := good late
 MODEL_BAD := overtake:an.edge.overtakes branch:drives.two.delay.cells undriven:changed.without.its.driver
 
 .PHONY: delay_model test_delay_model
@@ -110,8 +111,11 @@ $(MODEL_BIN): tb/sg13g2_dlygate4sd2_1.v tests/delay_model_tb.sv
 	  --Mdir $(MODEL_DIR)/obj $^ > $(MODEL_DIR).log 2>&1 || { tail -5 $(MODEL_DIR).log; exit 1; }
 
 delay_model: $(MODEL_BIN)
-	$(MODEL_BIN) +case=good > $(MODEL_DIR)/good.log 2>&1; cat $(MODEL_DIR)/good.log | grep -v '^-'
-	grep -qx 'MODEL PASS' $(MODEL_DIR)/good.log
+	@status=0; for c in $(MODEL_GOOD); do \
+	  $(MODEL_BIN) +case=$$c > $(MODEL_DIR)/$$c.log 2>&1; \
+	  echo "delay model: case $$c"; grep -v '^-' $(MODEL_DIR)/$$c.log; \
+	  grep -qx 'MODEL PASS' $(MODEL_DIR)/$$c.log || status=1; \
+	done; exit $$status
 
 test_delay_model: $(MODEL_BIN)
 	@status=0; for c in $(MODEL_BAD); do \

@@ -6,6 +6,8 @@
 //             its level 1 ps before the next strobe line end after its own
 //             due time;
 //             a cell on its own passes its input through at once
+//   late      the same edges 2.2 ms into the run, past 2^31 ps, where a
+//             32-bit time in picoseconds would wrap
 //   overtake  a low pulse narrower than the rise-fall difference of a cell
 //             must stop the run
 //   branch    a cell that drives two delay cells must stop the run
@@ -49,6 +51,9 @@ module delay_model_tb;
   wire [6:0] y;
   int errors = 0;
 
+  // past 2^31 ps (2.147 ms)
+  localparam real LATE_NS = 2_200_000.0;
+
   // strobe line: c0 to c3; DQ line: c4 (or c0's second follower), c5; c6 alone
   delay_model_line u_strobe (.a(a), .ext(ext), .y(y[3:0]));
   delay_model_pair u_lane (.a(branch ? y[0] : b), .y(y[5:4]));
@@ -65,6 +70,27 @@ module delay_model_tb;
     end
   endtask
 
+  // strobe cells rise in 126 ps and fall in 136 ps at the fast corner, DQ
+  // cells in 154 and 166 ps; c2 and c3 see the inverted edge. The DQ line's
+  // end is due 10.508 ns after base_ns and shows 1 ps before the strobe
+  // line's end.
+  task automatic line_edges(input real base_ns);
+    #5 a = 1'b1;
+    fork
+      expect_edge(3, 1'b0, base_ns + 10.0 + 0.126 + 0.126 + 0.136 + 0.136);
+      expect_edge(5, 1'b1, base_ns + 10.523);
+      expect_edge(6, 1'b1, base_ns + 10.3);
+      #0.2 b = 1'b1;
+      #0.3 c = 1'b1;
+    join
+    #5 a = 1'b0;
+    expect_edge(3, 1'b1, base_ns + 15.524 + 0.136 + 0.136 + 0.126 + 0.126);
+    if (y[5] !== 1'b1 || y[6] !== 1'b1) begin
+      $display("the DQ line or the cell on its own changed with the strobe line");
+      errors++;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", which))
       which = "good";
@@ -76,25 +102,10 @@ module delay_model_tb;
     end
 
     case (which)
-      "good": begin
-        // strobe cells rise in 126 ps and fall in 136 ps at the fast corner,
-        // DQ cells in 154 and 166 ps; c2 and c3 see the inverted edge. The DQ
-        // line's end is due at 10.508 ns and shows 1 ps before the strobe
-        // line's end.
-        #5 a = 1'b1;
-        fork
-          expect_edge(3, 1'b0, 10.0 + 0.126 + 0.126 + 0.136 + 0.136);
-          expect_edge(5, 1'b1, 10.523);
-          expect_edge(6, 1'b1, 10.3);
-          #0.2 b = 1'b1;
-          #0.3 c = 1'b1;
-        join
-        #5 a = 1'b0;
-        expect_edge(3, 1'b1, 15.524 + 0.136 + 0.136 + 0.126 + 0.126);
-        if (y[5] !== 1'b1 || y[6] !== 1'b1) begin
-          $display("the DQ line or the cell on its own changed with the strobe line");
-          errors++;
-        end
+      "good", "late": begin
+        if (which == "late")
+          #(LATE_NS);
+        line_edges(which == "late" ? LATE_NS : 0.0);
         if (errors == 0)
           $display("MODEL PASS");
         else
