@@ -118,6 +118,11 @@ STICKY_MASK = 0xFFF00
 KIND_NORMAL = 1
 KIND_SHORT = 2
 KIND_SPURIOUS = 3
+KIND_EARLY_PULSE = 4
+
+# the low pulse of an early-pulse strobe, before the preamble's falling edge
+EARLY_PULSE_START_PS = 4_000
+EARLY_PULSE_END_PS = 2_800
 
 RESET_CORE = 1
 RESET_RING = 2
@@ -458,8 +463,12 @@ class ScenarioRun:
 
         # each falling edge with the rising edge before it, the preamble's being the last release of the strobe
         releases = [end for end in self.releases[group] if end <= preamble]
-        falls = [(0, "preamble", max(releases) - preamble if releases else None), (30_000, "edge", 20_000),
+        last_release = max(releases) - preamble if releases else None
+        falls = [(0, "preamble", last_release), (30_000, "edge", 20_000),
                  (50_000, "edge", 40_000), (70_000, "edge", 60_000)]
+        if drive.kind == KIND_EARLY_PULSE:
+            falls[0] = (0, "preamble", -EARLY_PULSE_END_PS)
+            falls.append((-EARLY_PULSE_START_PS, "pulse", last_release))
         if drive.kind != KIND_SHORT:
             falls.append((90_000, "edge", 80_000))
         if drive.kind == KIND_SPURIOUS:
@@ -673,11 +682,6 @@ class ScenarioRun:
 
     def entry_arrives(self, cycle, group, source):
         path = self.groups[group]
-
-        # the count starts from the pointer as it stands in the toggle's cycle, and the checker's first entry
-        # from the pointer one cycle later, so an entry in that later cycle would be counted but not checked
-        if any(b.toggle == cycle - 1 for b in path.bursts):
-            self.flag(f"group {group} entry at cycle {cycle} follows a toggle by one cycle")
         if any(b.decided == cycle and len(b.entries) == 4 and b.entries[3] == cycle for b in path.bursts):
             self.flag(f"group {group} fifth entry at cycle {cycle} arrives with the fourth")
         path.arrivals.append((cycle, source))

@@ -460,6 +460,20 @@ def test_spurious_edge_shifts_the_captured_samples():
     assert edges == (0, 10_000, 20_000, 24_000, 26_000, 30_000, 40_000, 50_000)
 
 
+def test_early_pulse_opens_the_gate_and_shifts_the_samples_by_two_beats():
+    run = run_with_rules()
+    run.releases[0] = [0]
+    run.add_drive(0, 0, 10, Drive(kind=model.KIND_EARLY_PULSE))
+    start = 10 * model.CYCLE_PS + run.strobe_ps
+    falls = sorted(event for event in run.groups[0].events)
+    assert [label for _, _, _, label, _ in falls[:2]] == ["pulse", "preamble"]
+    assert falls[0][0] == start - model.EARLY_PULSE_START_PS
+    burst = model.Burst((0, 0), 0, 0, 0, 10, 4)
+    burst.counted = [(None, 0, label, rise, fall) for fall, _, _, label, rise in falls[1:5]]
+    edges = run.capture_edges(burst, start - run.strobe_ps + model.PREAMBLE_PS)
+    assert edges == (-22_800, -20_000, 0, 10_000, 20_000, 30_000, 40_000, 50_000)
+
+
 # lane state
 def test_update_compares_the_clamped_stored_tap():
     frames = [enable_all(100, 0x31)] + locked_words(0, 0, 32, 800)

@@ -5,9 +5,10 @@ module board_group (
   output logic [7:0] dq
 );
 
-  localparam int KIND_NORMAL   = 1;
-  localparam int KIND_SHORT    = 2;
-  localparam int KIND_SPURIOUS = 3;
+  localparam int KIND_NORMAL      = 1;
+  localparam int KIND_SHORT       = 2;
+  localparam int KIND_SPURIOUS    = 3;
+  localparam int KIND_EARLY_PULSE = 4;
 
   // two devices can overlap at a turnaround, so each slot drives on its own
   // and the board's pull-up wins only when neither drives
@@ -61,6 +62,12 @@ module board_group (
     int last_beat;
 
     last_beat = (kind == KIND_SHORT) ? 5 : 7;
+
+    // a low pulse that ends shortly before the preamble
+    if (kind == KIND_EARLY_PULSE) begin
+      strobe_edge(slot, start_ns - 4.0, 1'b1, 1'b0);
+      strobe_edge(slot, start_ns - 2.8, 1'b1, 1'b1);
+    end
 
     // preamble
     strobe_edge(slot, start_ns, 1'b1, 1'b0);
