@@ -10,11 +10,11 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"
 model = "tb/sram_macros.v"
 
-# the run with two devices' bursts overlapping on one strobe, as for the base
+# the runs beyond the reference model, as for the base
 [[extra_bench]]
 top = "leveler_tb"
 files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
-plusargs = ["+test=overlap"]
+plusargs = ["+test=overlap", "+test=early_pulse"]
 timescale = "1ns/1ps"
 defines = { LEVELER_LOG_DEPTH = "2048", LEVELER_LOG_2048 = "1" }
 
