@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import pathlib
 import sys
 
@@ -8,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import gen_cases
 import leveler_model as model
 from leveler_model import (
-    ADDR_BIST_RESULT, ADDR_STATUS, CYCLE_PS, EARLY_PULSE_START_PS, JITTER_PS,
+    ADDR_ARRIVAL, ADDR_BIST_RESULT, ADDR_SEED, ADDR_STATUS, CYCLE_PS, EARLY_PULSE_START_PS, JITTER_PS,
     KIND_EARLY_PULSE, STATUS_BIST_DONE, STATUS_BIST_FAIL, SYNC_GUARD_PS, strobe_delay_ps,
 )
 
@@ -167,10 +168,106 @@ def check_early_pulse(stim, prediction, pulses):
             raise ValueError(f"early_pulse: command {index} is not sure to log")
 
 
+# In the bench the edge that first sees ring_en low lies 1 to 9 ns after the
+# record's cycle, so a register write takes effect, and a seed write's pulse
+# reaches the sequencer, exactly four cycles after that cycle. The model
+# allows two to six for the chip, so the seed race is predicted at four.
+BENCH_APPLY_DELAY = 4
+SEED_RACE_POSITION = 21
+SEED_RACE_LATENCY = 12
+SEED_RACE_ARRIVAL = 2
+
+# seed pulses against the first burst's toggle, and against its Tpre after a seed while quiet
+SEED_TOGGLE_STEPS = (-1, 0, 1)
+SEED_SECOND_STEPS = (3, 5, 7)
+
+
+class WindowEventSeed(model.ScenarioRun):
+    """A seed write takes the oldest burst of its group whose window event (toggle or window end) is not past.
+
+    This is the choice that the specification leaves to the design for a
+    write from Tpre until the burst is decided. A write in the cycle of the
+    window event still takes that burst.
+    """
+
+    def seed_target(self, cycle, group):
+        for record in self.accepted:
+            burst = record.bursts.get(group)
+            if burst is None:
+                continue
+            if burst.toggle == cycle or burst.toggle is None and burst.decided in (None, cycle):
+                return record
+        return None
+
+
+def run_seed_race(depth=model.LOG_DEPTH):
+    builder = gen_cases.Builder("fast", 15, log_depth=depth)
+    gen_cases.configure(builder, 0x1, ctrl_bits=0, timing=SEED_RACE_LATENCY)
+    builder.write(ADDR_ARRIVAL, SEED_RACE_ARRIVAL)
+    builder.preload((0,), (SEED_RACE_POSITION,))
+    races = []
+
+    # one seed write, its pulse in the cycle before, of, or after the first burst's toggle
+    for step in SEED_TOGGLE_STEPS:
+        frame = builder.cursor
+        tpre = frame + BENCH_APPLY_DELAY - SEED_RACE_ARRIVAL - step
+        first = seed_race_bursts(builder, tpre - SEED_RACE_LATENCY)
+        builder.write(ADDR_SEED, builder.random.randrange(1, 1 << 31), frame)
+        races.append(("toggle", step, first, len(builder.frames) - 1))
+
+    # the first burst starts from a seed written while the group is quiet, and a second seed comes after its toggle
+    for step in SEED_SECOND_STEPS:
+        builder.write(ADDR_SEED, builder.random.randrange(1, 1 << 31))
+        frame = builder.cursor
+        tpre = frame + BENCH_APPLY_DELAY - step
+        first = seed_race_bursts(builder, tpre - SEED_RACE_LATENCY)
+        builder.write(ADDR_SEED, builder.random.randrange(1, 1 << 31), frame)
+        races.append(("second", step, first, len(builder.frames) - 1))
+
+    end = max(cycle for cycle, _ in builder.commands) + gen_cases.BURST_CYCLES
+    stim = builder.finish(end)
+    scenarios = [dataclasses.replace(scenario, ring_delay=BENCH_APPLY_DELAY) for scenario in model.SCENARIOS]
+    prediction = model.predict(stim, scenarios, WindowEventSeed)
+    check_seed_race(stim, prediction, scenarios, races)
+    return stim, prediction, {}
+
+
+def seed_race_bursts(builder, cycle):
+    """Five bursts 12 cycles apart, whose toggles come SEED_RACE_ARRIVAL cycles after Tpre; the last fails one bit."""
+    first = len(builder.commands)
+    for number in range(5):
+        errors = {0: 1 << builder.random.randrange(64)} if number == 4 else None
+        builder.command(cycle + gen_cases.BURST_CYCLES * number, SEED_RACE_POSITION, groups=(0,), errors=errors,
+                        offsets={0: builder.offset(-3000, -400)})
+    return first
+
+
+def check_seed_race(stim, prediction, scenarios, races):
+    for scenario in scenarios:
+        run = WindowEventSeed(stim, scenario).run()
+        records = {record.index: record for record in run.accepted}
+        failing = {record.tag for record in run.accepted if stim.drives[(record.index, 0)].errors}
+        for kind, step, first, frame in races:
+            burst = records[first].bursts[0]
+            pulse = stim.frames[frame].cycle + BENCH_APPLY_DELAY
+            offset = pulse - burst.tpre - SEED_RACE_ARRIVAL if kind == "toggle" else pulse - burst.tpre
+            if not (burst.framed and burst.toggle == burst.tpre + SEED_RACE_ARRIVAL and offset == step):
+                raise ValueError(f"seed_race: the {kind} write of step {step} meets command {first} at offset {offset}")
+
+            # the burst that the rule gives the seed starts from it, and the board sends that
+            seeded = first if kind == "toggle" and step <= 0 else first + 1
+            data, _ = model.prbs_bits(stim.frames[frame].data, 64)
+            if prediction.expected_data[(seeded, 0)] != data:
+                raise ValueError(f"seed_race: command {seeded} does not start from the {kind} seed of step {step}")
+    if {entry.tag for entry in prediction.log} != failing or any(entry.optional for entry in prediction.log):
+        raise ValueError("seed_race: the log holds other entries than the bursts with a bit error")
+
+
 RUNS = {
     "bist_fault": run_bist_fault,
     "overlap": run_overlap,
     "early_pulse": run_early_pulse,
+    "seed_race": run_seed_race,
 }
 
 

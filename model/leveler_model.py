@@ -579,6 +579,10 @@ class ScenarioRun:
 
     def seed_write(self, cycle, group, seed):
         self.seed[group] = seed
+        self.apply_seed(group, seed, self.seed_target(cycle, group))
+
+    def seed_target(self, cycle, group):
+        """The accepted command whose burst starts from a seed written in cycle, or None for the next command."""
         target = None
         for record in self.accepted:
             burst = record.bursts.get(group)
@@ -588,6 +592,9 @@ class ScenarioRun:
             checked = burst.decided if burst is not None else record.tpre[group] + LEARN_WINDOW[1]
             if checked is None or cycle <= checked:
                 self.flag(f"seed write of group {group} at cycle {cycle} meets the first beat of command {record.index}")
+        return target
+
+    def apply_seed(self, group, seed, target):
         if target is None:
             self.seed_pending[group] = True
             return
@@ -1182,8 +1189,8 @@ def merge_masked(first, second):
     return value_a & care, care
 
 
-def predict(stimulus, scenarios=SCENARIOS):
-    runs = [ScenarioRun(stimulus, scenario).run() for scenario in scenarios]
+def predict(stimulus, scenarios=SCENARIOS, run_class=ScenarioRun):
+    runs = [run_class(stimulus, scenario).run() for scenario in scenarios]
     ambiguities = []
     for run in runs:
         for message in run.ambiguities:

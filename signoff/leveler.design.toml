@@ -8,12 +8,12 @@ model = "tb/sram_macros.v"
 
 # The bench's twelfth run is bist_fault, so the runs beyond the reference
 # model stand in a bench of their own, which is the same testbench with its
-# own runs: two devices' bursts overlapping on one strobe, and a strobe pulse
-# just before a preamble.
+# own runs: two devices' bursts overlapping on one strobe, a strobe pulse just
+# before a preamble, and seed writes that meet a burst.
 [[extra_bench]]
 top = "leveler_tb"
 files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
-plusargs = ["+test=overlap", "+test=early_pulse"]
+plusargs = ["+test=overlap", "+test=early_pulse", "+test=seed_race"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -14,7 +14,7 @@ model = "tb/sram_macros.v"
 [[extra_bench]]
 top = "leveler_tb"
 files = ["tb/board_group.sv", "tb/ring_host.sv", "tb/status_hold_check.sv", "tb/leveler_tb.sv"]
-plusargs = ["+test=overlap", "+test=early_pulse"]
+plusargs = ["+test=overlap", "+test=early_pulse", "+test=seed_race"]
 timescale = "1ns/1ps"
 defines = { LEVELER_LOG_DEPTH = "2048", LEVELER_LOG_2048 = "1" }
 
