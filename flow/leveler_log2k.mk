@@ -11,10 +11,6 @@ CORE_SIZE := 2333.28 2143.26
 LOG_STACK := notch
 LOG_TOP_GAP := 40
 
-# The stack's clock pins lie on the macros' lower edges, away from the
-# channel where the fail log's clock branch runs.
-CLOCK_ADVANCE_REACH := 300
-
 # hold margins from the derivative's own timer correlation, once make
 # hold_margins has written them; the base's apply until then
 -include flow/hold_margins_log2k.mk

@@ -97,8 +97,9 @@ export CLOCK_ADVANCE ?= 0.25
 export CLOCK_ADVANCE_SRAM ?= 1.0
 export CLOCK_ADVANCE_SRAM_FAST ?= 0.4
 # how far, in um, the buffer that an advanced clock pin hangs on may stand
-# from it (empty: no bound)
-export CLOCK_ADVANCE_REACH ?=
+# from it; a log SRAM's clock pin hung on a buffer across its macro came to
+# 1.3 to 1.7 ns of slew at slow
+export CLOCK_ADVANCE_REACH ?= 300
 
 # hold margins of the repairs, from the timer correlation (make hold_margins)
 include flow/hold_margins.mk
