@@ -23,7 +23,7 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_FIT := $(abspath $(BUILD)/fit/fit.tcl)
 
-.PHONY: all synth fit floorplan place cts route balance eco eco_repair finish views gds clock_tree image layout_image signoff check_floorplan check_routed test_check_floorplan clean FORCE
+.PHONY: all synth fit floorplan place cts route balance eco eco_repair eco_hold finish views gds clock_tree image layout_image signoff check_floorplan check_routed test_check_floorplan clean FORCE
 all: place check_floorplan
 
 # each stage is redone when the content of its committed inputs or settings
@@ -54,7 +54,9 @@ ECO_INPUTS := $(BUILD)/5_0_balance.def $(SDC) flow/setup.tcl flow/eco.tcl flow/c
 ECO_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
 ECO_REPAIR_INPUTS := $(BUILD)/5_1_eco.def constraints/shift.sdc flow/setup.tcl flow/eco_repair.tcl flow/checks.tcl
 ECO_REPAIR_SETTINGS := SIGNAL_LAYERS ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
-FINISH_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/finish.tcl
+ECO_HOLD_INPUTS := $(BUILD)/5_2_eco.def $(SDC) flow/setup.tcl flow/eco_hold.tcl flow/checks.tcl
+ECO_HOLD_SETTINGS := SIGNAL_LAYERS FLOW_FREE_PORTS HOLD_SLACK_MARGIN ECO_MARKER_ROUNDS CLOCK_LAYERS
+FINISH_INPUTS := $(BUILD)/5_3_hold.def $(SDC) flow/setup.tcl flow/finish.tcl
 FINISH_SETTINGS := FLOW_FREE_PORTS
 GDS_INPUTS := scripts/gds.py scripts/fill.py
 GDS_SETTINGS := LOG_MACRO
@@ -116,8 +118,12 @@ $(BUILD)/5_2_eco.def: $(STAMPS)/eco_repair.hash $(BUILD)/5_1_eco.def
 	FLOW_INPUT_DB=$(abspath $(BUILD)/5_1_eco.odb) FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_FREE_PORTS= \
 	  $(call run_layout,flow/eco_repair.tcl,$(BUILD)/logs/5_2_eco.log)
 
-$(BUILD)/6_final.def: $(STAMPS)/finish.hash $(BUILD)/5_2_eco.def
-	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) $(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
+eco_hold: $(BUILD)/5_3_hold.def
+$(BUILD)/5_3_hold.def: $(STAMPS)/eco_hold.hash $(BUILD)/5_2_eco.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) $(call run_layout,flow/eco_hold.tcl,$(BUILD)/logs/5_3_hold.log)
+
+$(BUILD)/6_final.def: $(STAMPS)/finish.hash $(BUILD)/5_3_hold.def
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_3_hold.odb) $(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
 
 # stream: the kit's cell layouts, a seal ring on the die's edge, then fill
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -158,7 +164,7 @@ signoff: $(BUILD)/6_final.gds
 CLOCK_TREE_SPEF ?= $(abspath $(BUILD)/6_final_slow.spef) $(abspath $(BUILD)/6_final_fast.spef)
 clock_tree: $(BUILD)/reports/clock_tree.rpt
 $(BUILD)/reports/clock_tree.rpt: $(BUILD)/6_final.def scripts/clock_tree.tcl
-	FLOW_INPUT_DB=$(abspath $(BUILD)/5_2_eco.odb) CLOCK_TREE_REPORT=$(abspath $@) \
+	FLOW_INPUT_DB=$(abspath $(BUILD)/5_3_hold.odb) CLOCK_TREE_REPORT=$(abspath $@) \
 	  CLOCK_TREE_SPEF="$(CLOCK_TREE_SPEF)" \
 	  $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/logs/clock_tree.log)
 	cat $@

@@ -2,8 +2,8 @@
 # branch pair: make hold_cells HOLD_FLOW=... (HOLD_REPORTS for a folder that
 # must stay untouched)
 HOLD_FLOW    ?= $(CONFIG_FLOW)
-HOLD_DB      ?= $(HOLD_FLOW)/5_2_eco.odb
-HOLD_SPEF    ?= $(HOLD_FLOW)/5_2_eco_fast.spef
+HOLD_DB      ?= $(HOLD_FLOW)/5_3_hold.odb
+HOLD_SPEF    ?= $(HOLD_FLOW)/5_3_hold_fast.spef
 HOLD_REPORTS ?= $(HOLD_FLOW)/reports
 HOLD_TOP     ?= 12
 HOLD_WORK    := $(HOLD_REPORTS)/hold_cells

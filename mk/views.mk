@@ -5,7 +5,7 @@
 # (VIEWS_DB=build/patch/flow/6_final.odb for the patched layout)
 
 VIEWS_FLOW    ?= $(CONFIG_FLOW)
-VIEWS_DB      ?= $(VIEWS_FLOW)/5_2_eco.odb
+VIEWS_DB      ?= $(VIEWS_FLOW)/5_3_hold.odb
 VIEWS_SIGNOFF ?=
 VIEWS_DIR     ?= build/views$(CONFIG:leveler%=%)
 VIEWS_JOBS    ?= 3

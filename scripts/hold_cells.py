@@ -13,6 +13,7 @@ STAGES = [
     ("global route", "4_cts", "5_route", "5_route", "func"),
     ("routed ECO", "5_route", "5_1_eco", "5_1_eco", "func"),
     ("routed repair", "5_1_eco", "5_2_eco", "5_2_eco", "shift"),
+    ("functional recheck", "5_2_eco", "5_3_hold", "5_3_hold", "func"),
 ]
 MODES = {"func": "func, scan_en free", "shift": "shift"}
 # classes in order of precedence, for a cell that feeds more than one
