@@ -666,8 +666,57 @@ specification, and the cover.
        CONFIG=leveler_log2k``) on the derivative's layout, and the outline's
        derivation in run record Derivative leveler_log2k.
 
-After release 2.0 (run ``release20``), these stand open for the derivative,
-with the best figure and what limits it:
+Findings after release 2.0
+--------------------------
+
+Four faults were found against the specification after release 2.0, two in
+the RTL, one in the delay cell's simulation model and one in the way the
+top-layer stand-in check was run. Both configurations were laid out again
+with the fixes (release 2.1, run record Checker start, seed choice and the
+top-layer stand-in).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A strobe pulse whose delayed falling edge reaches ``clk`` one cycle
+       before the preamble's: the sequencer counts the preamble's entry, the
+       checker took the burst's first entry one cycle later and discarded
+       it, and every later burst of the run was checked on the wrong beats.
+     - serious
+     - The sequencer passes the index of the count's first entry with
+       ``frame_open``, and an entry at that index readable in that cycle
+       waits one cycle (specification, section Checking).
+     - The run ``early_pulse`` (strobe kind 4) in the extra bench of both
+       configurations, failing on the RTL before the fix.
+   * - A seed write in the cycle of a burst's toggle marked the burst after
+       the checker had copied its flag, so no burst used the seed; a second
+       write between the toggle and the first beat gave its value to two
+       bursts.
+     - serious
+     - The flag includes a write in the window event's cycle, and the value
+       is taken in that cycle (specification, section Expected data).
+     - The run ``seed_race`` in the extra bench of both configurations,
+       failing on the RTL before the fix.
+   * - The delay cell model's time in picoseconds wrapped at 2^31 ps, so a
+       simulation stopped after 2.147 ms.
+     - moderate
+     - The time is converted to 64 bits.
+     - The delay model's case ``late`` in ``make delay_model``.
+   * - The top-layer stand-in check ran on a routed DEF only in the patch
+       flow, while the pending row excuses the whole routing item.
+     - moderate
+     - ``make signoff`` runs the wire test on the final DEF of each
+       configuration and fails on any signal wire above Metal5.
+     - ``make check_routed`` in both release 2.1 sign-off builds, and the
+       bad case ``top_wire`` in ``make test_check_floorplan``.
+
+After release 2.1 (run ``release21`` of each configuration), these stand
+open, with the best figure and what limits it:
 
 .. list-table::
    :header-rows: 1
@@ -676,15 +725,14 @@ with the best figure and what limits it:
    * - item
      - figure
      - limit
-   * - Spare clusters, 20 in the base
-     - 19 clusters, 627 cells (0.84% of cell area)
-     - The grid rule finds two free points, since the log SRAM stack covers
-       the third; an added cluster would need a rule of the derivative's own.
    * - Hold cells, 844 in release 1.4
-     - 1,834, of which 786 on SRAM inputs
-     - The log SRAMs' clocks are not advanced, as no buffer of their branch
-       stands within 300 um of their pins, so their 1.05 ns of hold at slow
-       is met by delay cells.
+     - 1,703 in the base, of which 968 on functional data and 501 on SRAM
+       inputs; 1,981 in the derivative, of which 874 on functional data and
+       844 on SRAM inputs
+     - The advance of an SRAM clock pin is bounded to buffers within 300 um,
+       so SRAM inputs that their branch cannot advance take delay cells;
+       the cause of the rise on functional data was not found.
    * - Top-layer routing row
      - 60 pad nets counted on TopMetal2
-     - Sign-off counts bond pads as wiring ('tool:' row, as for the base).
+     - Sign-off counts bond pads as wiring ('tool:' row for both
+       configurations); ``make check_routed`` stands in.

@@ -73,17 +73,17 @@ the netlist and parasitics has neither limitation and should be preferred.
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
 in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
-``release13`` of release 1.3, commit 51615e0, its own path reports):
+``release21`` of release 2.1, commit @COMMIT@, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
 =====  ======  ==========  ==========  ==========  ==========
-func   slow    +1.0984     +1.0984     +0.3851     +0.3851
-func   fast    +3.6451     +3.6451     +0.0623     +0.0623
-shift  slow    +5.3565     +5.3565     +0.3852     +0.3852
-shift  fast    +22.8064    +22.8064    +0.0623     +0.0623
-bist   slow    +1.0984     +1.0984     +0.3851     +0.3851
-bist   fast    +3.8420     +3.8420     +0.0623     +0.0623
+func   slow    +0.9626     +0.9626     +0.3527     +0.3527
+func   fast    +4.0261     +4.0261     +0.1118     +0.1118
+shift  slow    +4.0369     +4.0369     +0.3398     +0.3398
+shift  fast    +22.0876    +22.0876    +0.1118     +0.1118
+bist   slow    +0.9626     +0.9626     +0.3527     +0.3527
+bist   fast    +4.0261     +4.0261     +0.1118     +0.1118
 =====  ======  ==========  ==========  ==========  ==========
 
 The same check times each Liberty view as one instance under the same
@@ -120,35 +120,35 @@ ring, with Metal5 straps over each SRAM.
 
 The static IR-drop budget is 2% per rail at 1.25 times full-load power, so
 1.6% at full-load power. The die has no level above it, so the whole budget
-is spent inside it. On release 1.2 sign-off (run ``release12``) measured
-0.31% (3.70 mV) at the full-load power of the command stream, 23.96 mW, of
-which 2.39 mW are the SRAMs and 0.13 mW the pads. At 1.25 times that power
-the worst drop is 0.39% (4.63 mV) on ``VDD`` and 0.27% (3.22 mV) on ``VSS``
+is spent inside it. On release 2.1 sign-off (run ``release21``) measured
+0.28% (3.35 mV) at the full-load power of the command stream, 24.68 mW, of
+which 2.38 mW are the SRAMs and 0.13 mW the pads. At 1.25 times that power
+the worst drop is 0.35% (4.19 mV) on ``VDD`` and 0.25% (3.04 mV) on ``VSS``
 (``make ir_map``, ``doc/ir_map.png``). A package or board that adds drop
 between the supply pads and the source must hold its share outside this
 budget.
 
 At the same 1.25 times full-load power every supply wire and via carries at
-most 0.221 of the DC current density limit that the kit gives for 105 C
+most 0.242 of the DC current density limit that the kit gives for 105 C
 (SG13G2 Process Specification, Maximum Current Densities), ``make grid_em``
-on run ``release12``:
+on run ``release21``:
 
 =============================  ===========  ========
 layer                          worst ratio  margin
 =============================  ===========  ========
-Metal1 (rails and pin links)   0.221        4.5x
-Metal2                         0.008        125x
-Metal3 to Metal5               0.041        24x
-Via1 to Via4                   0.031        32x
-TopVia1                        0.022        45x
-TopMetal1                      0.021        48x
-TopVia2                        0.017        58x
-TopMetal2                      0.017        57x
+Metal1 (rails and pin links)   0.242        4.1x
+Metal2                         0.009        112x
+Metal3 to Metal5               0.042        24x
+Via1 to Via4                   0.024        41x
+TopVia1                        0.017        58x
+TopMetal1                      0.022        46x
+TopVia2                        0.017        57x
+TopMetal2                      0.018        56x
 =============================  ===========  ========
 
 The worst segments are the short Metal1 links between a rail and a cell's
-supply pin. Each core supply pad carries 1.0 to 8.5 mA at that power
-(``u_pad_vdd_t0`` 8.47 mA, ``u_pad_vss_b0`` 8.36 mA). The kit states no
+supply pin. Each core supply pad carries 1.0 to 8.7 mA at that power
+(``u_pad_vdd_t0`` 8.66 mA, ``u_pad_vss_b0`` 8.65 mA). The kit states no
 current rating for its supply pad cells, so the pad currents are reported
 and not judged. A package that feeds the die through fewer pads must keep
 within the pad ring's own limits, which this check does not model.
@@ -175,27 +175,28 @@ The strobes and the ring clock are clocks in ``func`` and ``bist`` only.
 
 In ``func`` and ``bist`` (the latter with ``bist_mode`` held high), with
 the worst slack of each port's paths at slow and fast as sign-off's
-extraction gives it in ``func`` on release 1.4 (commit 881d68b, run
-``release14``); a bound port's setup is its slack against the bound:
+extraction gives it in ``func`` on release 2.1 (commit @COMMIT@, run
+``release21``), written by ``make port_timing``; a bound port's setup is its
+slack against the bound:
 
 =================  ===  ============  ============  ========  =======  =================  ================
 port               dir  clock         max (ns)      min (ns)  load     setup slow / fast  hold slow / fast
 =================  ===  ============  ============  ========  =======  =================  ================
-``cmd_valid``      in   ``clk``       4.5           1.0                +4.327 / +4.993    +1.039 / +0.788
-``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.641 / +4.688    +0.246 / +0.511
-``ring_en``        in   ``ring_clk``  40.0          0.0                +47.936 / +53.488  +1.015 / +0.285
-``ring_in``        in   ``ring_clk``  40.0          0.0                +53.200 / +55.433  +2.272 / +0.908
-``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +5.272 / +9.031    +5.275 / +1.954
-``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +5.404 / +9.075    +5.202 / +1.929
-``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +5.307 / +9.026    +5.110 / +1.921
-``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +49.224 / +53.766  +6.526 / +2.480
-``scan_in[1:0]``   in   ``clk``       5.0           1.0                +3.311 / +4.171    +0.821 / +0.881
+``cmd_valid``      in   ``clk``       4.5           1.0                +3.660 / +4.662    +1.156 / +0.961
+``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.840 / +4.762    +0.691 / +0.736
+``ring_en``        in   ``ring_clk``  40.0          0.0                +49.685 / +54.007  +1.605 / +0.612
+``ring_in``        in   ``ring_clk``  40.0          0.0                +53.126 / +55.426  +2.333 / +0.925
+``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +5.279 / +9.039    +5.271 / +1.948
+``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +5.736 / +9.195    +4.882 / +1.817
+``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +5.532 / +9.127    +4.978 / +1.851
+``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +49.431 / +53.856  +6.252 / +2.371
+``scan_in[1:0]``   in   ``clk``       5.0           1.0                +2.973 / +4.026    +1.108 / +1.010
 ``scan_out[1:0]``  out  ``clk``       5.0           0.0       2.0 pF   false path         false path
 ``scan_en``        in   ``clk``       5.0           1.0                held at 0          held at 0
-``bist_mode``      in                 20.0 (bound)                     +7.299 / +12.048   bound
-``rst_n``          in                 20.0 (bound)                     +18.130 / +19.233  bound
-``ring_rst_n``     in                 20.0 (bound)                     +18.486 / +19.384  bound
-``dq0..3[7:0]``    in                 40.0 (bound)                     +4.383 / +25.106   bound
+``bist_mode``      in                 20.0 (bound)                     +8.072 / +12.495   bound
+``rst_n``          in                 20.0 (bound)                     +18.163 / +19.243  bound
+``ring_rst_n``     in                 20.0 (bound)                     +18.089 / +19.229  bound
+``dq0..3[7:0]``    in                 40.0 (bound)                     +4.037 / +24.931   bound
 ``test_mode``      in                                                  held at 0          held at 0
 =================  ===  ============  ============  ========  =======  =================  ================
 
@@ -205,8 +206,10 @@ port               dir  clock         max (ns)      min (ns)  load     setup slo
 The status outputs are timed with a multicycle path of two cycles for setup
 and one for hold, because each value is held for two cycles. The board must
 therefore sample a status output no earlier than the second ``clk`` edge
-after it changes. The status flops are clocked from the root of the ``clk``
-tree, about 1.9 ns ahead of the other registers, to meet the 8 ns into 10 pF.
+after it changes. The status flops are clocked from a buffer of their own
+beside the root of the ``clk`` tree, ahead of the other registers by the
+figure that the specification gives under Timing exceptions, to meet the
+8 ns into 10 pF.
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pad with no
 hold check. Every burst of a group must still start within 3 ns of its
 expected time after the group adjustment, because the read eye is found by
@@ -281,19 +284,19 @@ open.
 =====  ================  =================  =====  ========  ===============
 chain  input             output             flops  lockups   last flop
 =====  ================  =================  =====  ========  ===============
-0      ``scan_in[0]``    ``scan_out[0]``    3,663  1         ``u_ring.min_window[5]``
-1      ``scan_in[1]``    ``scan_out[1]``    3,662  9         ``u_ring.min_window[4]``
+0      ``scan_in[0]``    ``scan_out[0]``    3,725  1         ``u_ring.hold_release[1]``
+1      ``scan_in[1]``    ``scan_out[1]``    3,724  9         ``u_ring.hold_release[0]``
 =====  ================  =================  =====  ========  ===============
 
-The chains cover all 7,325 flops and neither inverts. Each follows one clock
+The chains cover all 7,449 flops and neither inverts. Each follows one clock
 gate's branch at a time, so that neighbouring flops share most of their
 clock path. The scan-shift simulation sees chain 1's first bit at its output
-after 3,665 shifts, so a full load takes 3,665 shift cycles, 183 us at
+after 3,728 shifts, so a full load takes 3,728 shift cycles, 186 us at
 20 MHz. A lockup latch (``sg13g2_dllrq_1``,
 open while its launching clock is low) stands wherever a chain passes from
 one functional clock domain or edge to another. Outside scan shift each scan
 output shows the last flop of its chain, a known level: both chains end on
-bits of the ring's ``MIN_WINDOW`` setting, which change only when the ring
+bits of the ring's ``HOLD_RELEASE`` setting, which change only when the ring
 writes it, so the scan outputs stay still under traffic. The counts are from
 ``scripts/scan_chains.py`` on the final netlist, and the project's scan-shift
 simulation shifts a pattern through both chains of the placed netlist. No
@@ -355,9 +358,9 @@ so the abstract and the pad table are unchanged. Four inputs of the
 sequencer's hold logic now take a low level from the spare tie cells
 ``spare_00_tielo_0``, ``spare_01_tielo_3``, ``spare_04_tielo_0`` and
 ``spare_11_tielo_7``, and eight nets were routed anew. No spare gate or flop
-is used. The netlist, parasitics and Liberty views are those of the patched
-layout (``make views VIEWS_FLOW=build/patch/flow
-VIEWS_DB=build/patch/flow/6_final.odb``).
+is used. Its netlist, parasitics and Liberty views are those of the patched
+layout (at commit 6270a6b, ``make patch``, then ``make views
+VIEWS_FLOW=build/patch/flow VIEWS_DB=build/patch/flow/6_final.odb``).
 
 Release 1.4
 -----------
@@ -367,13 +370,25 @@ the die, pads, pins and the reserved corner are unchanged, and the function
 is release 1.3's. The tree of ``clk`` is built by script (specification
 section Clock tree), so the registers are clocked about 2.7 ns after the
 clock pad's edge at slow, against about 3.5 ns in release 1.3, and the
-status flops, still on the root buffer, about 1.9 ns ahead of them. The
-command inputs' setup at slow and the status outputs' setup therefore move,
-as the port table above gives them. The views, the pad table's positions and
-the abstract are release 1.4's (``make views VIEWS_SIGNOFF=...`` on
-``build/flow``); release 1.3's are made the same way from
-``build/patch/flow`` (``VIEWS_FLOW=build/patch/flow
-VIEWS_DB=build/patch/flow/6_final.odb``).
+status flops, still on the root buffer, ahead of them. The
+command inputs' setup at slow and the status outputs' setup therefore moved
+against release 1.3.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of both configurations with the outlines, pads
+and pad positions of releases 1.4 and 2.0, so the abstracts and the pad
+tables are unchanged. Two rules of the function are mended. The checker
+takes each burst's entries from the one that the sequencer counted first,
+so that a strobe pulse just before a preamble no longer puts a group's
+checking out of step for the rest of a run, and a seed write applies to
+exactly one burst, the oldest of the group whose toggle or window end has not
+arrived, with the value written (interface specification, Registers). The
+status flops are clocked from a buffer of their own beside the root buffer.
+The port tables, the views and the timing above are release 2.1's (``make
+views VIEWS_SIGNOFF=build/signoff/leveler`` on ``build/flow``, and the same
+with ``CONFIG=leveler_log2k``).
 
 Reserved area
 -------------
@@ -390,16 +405,16 @@ where the sensor goes. The supply pads ``IOVDD``, ``IOVSS``, ``VDD`` and
 Known limitations
 -----------------
 
-Sign-off's verdict on release 1.3 is SIGNOFF OPEN, so the die is not signed
-off. The one open item stands in ``signoff/pending``, for the patched
-layout's configuration as for the full flow's:
+Sign-off's verdict on release 2.1 is SIGNOFF OPEN in both configurations, so
+the die is not signed off. The one open item stands in ``signoff/pending``:
 
 ================================  ===============================================  =========================================
 item                              reason                                           what stands in
 ================================  ===============================================  =========================================
-``leveler*:routing:top_layer``    the check counts ports as wiring, and each of    ``scripts/check_floorplan.py`` confirms
-                                  the 60 signal ports is a bond pad whose pin      on the routed DEF that no signal wire is
-                                  lies on TopMetal2, where the bond wire lands     routed above Metal5
+``leveler*:routing:top_layer``    the check counts ports as wiring, and each of    ``make check_routed``, which ``make
+                                  the 60 signal ports is a bond pad whose pin      signoff`` runs, finds no signal wire
+                                  lies on TopMetal2, where the bond wire lands;    above Metal5 in the final DEF of either
+                                  the row's key names the item, not its nets       configuration and fails on any
 ================================  ===============================================  =========================================
 
 Other limitations:
@@ -425,10 +440,10 @@ Other limitations:
   at slow and 25 ps for hold at fast in the functional mode (49 ps for hold
   in the shift mode, which reads 0.111 ns against 0.062 ns) (Timer correlation between the flow
   and sign-off). Only sign-off's figures count.
-* The registers' clock arrivals spread over 0.62 ns at the slow corner, and
-  the largest skew between two registers that a path joins is 0.26 ns
-  (release 1.2, ``make clock_tree``; record Clock tree and hold repair), so an ECO that adds a path between two
-  branches must be timed flat.
+* The registers' clock arrivals spread over 0.21 ns at the slow corner, and
+  the largest skew between two registers that a path joins is 0.16 ns at
+  slow (release 2.1, ``make clock_tree`` on sign-off's parasitics), so an ECO
+  that adds a path between two branches must be timed flat.
 
 Derivative ``leveler_log2k``
 ----------------------------
@@ -457,8 +472,8 @@ Its bond pads' centres, from the die's lower-left corner, are written by
 .. include:: pads_log2k.rst
 
 In ``func`` and ``bist``, the worst slack of each port's paths at slow and
-fast on sign-off's extraction of release 2.0 (commit 6270a6b, run
-``release20``), written by ``make port_timing CONFIG=leveler_log2k``; a
+fast on sign-off's extraction of release 2.1 (commit @COMMIT@, run
+``release21``), written by ``make port_timing CONFIG=leveler_log2k``; a
 bound port's setup is its slack against the bound. The budgets are the
 base's.
 
@@ -466,21 +481,21 @@ base's.
 =================  ===  ============  ============  ========  =======  =================  ================
 port               dir  clock         max (ns)      min (ns)  load     setup slow / fast  hold slow / fast
 =================  ===  ============  ============  ========  =======  =================  ================
-``cmd_valid``      in   ``clk``       4.5           1.0                +3.056 / +4.479    +1.603 / +1.085
-``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.134 / +4.480    +0.890 / +0.877
-``ring_en``        in   ``ring_clk``  40.0          0.0                +49.331 / +53.875  +2.113 / +0.870
-``ring_in``        in   ``ring_clk``  40.0          0.0                +52.854 / +55.290  +2.251 / +0.964
-``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +2.713 / +7.999    +7.520 / +2.869
-``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +2.846 / +8.097    +7.353 / +2.772
-``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +4.525 / +8.849    +5.699 / +2.056
-``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +48.950 / +53.703  +6.613 / +2.485
-``scan_in[1:0]``   in   ``clk``       5.0           1.0                +2.959 / +4.154    +1.170 / +0.881
+``cmd_valid``      in   ``clk``       4.5           1.0                +3.237 / +4.529    +1.442 / +1.036
+``cmd_pos[5:0]``   in   ``clk``       4.5           1.0                +3.246 / +4.536    +0.137 / +0.438
+``ring_en``        in   ``ring_clk``  40.0          0.0                +48.162 / +53.427  +1.986 / +0.859
+``ring_in``        in   ``ring_clk``  40.0          0.0                +53.361 / +55.443  +2.108 / +0.916
+``sts_done``       out  ``clk``       8.0           0.0       10.0 pF  +5.476 / +9.118    +5.000 / +1.853
+``sts_fail``       out  ``clk``       8.0           0.0       10.0 pF  +2.240 / +7.755    +8.068 / +3.116
+``sts_alert``      out  ``clk``       8.0           0.0       10.0 pF  +5.859 / +9.232    +4.822 / +1.797
+``ring_out``       out  ``ring_clk``  40.0          0.0       10.0 pF  +47.970 / +53.391  +7.312 / +2.711
+``scan_in[1:0]``   in   ``clk``       5.0           1.0                +2.875 / +4.165    +1.316 / +0.889
 ``scan_out[1:0]``  out  ``clk``       5.0           0.0       2.0 pF   false path         false path
 ``scan_en``        in   ``clk``       5.0           1.0                held at 0          held at 0
-``bist_mode``      in                 20.0 (bound)                     +7.002 / +12.155   bound
-``rst_n``          in                 20.0 (bound)                     +18.300 / +19.306  bound
-``ring_rst_n``     in                 20.0 (bound)                     +18.606 / +19.432  bound
-``dq0..3[7:0]``    in                 40.0 (bound)                     +3.475 / +24.714   bound
+``bist_mode``      in                 20.0 (bound)                     +7.871 / +12.155   bound
+``rst_n``          in                 20.0 (bound)                     +18.079 / +19.219  bound
+``ring_rst_n``     in                 20.0 (bound)                     +18.456 / +19.369  bound
+``dq0..3[7:0]``    in                 40.0 (bound)                     +4.519 / +25.222   bound
 ``test_mode``      in                                                  held at 0          held at 0
 =================  ===  ============  ============  ========  =======  =================  ================
 

@@ -220,7 +220,7 @@ summaries 0.25 ns ahead of the aim at slow, the SRAMs 0.4 ns ahead at fast,
 ``CLOCK_ADVANCE_SRAM_FAST``, where their inputs' hold need lies), on their
 gate's output or a buffer below it, since the next round evens out the
 little that such a pin slows its branch, the status
-flops stay on the root buffer, and the ring clock mux keeps the point that
+flops stay on their own buffer, and the ring clock mux keeps the point that
 the tree stage chose for it. The ring's own tree behind that mux, which the
 tree builder makes, is balanced in the same rounds toward the median of
 its 56 registers, without taps. Each round does the following:
@@ -289,7 +289,8 @@ own branch, behind the same gate:
 =================================  ===========================================  ======================================
 pins                               taken                                        reason
 =================================  ===========================================  ======================================
-status flops                       from the root buffer, about 2 ns ahead       the 8 ns output budget into 10 pF
+status flops                       from a buffer of their own beside the root   the 8 ns output budget into 10 pF
+                                   buffer (`Timing exceptions`_)
 SRAM clocks                        about 1.0 ns ahead at slow                   input hold at fast; read setup
                                    (``CLOCK_ADVANCE_SRAM``)
 fail log summary gates             about 0.25 ns ahead at the slow corner       the summaries copy the checkers'
@@ -746,9 +747,13 @@ registers (``leveler_log2k`` only)     ``constraints/log2k.sdc``                
 Test mode is set by case analysis in every mode. BIST mode is set only in the
 ``bist`` mode and left free in ``func``, so that the BIST registers keep their
 clock and are timed there too; as a static pin it is bounded like the resets.
-The three status flops stand right below their pads and are clocked from the
-root of the ``clk`` tree, about 3.3 ns ahead of the other registers, because
+The three status flops stand right below their pads and are clocked from a
+buffer of their own beside the root buffer, driven from the clock pad, because
 the clock pad and the output pad into 10 pF take 7.2 ns of the status budget.
+At slow they are clocked 2.20 ns ahead of the registers' mean arrival in
+``leveler`` (0.674 against 2.875 ns from the port) and 2.30 ns ahead in
+``leveler_log2k`` (0.651 against 2.949 ns), measured by ``make clock_tree`` on
+sign-off's parasitics of release 2.1.
 
 Constraints by mode
 -------------------

@@ -26,6 +26,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 `balanced tree`_       ECO, GDS    +1.153     0.000       +0.124     128 edges        0      1,907,811 (48%)  351b664
 `log2k first pass`_    ECO, GDS    +0.808     0.000       -0.101     219 edges        0      2,374,564 (47%)  26b1c51
 `log2k release`_       ECO, GDS    +1.761     0.000       +0.124     171 edges        0      2,367,397 (47%)  6270a6b
+`checker base`_        ECO, GDS    +0.825     0.000       +0.125     129 edges        0      1,919,213 (48%)  6523281
+`checker log2k`_       ECO, GDS    +1.770     0.000       +0.126     105 edges        0      2,376,565 (48%)  6523281
 =====================  ==========  =========  ==========  =========  ===============  =====  ===============  =========
 
 .. _baseline: baseline.rst
@@ -42,6 +44,8 @@ run                    stage       WNS (ns)   TNS (ns)    hold (ns)  overflow   
 .. _metal patch: patch13.rst
 .. _log2k first pass: log2k.rst
 .. _log2k release: log2k.rst
+.. _checker base: checker_seed.rst
+.. _checker log2k: checker_seed.rst
 .. _tree by script: clock_tree.rst
 .. _balanced tree: clock_tree.rst
 .. _grid current: grid_em.rst

@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is both configurations laid out anew, commit 6523281, built in
+this checkout's build folder, which started empty, on one machine of 15 cores
+(sign-off run ``release21`` of each configuration). The base and the
+derivative ran side by side at 8 threads each, and the sign-off runs one at a
+time:
+
+=====================================================================  =======  ==========================
+command                                                                result   note
+=====================================================================  =======  ==========================
+``make gds`` and ``make gds CONFIG=leveler_log2k`` (a52e8f2's RTL)      pass     fill 1,029 s and 1,530 s
+``make signoff`` (the base, first layout)                              FAIL     stopped on ``electrical``
+``make gds`` (the base from the tree stage, 56e6285)                   pass     hold -0.148 ns at fast
+``make signoff CONFIG=leveler_log2k SIGNOFF_FLAGS=--record``           pass     OPEN, 28 passed; last check
+                                                                                at 2,525 s
+``make gds`` (the base's new stage ``eco_hold``, 6523281)              pass     hold +0.125 ns, fill 816 s
+``make gds CONFIG=leveler_log2k`` (the same stage)                     pass     no repair; DEF equal
+``make signoff SIGNOFF_FLAGS=--record``                                pass     OPEN, 28 passed; last check
+                                                                                at 1,876 s
+``make clock_tree``, ``layout_image``, ``hold_cells``,                 pass     both configurations
+``spares_report``, ``views``, ``views_check``, ``port_timing``,
+``power_reports``, ``ir_map``, ``clock_power``, ``pad_table``
+``signoff run signoff/leveler_log2k.toml --release``                   @REL_LOG2K@
+``signoff run signoff/leveler.toml --release``                         @REL_BASE@
+=====================================================================  =======  ==========================
+
+Each ``make signoff`` ran the sign-off command and then ``make
+check_routed``, the project's checks, the routed delay lines, the power
+ratios and the grid current check, all passing, and wrote its
+configuration's rows of runs/signoff.csv. Both record runs read the pending
+row's earlier text, which named the same key. The steps after sign-off ran on
+each run's parasitics. The derivative's final DEF after the new stage is
+equal to the byte to the one that its record run judged; its stream was
+written again from it and carries a new write date. The fail of the base's
+first sign-off and the two layout faults are in the run record Checker
+start, seed choice and the top-layer stand-in.
+
 Release 2.0
 -----------
 

@@ -98,9 +98,10 @@ load_ff = 10000
 name = ["u_pad_sts_done/pad", "u_pad_sts_fail/pad", "u_pad_sts_alert/pad", "u_pad_ring_out/pad"]
 reason = "board load of 10 pF on the status and ring outputs, within the pad's delay tables"
 
-# The status flops are clocked from the root of the clk tree, about 3.3 ns
-# ahead of the other registers, so that the status outputs meet 8 ns of board
-# delay into 10 pF.
+# The status flops are clocked from a buffer of their own beside the root of
+# the clk tree, ahead of the other registers by the figure of the
+# specification's Timing exceptions, so that the status outputs meet 8 ns of
+# board delay into 10 pF.
 [[timing.offset]]
 name = ["u_core.u_status.level*"]
 reason = "status output flops clocked from the tree's root for the pad budget"
