@@ -24,7 +24,10 @@ file                         content
 The copy's RTL, constraints and settings give the netlist of record, and its
 set-up and stream rules are the ones that the patched layout is made with.
 ``signoff/leveler_patch.toml`` reads the design, the testbench files and the
-constraints from the copy as well. Release 1.3 is built with ``make patch``
-and judged with ``make patch_signoff``, which runs the sign-off command with
-that configuration and then the copy's own floorplan check, power ratios and
-supply grid current density on the patched layout.
+constraints from the copy as well. At commit 6270a6b, where ``eco/patch.mk``
+stood as ``mk/patch.mk``, release 1.3 is built with ``make patch`` and
+judged with ``make patch_signoff``, which runs the sign-off command with that
+configuration and then the copy's own floorplan check, power ratios and
+supply grid current density on the patched layout. The make include, these
+patches and the scripts that only they use are kept in the tree, outside the
+build and CI.
