@@ -187,9 +187,10 @@ What failed or went unchecked
   read; the base was laid out again from the tree stage.
 - Both record runs read the pending row's earlier text; the row's key, and
   so the verdict, is the same.
-- The layouts were not rebuilt in a fresh clone; the build folder of this
-  checkout started empty, and every stage ran on inputs whose content is
-  that of commit 6523281.
+- The layouts were built in this checkout, whose build folder started empty.
+  A fresh clone of a5cdd4c (layout inputs equal to 6523281's) gave both
+  netlists and both final DEFs equal to the byte; its streams were not
+  written (the fill was stopped), since a stream carries its write date.
 - The strict antenna deck (``make antenna_strict``) was not run on these
   layouts.
 - The derivative's 2,048-word SRAM has no model in ``make sram_lockstep``,

@@ -25,8 +25,11 @@ command                                                                result   
 ``make clock_tree``, ``layout_image``, ``hold_cells``,                 pass     both configurations
 ``spares_report``, ``views``, ``views_check``, ``port_timing``,
 ``power_reports``, ``ir_map``, ``clock_power``, ``pad_table``
-``signoff run signoff/leveler_log2k.toml --release``                   @REL_LOG2K@
-``signoff run signoff/leveler.toml --release``                         @REL_BASE@
+``make gds``, both configurations, in a fresh clone of a5cdd4c          pass     netlists and final DEFs
+                                                                                equal to the byte; fill
+                                                                                stopped
+``signoff run signoff/leveler_log2k.toml --release``                   FAIL     29 passed; failed only
+                                                                                routing (the tool row)
 =====================================================================  =======  ==========================
 
 Each ``make signoff`` ran the sign-off command and then ``make
