@@ -13,24 +13,26 @@ time:
 =====================================================================  =======  ==========================
 command                                                                result   note
 =====================================================================  =======  ==========================
-``make gds`` and ``make gds CONFIG=leveler_log2k`` (a52e8f2's RTL)      pass     fill 1,029 s and 1,530 s
+``make gds``, both configurations (a52e8f2's RTL)                      pass     fill 1,029 s and 1,530 s
 ``make signoff`` (the base, first layout)                              FAIL     stopped on ``electrical``
 ``make gds`` (the base from the tree stage, 56e6285)                   pass     hold -0.148 ns at fast
-``make signoff CONFIG=leveler_log2k SIGNOFF_FLAGS=--record``           pass     OPEN, 28 passed; last check
-                                                                                at 2,525 s
+``make signoff CONFIG=leveler_log2k SIGNOFF_FLAGS=--record``           pass     OPEN, 28 passed; last
+                                                                                check at 2,525 s
 ``make gds`` (the base's new stage ``eco_hold``, 6523281)              pass     hold +0.125 ns, fill 816 s
 ``make gds CONFIG=leveler_log2k`` (the same stage)                     pass     no repair; DEF equal
-``make signoff SIGNOFF_FLAGS=--record``                                pass     OPEN, 28 passed; last check
-                                                                                at 1,876 s
-``make clock_tree``, ``layout_image``, ``hold_cells``,                 pass     both configurations
-``spares_report``, ``views``, ``views_check``, ``port_timing``,
-``power_reports``, ``ir_map``, ``clock_power``, ``pad_table``
-``make gds``, both configurations, in a fresh clone of a5cdd4c          pass     netlists and final DEFs
+``make signoff SIGNOFF_FLAGS=--record``                                pass     OPEN, 28 passed; last
+                                                                                check at 1,876 s
+the steps after sign-off, both configurations (1)                      pass
+``make gds``, both configurations, fresh clone of a5cdd4c              pass     netlists and final DEFs
                                                                                 equal to the byte; fill
                                                                                 stopped
 ``signoff run signoff/leveler_log2k.toml --release``                   FAIL     29 passed; failed only
                                                                                 routing (the tool row)
 =====================================================================  =======  ==========================
+
+(1) ``make clock_tree``, ``layout_image``, ``hold_cells``, ``spares_report``,
+``views``, ``views_check``, ``port_timing``, ``power_reports``, ``ir_map``,
+``clock_power`` and ``pad_table``.
 
 Each ``make signoff`` ran the sign-off command and then ``make
 check_routed``, the project's checks, the routed delay lines, the power
