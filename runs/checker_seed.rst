@@ -179,6 +179,9 @@ paths was not found in this change. The base's added setup in ``func`` and
 its 0.35 ns less in ``shift`` come with the new placement; the worst setup
 in ``shift`` is the DQ lines' 40 ns bound, met by 4.037 ns.
 
+The ``--release`` run of each configuration gave SIGNOFF FAIL with 29 passed
+and only ``routing`` failed, on the same row; ``record`` passed.
+
 What failed or went unchecked
 -----------------------------
 

@@ -28,11 +28,19 @@ the steps after sign-off, both configurations (1)                      pass
                                                                                 stopped
 ``signoff run signoff/leveler_log2k.toml --release``                   FAIL     29 passed; failed only
                                                                                 routing (the tool row)
+``signoff run signoff/leveler.toml --release``                         FAIL     29 passed; failed only
+                                                                                routing (the tool row)
 =====================================================================  =======  ==========================
 
 (1) ``make clock_tree``, ``layout_image``, ``hold_cells``, ``spares_report``,
 ``views``, ``views_check``, ``port_timing``, ``power_reports``, ``ir_map``,
 ``clock_power`` and ``pad_table``.
+
+Both ``--release`` runs passed every check but routing, whose top-layer
+'tool:' row a release run may not leave open, and their ``record`` check
+passed against the rows that the record runs wrote. The derivative's judged
+the stream written again after the new stage. CI (``.ci/run`` with an empty
+``HOME``, 8 cores) on 5d17b8b: 22 passed, 0 failed.
 
 Each ``make signoff`` ran the sign-off command and then ``make
 check_routed``, the project's checks, the routed delay lines, the power
