@@ -73,7 +73,7 @@ the netlist and parasitics has neither limitation and should be preferred.
 ``make views_check`` reads the views back and fails on any difference. The
 netlist, parasitics and constraints of each mode, timed in OpenSTA one corner
 in a session, give sign-off's worst slack in every mode at slow and fast (sign-off run
-``release21`` of release 2.1, commit @COMMIT@, its own path reports):
+``release21`` of release 2.1, commit 6523281, its own path reports):
 
 =====  ======  ==========  ==========  ==========  ==========
 mode   corner  setup (ns)  sign-off    hold (ns)   sign-off
@@ -175,7 +175,7 @@ The strobes and the ring clock are clocks in ``func`` and ``bist`` only.
 
 In ``func`` and ``bist`` (the latter with ``bist_mode`` held high), with
 the worst slack of each port's paths at slow and fast as sign-off's
-extraction gives it in ``func`` on release 2.1 (commit @COMMIT@, run
+extraction gives it in ``func`` on release 2.1 (commit 6523281, run
 ``release21``), written by ``make port_timing``; a bound port's setup is its
 slack against the bound:
 
@@ -472,7 +472,7 @@ Its bond pads' centres, from the die's lower-left corner, are written by
 .. include:: pads_log2k.rst
 
 In ``func`` and ``bist``, the worst slack of each port's paths at slow and
-fast on sign-off's extraction of release 2.1 (commit @COMMIT@, run
+fast on sign-off's extraction of release 2.1 (commit 6523281, run
 ``release21``), written by ``make port_timing CONFIG=leveler_log2k``; a
 bound port's setup is its slack against the bound. The budgets are the
 base's.
